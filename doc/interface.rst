@@ -254,7 +254,7 @@ Offset                           Access  Register
                                          31:16 ``START_STEP``
 ``0x08 + 4k``                    R, W    ``TREE``: bits 4:0 adaptor count N
 ``0x10 + 4k``                    R, W1C  ``STATUS``, below
-``0x18 + 4k``                    R       ``ROOT_V``: the root voltage ``v``
+``0x18 + 4k``                    R       ``ROOT_V``: ``v`` of the latest root solve
 ``0x20 + 16k + 4t``              R, W    ``TAP`` t (0 to 3): bit 8 enable,
                                          bit 4 port (0: port 1, 1: port 2),
                                          bits 3:0 adaptor

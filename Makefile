@@ -1,0 +1,43 @@
+# Bulawayo-WDF block build, run from the project root
+#
+#   make model        reference model checks, cycle model, test cases
+#   make bench        testbench runs on the RTL
+#   make synth        synthesis (build/synth)
+#   make place        floorplan and placement (build/pnr)
+#   make ci           what continuous integration runs
+#   make signoff      the whole sign-off run
+
+SHELL := /bin/bash
+PYTHON ?= python3
+ENGINES ?= 6
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/bulawayo_wdf.toml
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+
+.PHONY: help ci signoff-lock signoff-function signoff-early signoff
+
+help:
+	@sed -n '3,9p' Makefile
+
+# sign-off groups
+
+signoff-lock:
+	$(SIGNOFF) lock
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+signoff-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out build/signoff/early
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+ci:
+	$(PYTHON) scripts/ci.py
