@@ -1,0 +1,744 @@
+"""Writes the testbench's case files from the fixed-point model."""
+
+import argparse
+import math
+import os
+import sys
+
+import chip
+import circuits
+import wdf
+from chip import CaseError, HostError
+from circuits import VOLT
+
+OP_WRITE, OP_ENABLE, OP_READ, OP_WAIT, OP_ERROR = 0, 1, 2, 3, 4
+FLAG_PROBE_HELD = 1
+FLAG_RUN_ON = 2
+FLAG_LOOP = 4
+WAVE_LIMIT = 3 << 21
+ALL = 0xFFFFFFFF
+
+
+class Case:
+    def __init__(self, name, steps):
+        self.name = name
+        self.steps = steps
+        self.ops = []
+        self.changes = []
+        self.initial_sets = {}
+        self.src = []
+        self.flags = 0
+        self.held = (0, 0)
+        self.loop = (0, 0)
+
+    # host operations
+
+    def write(self, address, data):
+        self.ops.append([OP_WRITE, address, 0, data & ALL])
+
+    def enable(self, engine, k):
+        self.ops.append([OP_ENABLE, chip.ctrl(engine, k), 0, 1])
+
+    def read(self, address, mask=ALL, data=None):
+        self.ops.append([OP_READ, address, mask, data])
+
+    def wait(self, step):
+        self.ops.append([OP_WAIT, 0, 0, step])
+
+    def error(self, address):
+        self.ops.append([OP_ERROR, address, 0, 0])
+
+    def load_table(self, engine, k, table):
+        """engine None loads every engine through BROADCAST."""
+        self.ops.append(["table", engine, k, table])
+
+    def read_table(self, engine, k):
+        self.ops.append(["table reads", engine, k, None])
+
+    def load_context(self, engine, k, circuit, sets, taps):
+        for switch_set in sets:
+            for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
+                self.write(chip.program_address(engine, k, switch_set, j), wdf.program_word(g, record))
+        self.configure(engine, k, circuit, sets, taps)
+
+    def configure(self, engine, k, circuit, sets, taps):
+        for switch_set in sets:
+            self.write(chip.root_g(engine, k, switch_set), circuit.root_conductance(switch_set))
+        self.write(chip.tree(engine, k), circuit.count)
+        for t, (adaptor, port) in enumerate(taps):
+            self.write(chip.tap(engine, k, t), wdf.tap_register(adaptor, port))
+
+    # switch states and samples
+
+    def switch(self, context, step, switch_set, offset=None):
+        """Switch set of a context from a step on. Without an offset the change lands
+        40 cycles before the start edge."""
+        if offset is None:
+            edge = chip.PERIOD * step + chip.OFFSET * (context & 1)
+            time = edge - 40
+        else:
+            time = chip.PERIOD * step + offset
+        self.changes.append((time, context, switch_set))
+
+    def sample(self, context, volts):
+        value = round(volts * VOLT)
+        if not wdf.WAVE_MIN <= value <= wdf.WAVE_MAX:
+            raise CaseError("sample out of range")
+        word = (context << 28) | (value & 0xFFFFFF)
+        if word == ALL:
+            raise CaseError("sample word equals the end marker")
+        self.src.append(word)
+
+    def sine_samples(self, contexts, count, amplitude, period, phase=0.0):
+        """Samples interleaved by step, so that no buffer holds up the stream for long."""
+        for step in range(count):
+            for n, context in enumerate(contexts):
+                volts = amplitude[n] * math.sin(2 * math.pi * (step + 0.25 + phase * n) / period[n])
+                self.sample(context, volts)
+
+    def sw_lines(self):
+        value = 0
+        for context, switch_set in self.initial_sets.items():
+            value |= switch_set << (3 * context)
+        lines = [(0xFFFF, 0, value)]
+        timeline = {}
+        for time, context, switch_set in sorted(self.changes):
+            timeline.setdefault(time, []).append((context, switch_set))
+        for time in sorted(timeline):
+            for context, switch_set in timeline[time]:
+                value = (value & ~(7 << (3 * context))) | (switch_set << (3 * context))
+            step, offset = divmod(time, chip.PERIOD)
+            lines.append((step, offset, value))
+        return lines
+
+
+# Model run
+
+class Result:
+    def __init__(self):
+        self.words = {}
+        self.segments = {}
+        self.largest = 0
+        self.used = []
+        self.writes = []
+        self.crossings = 0
+        self.sets_seen = {}
+
+
+def op_windows(ops):
+    """Earliest and latest core cycle, from the start edge of step F, at which each
+    host operation can take effect."""
+    windows = []
+    early, late = -chip.NEVER, -chip.NEVER
+    enabled = False
+    for op in ops:
+        if op[0] == OP_WAIT:
+            early = max(early, chip.PERIOD * op[3])
+            late = max(late, chip.PERIOD * op[3] + chip.STEP_SEEN_CYCLES)
+            windows.append((early, late))
+            continue
+        if op[0] == OP_ENABLE:
+            enabled = True
+            late = -chip.ENABLE_MARGIN
+            windows.append((early, late))
+            continue
+        if enabled:
+            late += chip.TRANSFER_CYCLES
+        windows.append((early, late))
+    return windows
+
+
+def switch_set_at(lines, context, edge):
+    value = None
+    for step, offset, word in lines:
+        time = -chip.NEVER if step == 0xFFFF else chip.PERIOD * step + offset
+        if time == edge:
+            raise CaseError("sw_state changes on a start edge (%d)" % edge)
+        if time < edge:
+            value = word
+    return (value >> (3 * context)) & 7
+
+
+class Sources:
+    """Buffer contents at every start edge, from the order and the timing bounds of the words."""
+
+    def __init__(self, words, running, refused, steps):
+        self.samples = {c: [] for c in running}
+        self.taken = {c: [] for c in running}
+        self.underrun = {}
+        self.consumed_at = {c: [] for c in running}
+        self.next_step = {c: 0 for c in running}
+        self.steps = steps
+        self.last = -chip.NEVER
+        early, late = -chip.NEVER, -chip.ENABLE_MARGIN
+        for word in words:
+            context = word >> 28
+            value = wdf.signed24(word)
+            early += 1
+            late += 1 + chip.SOURCE_GAP_CYCLES
+            if context in refused:
+                raise CaseError("samples for a refused context are never taken")
+            if context in running:
+                arrived = self.samples[context]
+                m = len(arrived)
+                if m >= 2:
+                    freed = self.consumption(context, m - 2)
+                    early = max(early, freed + 1)
+                    late = max(late, freed + chip.REFILL_CYCLES)
+                arrived.append((early, late, value))
+            self.last = late
+        for context in running:
+            while self.next_step[context] < steps:
+                self.advance(context)
+
+    def edge(self, context, step):
+        return chip.PERIOD * step + chip.OFFSET * (context & 1)
+
+    def consumption(self, context, m):
+        while len(self.consumed_at[context]) <= m:
+            if self.next_step[context] >= self.steps:
+                raise CaseError("context %d never takes sample %d, the stream stalls" % (context, m))
+            self.advance(context)
+        return self.consumed_at[context][m]
+
+    def advance(self, context):
+        step = self.next_step[context]
+        edge = self.edge(context, step)
+        m = len(self.consumed_at[context])
+        arrived = self.samples[context]
+        if m < len(arrived) and arrived[m][1] <= edge - chip.REFILL_CYCLES:
+            self.consumed_at[context].append(edge)
+            self.taken[context].append(arrived[m][2])
+        elif m < len(arrived) and arrived[m][0] < edge:
+            raise CaseError("context %d sample %d may or may not be there at step %d"
+                            % (context, m, step))
+        else:
+            previous = self.taken[context][-1] if self.taken[context] else 0
+            self.taken[context].append(previous)
+            self.underrun.setdefault(context, edge)
+        self.next_step[context] = step + 1
+
+
+def simulate(case, segments=None):
+    """Runs the case in the model. segments limits the table loads to those read."""
+    ops = expand(case, segments)
+    windows = op_windows(ops)
+    model = chip.Chip()
+    result = Result()
+    lines = case.sw_lines()
+
+    # configuration before any CTRL write, then the enables
+    first_enable = next(i for i, op in enumerate(ops) if op[0] == OP_ENABLE)
+    for op in ops[:first_enable]:
+        apply_op(model, op, -chip.NEVER, -chip.NEVER, result)
+    position = first_enable
+    while position < len(ops) and ops[position][0] == OP_ENABLE:
+        model.write(ops[position][1], ops[position][3], -chip.NEVER, start_step=0)
+        position += 1
+
+    running = set()
+    refused = set()
+    for engine in model.engines:
+        for k in (0, 1):
+            if engine.enable[k]:
+                (refused if engine.refused[k] else running).add(2 * engine.index + k)
+    last_late = max([w[1] for w in windows] + [0])
+    simulated = max(case.steps, last_late // chip.PERIOD + 3)
+    sources = Sources(case.src, running, refused, simulated)
+    if sources.last >= chip.PERIOD * case.steps:
+        raise CaseError("%s: source words still waiting at the end of the run" % case.name)
+    for context, edge in sources.underrun.items():
+        model.engines[context >> 1].underrun_at[context & 1] = edge
+
+    # steps and the remaining host operations in time order
+    events = []
+    for step in range(simulated):
+        for context in sorted(running):
+            events.append((chip.PERIOD * step + chip.OFFSET * (context & 1), 0, step, context))
+    for index in range(position, len(ops)):
+        events.append((windows[index][1], 1, index, None))
+    events.sort(key=lambda e: (e[0], e[1], e[2]))
+    for time, kind, index, context in events:
+        if kind == 1:
+            apply_op(model, ops[index], windows[index][0], windows[index][1], result)
+            continue
+        engine = model.engines[context >> 1]
+        k = context & 1
+        if engine.disabled_at[k] <= time:
+            continue
+        switch_set = switch_set_at(lines, context, time)
+        sample = sources.taken[context][index]
+        words, used, step_result, read = model.run_step(engine, k, index, switch_set, sample)
+        result.used.append((context, time, used))
+        result.segments.setdefault((engine.index, k), set()).update(read)
+        result.sets_seen.setdefault(context, []).append(switch_set)
+        waves = list(step_result.incident.values()) + list(step_result.reflected.values()) + \
+            [step_result.a, step_result.a3] + step_result.b3
+        result.largest = max(result.largest, max(map(abs, waves)))
+        iterates = step_result.iterates
+        result.crossings += (iterates[0] < wdf.SEGMENT) != (iterates[-1] < wdf.SEGMENT)
+        if index < case.steps:
+            result.words.setdefault(context, []).extend(words)
+
+    check_disables(ops, windows, running)
+    check_timing(result)
+    if result.largest > WAVE_LIMIT:
+        raise CaseError("%s: a wave reaches %.1f V" % (case.name, result.largest / VOLT))
+    return ops, result
+
+
+def expand(case, segments):
+    ops = []
+    for op in case.ops:
+        if op[0] == "table":
+            _, engine, k, table = op
+            key = engine if engine is not None else 0
+            if segments is None:
+                wanted = range(128)
+            else:
+                wanted = sorted(set().union(*[found for (e, kk), found in segments.items()
+                                              if kk == k and (engine is None or e == engine)]))
+            for i in wanted:
+                current, slope = table[i]
+                ops.append([OP_WRITE, chip.table_address(key, k, i, 1), 0, current & 0xFFFFFF])
+                ops.append([OP_WRITE, chip.table_address(key, k, i, 0), 0, slope & 0xFFFFFF])
+        elif op[0] == "table reads":
+            _, engine, k, _ = op
+            for i in sorted(segments.get((engine, k), ())) if segments is not None else ():
+                for half in (1, 0):
+                    ops.append([OP_READ, chip.table_address(engine, k, i, half), 0xFFFFFF, None])
+        else:
+            ops.append(list(op))
+    return ops
+
+
+def location(address):
+    """What a host write changes, as the step's used list names it."""
+    if 0x8000 <= address:
+        engine, offset = divmod(address - 0x8000, 0x1000)
+        if offset < 0x400:
+            return engine, ("program", offset // 4)
+        if offset < 0x800:
+            return engine, ("wave", (offset - 0x400) // 4)
+        return engine, ("table", (offset - 0x800) // 8)
+    if 0x1000 <= address < 0x8000:
+        engine, offset = divmod(address - 0x1000, 0x100)
+        if 0x20 <= offset < 0x40:
+            return engine, ("tap", divmod(offset - 0x20, 16)[0], (offset % 16) // 4)
+        if 0x40 <= offset < 0x80:
+            return engine, ("root_g", divmod(offset - 0x40, 32)[0], (offset % 32) // 4)
+    return None, None
+
+
+def apply_op(model, op, early, late, result):
+    code, address, mask, data = op
+    if code == OP_WRITE:
+        engine, where = location(address)
+        if where is not None:
+            before = model.read(address, late) if where[0] != "wave" else None
+            targets = range(len(model.engines)) if model.broadcast and where[0] != "tap" \
+                and where[0] != "root_g" else [engine]
+            changed = before is None or before != (data & (0xFFFFFF if where[0] in ("table", "root_g") else ALL))
+            if changed:
+                for target in targets:
+                    result.writes.append((target, where, early, late))
+        model.write(address, data, late)
+    elif code == OP_READ:
+        value = model.read(address, late)
+        if address in [chip.status(e, k) for e in range(len(model.engines)) for k in (0, 1)]:
+            if model.read(address, early) != value:
+                raise CaseError("STATUS at 0x%04X changes while it is read" % address)
+        if value is None:
+            if mask:
+                raise CaseError("read of 0x%04X has no fixed value" % address)
+            value = 0
+        if op[3] is not None and (op[3] & mask) != (value & mask):
+            raise CaseError("read of 0x%04X: the model gives 0x%08X, expected 0x%08X"
+                            % (address, value, op[3]))
+        op[3] = value & ALL
+    elif code == OP_ERROR:
+        try:
+            model.decode(address)
+        except HostError:
+            return
+        raise CaseError("0x%04X is mapped" % address)
+
+
+def check_timing(result):
+    """A host write may not land in a step that uses what it changes."""
+    for target, where, early, late in result.writes:
+        key = where if where[0] not in ("tap", "root_g") else (where[0], (where[1], where[2]))
+        for context, start, used in result.used:
+            if context >> 1 != target:
+                continue
+            k = context & 1
+            if key[0] == "wave":
+                slot = key[1]
+                if slot >> 7 == k and (slot & 0x7F) < 48:
+                    raise CaseError("host write to a wave-store slot of running context %d" % context)
+                continue
+            if key in used and start + chip.PERIOD > early and start < late:
+                raise CaseError("host write of %s may land in step at %d of context %d"
+                                % (key, start, context))
+
+
+def check_disables(ops, windows, running):
+    for op, (early, late) in zip(ops, windows):
+        if op[0] == OP_WRITE and 0x1000 <= op[1] < 0x8000 and (op[1] - 0x1000) % 0x100 < 8 \
+                and not op[3] & 1:
+            engine, offset = divmod(op[1] - 0x1000, 0x100)
+            context = 2 * engine + offset // 4
+            for step in range(0, 1000):
+                edge = chip.PERIOD * step + chip.OFFSET * (context & 1)
+                if early < edge <= late:
+                    raise CaseError("disable of context %d may land on a start edge" % context)
+
+
+def build(case):
+    """Two passes: the first finds the table segments that the roots read."""
+    _, first = simulate(case)
+    ops, result = simulate(case, first.segments)
+    if result.segments != first.segments:
+        raise CaseError("%s: table segments differ between passes" % case.name)
+    return ops, result
+
+
+# Taps
+
+def choose_taps(circuit, count=4):
+    order = {"S": 0, "C": 1, "L": 2, "W": 3, "R": 4}
+    leaves = sorted(circuit.leaves(), key=lambda item: (order[item[2].symbol], -item[0]))
+    taps = []
+    kinds = set()
+    for j, port, leaf in leaves:
+        if leaf.symbol not in kinds:
+            kinds.add(leaf.symbol)
+            taps.append((j, port))
+    for j, port, leaf in leaves:
+        if len(taps) >= count:
+            break
+        if (j, port) not in taps:
+            taps.append((j, port))
+    root = circuit.count - 1
+    while len(taps) < count:
+        taps.append((root, len(taps) % 2 + 1))
+    return taps[:count]
+
+
+# Runs
+
+def workload():
+    case = Case("workload", 8)
+    first, second = circuits.workload_pair()
+    sets = (0, 5)
+    case.write(chip.CONTROL, 1)
+    for k, circuit in ((0, first), (1, second)):
+        for switch_set in sets:
+            for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
+                case.write(chip.program_address(0, k, switch_set, j), wdf.program_word(g, record))
+        case.load_table(None, k, circuit.table)
+    case.write(chip.CONTROL, 0)
+    for engine in range(chip.ENGINES):
+        for k, circuit in ((0, first), (1, second)):
+            case.configure(engine, k, circuit, sets, choose_taps(circuit))
+    for engine in range(chip.ENGINES):
+        for k in (0, 1):
+            case.enable(engine, k)
+    contexts = list(range(2 * chip.ENGINES))
+    for context in contexts:
+        case.initial_sets[context] = 0
+        case.switch(context, 3 + context % 4, 5)
+    case.sine_samples(contexts, case.steps + 1, [2.0 + 0.25 * c for c in contexts],
+                      [6 + c % 5 for c in contexts], phase=0.3)
+    case.wait(2)
+    for engine in range(chip.ENGINES):
+        for k in (0, 1):
+            case.read(chip.status(engine, k), 0xF00)
+    case.flags = FLAG_RUN_ON
+    return case
+
+
+def loop():
+    case = Case("loop", 6)
+    for engine, levels in ((0, 6), (1, 5)):
+        circuit = circuits.rc_chain(levels, "chain%d" % levels)
+        case.load_context(engine, 0, circuit, (0,), [(circuit.count - 1, 1)])
+        case.load_table(engine, 0, circuit.table)
+    case.enable(0, 0)
+    case.enable(1, 0)
+    case.initial_sets = {0: 0, 2: 0}
+    case.sine_samples([0, 2], case.steps + 1, [3.0, 3.0], [8, 8])
+    case.wait(1)
+    case.read(chip.status(0, 0), 0xF00)
+    case.read(chip.status(1, 0), 0xF00)
+    case.flags = FLAG_RUN_ON | FLAG_LOOP
+    case.loop = (0, 2)
+    return case
+
+
+def mixed():
+    case = Case("mixed", 10)
+    engine = 3
+    first, second = circuits.mixed_pair()
+    for k, circuit in ((0, first), (1, second)):
+        case.load_context(engine, k, circuit, (0, 2), choose_taps(circuit))
+        case.load_table(engine, k, circuit.table)
+    case.enable(engine, 0)
+    case.enable(engine, 1)
+    case.initial_sets = {6: 0, 7: 0}
+    case.switch(6, 4, 2)
+    case.switch(7, 6, 2)
+    case.sine_samples([6, 7], case.steps + 1, [4.0, 3.5], [7, 9], phase=0.5)
+    case.wait(1)
+    case.read(chip.status(engine, 0), 0xF00)
+    case.read(chip.status(engine, 1), 0xF00)
+    case.flags = FLAG_RUN_ON
+    return case
+
+
+def switch():
+    """Every coefficient changes at each event. Changes one cycle before a start
+    edge are seen at that edge, one cycle after it at the next step."""
+    case = Case("switch", 10)
+    circuit = circuits.chopper_ladder()
+    sets = (0, 3, 5, 6)
+    users = ((0, 0), (0, 1), (5, 1))
+    case.write(chip.CONTROL, 1)
+    for k in (0, 1):
+        for switch_set in sets:
+            for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
+                case.write(chip.program_address(0, k, switch_set, j), wdf.program_word(g, record))
+        case.load_table(None, k, circuit.table)
+    case.write(chip.CONTROL, 0)
+    for engine, k in users:
+        case.configure(engine, k, circuit, sets, choose_taps(circuit))
+    for engine, k in users:
+        case.enable(engine, k)
+    case.initial_sets = {0: 3, 1: 5, 11: 6}
+    schedule = {0: [(1, 159, 5), (4, 1, 6), (6, 159, 0), (8, 1, 3)],
+                1: [(2, 79, 6), (3, 81, 3), (6, 81, 0)],
+                11: [(1, 79, 0), (4, 81, 5), (7, 79, 3)]}
+    for context, changes in schedule.items():
+        for step, offset, switch_set in changes:
+            case.switch(context, step, switch_set, offset)
+    case.sine_samples([0, 1, 11], case.steps + 1, [5.0, 4.0, 4.5], [10, 10, 10], phase=0.3)
+    for before, after in ((3, 5), (5, 6), (6, 0), (0, 3), (5, 3), (3, 0), (6, 0), (0, 5)):
+        unchanged = [j for j, (x, y) in enumerate(zip(circuit.coefficients(before), circuit.coefficients(after)))
+                     if x == y]
+        if unchanged or circuit.root_conductance(before) == circuit.root_conductance(after):
+            raise CaseError("switch: sets %d and %d share coefficients %s" % (before, after, unchanged))
+    case.flags = FLAG_RUN_ON
+    case.expected_sets = {0: [3, 3, 5, 5, 5, 6, 6, 0, 0, 3],
+                          1: [5, 5, 6, 6, 3, 3, 3, 0, 0, 0],
+                          11: [6, 0, 0, 0, 0, 5, 5, 3, 3, 3]}
+    return case
+
+
+def host():
+    """Host traffic to the memories of an engine running the worst trees, and refused trees."""
+    case = Case("host", 12)
+    engine = 1
+    first, second = circuits.workload_pair()
+    taps = {0: choose_taps(first), 1: choose_taps(second)}
+    for k, circuit in ((0, first), (1, second)):
+        case.load_context(engine, k, circuit, (0,), taps[k])
+        case.load_table(engine, k, circuit.table)
+
+    # refused trees
+    leaf = wdf.leaf_child(wdf.RESISTOR)
+    cap = wdf.leaf_child(wdf.CAPACITOR)
+    chain7 = circuits.rc_chain(7, "chain7")
+    refusals = {
+        (2, 0): (chain7.records(), 7),
+        (2, 1): ([wdf.Record(wdf.SERIES, wdf.adaptor_child(1), leaf), wdf.Record(wdf.PARALLEL, cap, leaf)], 2),
+        (3, 0): ([], 17),
+        (3, 1): ([wdf.Record(wdf.SERIES, cap, leaf), wdf.Record(wdf.SERIES, wdf.adaptor_child(0), leaf),
+                  wdf.Record(wdf.PARALLEL, wdf.adaptor_child(0), wdf.adaptor_child(1))], 3),
+        (4, 0): ([], 0),
+        (4, 1): ([wdf.Record(wdf.SERIES, cap, leaf), wdf.Record(wdf.PARALLEL, cap, leaf)], 2),
+    }
+    for (refused_engine, k), (records, count) in refusals.items():
+        for j, record in enumerate(records):
+            case.write(chip.program_address(refused_engine, k, 0, j), wdf.program_word(wdf.ONE // 2, record))
+        case.write(chip.tree(refused_engine, k), count)
+        case.write(chip.root_g(refused_engine, k, 0), wdf.ONE)
+        case.write(chip.tap(refused_engine, k, 0), wdf.tap_register(0, 1))
+    case.enable(engine, 0)
+    case.enable(engine, 1)
+    for refused_engine, k in refusals:
+        case.enable(refused_engine, k)
+    case.initial_sets = {2: 0, 3: 0}
+    case.switch(2, 10, 7)
+    case.sine_samples([2, 3], case.steps + 1, [3.0, 2.5], [8, 11], phase=0.2)
+
+    # running: coefficients of an unused switch set, with records that the engine
+    # must ignore because the context is enabled; set 7 is selected at step 10
+    case.wait(1)
+    for j, (g, record) in enumerate(zip(first.coefficients(7), first.records())):
+        altered = wdf.Record(record.kind ^ 1, record.port2, record.port1)
+        case.write(chip.program_address(engine, 0, 7, j), wdf.program_word(g, altered))
+    case.write(chip.root_g(engine, 0, 7), first.root_conductance(7))
+    for j in (0, 7, 15):
+        case.read(chip.program_address(engine, 0, 7, j))
+    for k in (0, 1):
+        case.read(chip.status(engine, k), 0xF00, 0x400)
+    for refused_engine, k in refusals:
+        case.read(chip.status(refused_engine, k), 0xF00, 0x200)
+
+    # running: registers
+    case.read(0x0000)
+    case.read(chip.STEP, 0)
+    case.read(chip.CONTROL, 1, 0)
+    case.read(chip.PROBE_DROPS, 0xFFFF, 0)
+    case.read(chip.ctrl(engine, 0), 1, 1)
+    for k in (0, 1):
+        case.read(chip.tree(engine, k), 0x1F, 16)
+        case.read(chip.root_v(engine, k), 0)
+        case.read(chip.root_g(engine, k, 0), 0xFFFFFF)
+        for t in range(4):
+            case.read(chip.tap(engine, k, t), 0x11F)
+    for refused_engine, k in refusals:
+        case.read(chip.root_v(refused_engine, k), 0xFFFFFF, 0)
+    case.write(chip.tree(engine, 0), 5)
+    case.read(chip.tree(engine, 0), 0x1F, 16)
+
+    for k in (0, 1):
+        for j in range(k, 16, 2):
+            case.read(chip.program_address(engine, k, 0, j))
+
+    # running: wave store, unused slots and live ones
+    patterns = (0x00000001, 0x007FFFFF, 0x00800000, 0xAB123456, 0x12FEDCBA)
+    for n, pattern in enumerate(patterns):
+        case.write(chip.wave_address(engine, 0, 48 + n), pattern)
+        case.write(chip.wave_address(engine, 1, 120 + n), pattern ^ 0x00FFFFFF)
+    for n in range(len(patterns)):
+        case.read(chip.wave_address(engine, 0, 48 + n))
+        case.read(chip.wave_address(engine, 1, 120 + n))
+    case.read(chip.wave_address(engine, 0, 0), 0)
+    case.read(chip.wave_address(engine, 1, 16), 0)
+
+    # running: table, segments far from the roots and the loaded ones
+    for k in (0, 1):
+        for segment in (0, 127):
+            case.write(chip.table_address(engine, k, segment, 1), 0x123456 + segment + k)
+            case.write(chip.table_address(engine, k, segment, 0), 0x0ABCDE - segment - k)
+            case.read(chip.table_address(engine, k, segment, 1), 0xFFFFFF)
+            case.read(chip.table_address(engine, k, segment, 0), 0xFFFFFF)
+        case.read_table(engine, k)
+
+    # top registers and errors
+    case.write(chip.PROBE_DROPS, 0)
+    case.read(chip.PROBE_DROPS, 0xFFFF, 0)
+    case.write(chip.CONTROL, 1)
+    case.read(chip.CONTROL, 1, 1)
+    case.write(chip.CONTROL, 0)
+    case.read(chip.CONTROL, 1, 0)
+    for address in (0x0004, 0x001C, 0x0FFC, 0x1080, 0x1600, 0x2000, 0x7FFC, 0xE000, 0x8002):
+        case.error(address)
+    case.flags = FLAG_RUN_ON
+    case.expected_sets = {2: [0] * 10 + [7, 7]}
+    return case
+
+
+def sources():
+    """Discarded samples, a full buffer holding the stream, and underruns."""
+    case = Case("sources", 8)
+    rectifier = circuits.rectifier()
+    buck = circuits.buck()
+    case.load_context(0, 0, rectifier, (0,), choose_taps(rectifier))
+    case.load_table(0, 0, rectifier.table)
+    case.load_context(1, 1, buck, (0, 7), choose_taps(buck))
+    case.load_table(1, 1, buck.table)
+    case.enable(0, 0)
+    case.enable(1, 1)
+    case.initial_sets = {0: 0, 3: 7}
+    for step in range(2, case.steps, 2):
+        case.switch(3, step, 0 if step % 4 == 2 else 7)
+
+    # context 1 is not enabled and 12 to 15 do not exist
+    case.sample(1, 1.0)
+    case.sample(1, -1.0)
+    case.sample(13, 2.0)
+    for _ in range(5):
+        case.sample(3, 5.0)
+    case.sample(12, -2.0)
+    case.sample(15, 0.5)
+    case.sample(0, 4.0)
+    case.sample(0, 6.0)
+
+    case.wait(1)
+    case.read(chip.status(0, 0), 0xF00)
+    case.read(chip.status(1, 1), 0xF00)
+    case.wait(6)
+    case.read(chip.status(0, 0), 0xF00)
+    case.read(chip.status(1, 1), 0xF00)
+    case.flags = FLAG_RUN_ON
+    return case
+
+
+def overflow():
+    case = Case("overflow", 10)
+    rectifier = circuits.rectifier()
+    case.load_context(0, 0, rectifier, (0,), choose_taps(rectifier))
+    case.load_table(0, 0, rectifier.table)
+    case.enable(0, 0)
+    case.initial_sets = {0: 0}
+    case.sine_samples([0], case.steps + 1, [6.0], [8])
+    case.wait(case.steps - 1)
+    case.write(chip.ctrl(0, 0), 0)
+    case.read(chip.status(0, 0), 0x400, 0)
+    case.flags = FLAG_PROBE_HELD
+    case.held = (0, 6)
+    return case
+
+
+RUNS = (workload, loop, mixed, switch, host, sources, overflow)
+
+
+# Files
+
+def write_case(directory, case, ops, result):
+    def put(kind, lines):
+        with open(os.path.join(directory, "%s.%s.hex" % (case.name, kind)), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    put("host", ["%X%04X%08X%08X" % (op[0], op[1], op[2], op[3]) for op in ops] + ["F" + "0" * 20])
+    put("sw", ["%04X%02X%012X" % line for line in case.sw_lines()] + ["F" * 18])
+    put("src", ["%08X" % word for word in case.src] + ["F" * 8])
+    words = [word for context in sorted(result.words) for word in result.words[context]]
+    put("probe", ["%016X" % word for word in words] + ["F" * 16])
+    put("meta", ["%08X" % value for value in (case.steps, len(words), case.flags)] + ["F" * 8])
+    params = (case.held[0], case.held[1], case.loop[0], case.loop[1])
+    put("params", ["%08X" % value for value in params] + ["F" * 8])
+    return len(words)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    failures = 0
+    for run in RUNS:
+        case = run()
+        try:
+            ops, result = build(case)
+            expected = getattr(case, "expected_sets", None)
+            if expected:
+                for context, sets in expected.items():
+                    if result.sets_seen[context][:case.steps] != sets:
+                        raise CaseError("context %d saw sets %s" % (context, result.sets_seen[context]))
+            count = write_case(arguments.out, case, ops, result)
+        except CaseError as error:
+            print("FAIL %s: %s" % (case.name, error))
+            failures += 1
+            continue
+        print("ok   %-9s %3d host operations, %3d source words, %4d probe words, %d steps, "
+              "largest wave %.1f V, %d root crossings"
+              % (case.name, len(ops), len(case.src), count, case.steps, result.largest / VOLT,
+                 result.crossings))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
