@@ -72,7 +72,8 @@ edge. At that edge it takes
 
 It holds all three until the step has ended, so a change of ``sw_state`` at
 any other edge first affects the next step of the context. The step of a
-context ends with its last wave-store write and its probe words. Because
+context ends when its last wave-store write is made and its probe words are
+queued in the engine. Because
 contexts with k = 1 start half a step later, their steps end in the
 following step period, and their probe words carry the step number that
 they started with.
@@ -198,8 +199,9 @@ Bits      Field
 0         reserved, write 0
 ========  =================================================================
 
-A child field holds ``1, 0, index[3:0]`` for a child adaptor, and
-``0, 000, code[1:0]`` for a leaf, with the leaf codes above. The topology
+A child field holds ``1, x, index[3:0]`` for a child adaptor, and
+``0, xxx, code[1:0]`` for a leaf, with the leaf codes above. The bits shown
+as ``x`` are ignored. The topology
 does not change with the switch set. The engine keeps a register copy of the
 records (bits 13:1) of each context. Any write to word ``{k, set, j}`` while
 context ``k`` is disabled updates the copy of adaptor ``j``; while it is
@@ -230,8 +232,10 @@ Address map
 -----------
 
 The slave decodes ``ahb_haddr[15:0]``. Only word transfers (``ahb_hsize`` =
-2) at word-aligned addresses are allowed. Bits 31:24 of 24-bit fields read as
-copies of bit 23 for waves and as 0 elsewhere, and are ignored on writes.
+2) at word-aligned addresses are allowed. A wave-store read returns bits 23:0
+of the word with bits 31:24 as copies of bit 23. Every other 24-bit field
+(``ROOT_V``, ``ROOT_G`` and the table halves) reads 0 in bits 31:24. Bits
+that a register does not define read 0 and are ignored on writes.
 
 =====================  ==========  ==========================================
 Address                Access      Register or window
@@ -267,13 +271,14 @@ Offset                           Access  Register
 =======  ==============  ====================================================
 Bits     Field           Meaning
 =======  ==============  ====================================================
-7:0      ``LONGEST``     longest step since the last clear, in core cycles
-                         from the start edge to the last wave-store write,
-                         saturating at 255
+7:0      ``LONGEST``     longest step since the last clear: core cycles
+                         from the start edge to the cycle in which the last
+                         wave-store write of the step is presented to the
+                         memory, saturating at 255
 8        ``OVERRUN``     a start edge came while the previous step was still
                          running; that start was skipped
 9        ``REFUSED``     the records failed the check below, and the context
-                         does not run
+                         does not run; cleared when ``ENABLE`` is written
 10       ``RUNNING``     the context has started and is enabled
 11       ``UNDERRUN``    a step started with an empty source buffer and used
                          the previous sample again
@@ -335,10 +340,18 @@ levels of adaptors. A refused context stays idle until it is disabled and
 enabled again.
 
 ``TREE`` and the record copies of an enabled context cannot be changed:
-writes to ``TREE`` are ignored and answered OKAY. A
+writes to ``TREE`` are ignored and answered OKAY. After ``ENABLE`` is written
+0 the step in progress still runs, so records and ``TREE`` must not be
+written in the next 256 core cycles; a write in that window can change that
+last step's probe words and leaf states. The engine ends any step that runs
+longer than 255 cycles, so no record write can hang it. Writing ``CTRL`` with
+``ENABLE`` = 1 while the context is already enabled changes only
+``START_STEP`` and does not repeat the record check. A
 host write to the wave store, table or ``ROOT_G`` of a running context is
-allowed. Whether the step that runs at that time sees the old or the new
-value is free. A host read of a running context returns a value that the
+allowed, and so is a write to its coefficients in the program memory or to
+its ``TAP`` registers. Whether the step that runs at that time sees the old
+or the new value is free, and a step that reads a word twice (a coefficient
+in both sweeps, the table in both Newton iterations) may see one of each. A host read of a running context returns a value that the
 word held at some time during the access.
 
 Host accesses to the memories of a running engine use port cycles that the
@@ -356,18 +369,20 @@ Source samples
 23:0 are the sample. A word is transferred in a cycle in which ``src_valid``
 and ``src_ready`` are both 1.
 
-Each running or enabled context has a buffer of two samples. At each start
-edge the context takes the oldest sample from its buffer. If the buffer is
+Each enabled context has a buffer of two samples. When one of its steps
+begins, the context takes the oldest sample from its buffer. If the buffer is
 empty it uses its previous sample again (0 in the first step) and sets
-``UNDERRUN``.
+``UNDERRUN``. A context that waits for its ``START_STEP`` keeps two samples
+and holds up the third, so the source must not send more than two samples
+for a context before its first step.
 
-* A sample for a context that is not enabled, or for ``c >= 2E``, is taken
-  and discarded.
+* A sample for a context that is not enabled, is refused, or has
+  ``c >= 2E``, is taken and discarded.
 * A sample for an enabled context with room in its buffer is taken and kept.
 * A sample for an enabled context whose buffer is full is held: the input
   keeps ``src_ready`` low until that context's next start edge frees an
   entry. This holds up samples for every other context too.
-* Disabling a context empties its buffer.
+* Disabling or refusing a context empties its buffer.
 
 A sample taken at the ports at least 16 core cycles before a start edge is in
 the buffer at that edge, and an entry freed at a start edge can be refilled
@@ -381,7 +396,8 @@ Probe words
 -----------
 
 For every enabled tap of a context, the context sends one probe word per
-step, after its down sweep:
+step, after its down sweep. A tap that names an adaptor at or above ``N``
+sends no word.
 
 =======  ==================================================================
 Bits     Field
@@ -401,7 +417,7 @@ the core is in reset.
 The output holds 16 words. When a word arrives at a full output, the word is
 dropped and ``PROBE_DROPS`` counts it. Every word is either delivered or
 counted. Nothing before the output can overflow, because the engines produce
-at most ``4 * 2E`` words in 80 cycles.
+at most ``4E`` words in 80 cycles.
 
 
 Resets
