@@ -1,0 +1,78 @@
+# Layout: floorplan and placement, run from the project's root
+
+-include tools/pnr.mk
+
+ENGINES ?= 3
+PDK_ROOT ?= /opt/pdk
+PNR_DIR ?= build/pnr
+PNR_VARIANT ?= e$(ENGINES)
+PNR_NETLIST ?= build/synth/bulawayo_wdf.v
+PNR_SDC ?= constraints/bulawayo_wdf_func.sdc
+LAYOUT_EXE ?= $(shell command -v openroad)
+VIEWER_EXE ?= $(shell command -v openroad)
+PYTHON ?= python3
+
+# Cell area that sizes the outline, in mm2; empty takes it from the netlist
+FLOORPLAN_CELL_AREA ?=
+# Core outline WIDTHxHEIGHT in um, once it is fixed
+FLOORPLAN_OUTLINE ?=
+FLOORPLAN_CHECK_ARGS ?=
+
+PNR_HOME = $(abspath $(PNR_DIR))
+FLOORPLAN_DIR = $(PNR_HOME)/$(PNR_VARIANT)/floorplan
+PNR_RESULTS = $(PNR_HOME)/results/ihp-sg13g2/bulawayo_wdf/$(PNR_VARIANT)
+PNR_REPORTS = $(PNR_HOME)/reports/ihp-sg13g2/bulawayo_wdf/$(PNR_VARIANT)
+PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*P_256x[34][28]_c2_bm_bist.lef)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_HOME) FLOW_VARIANT=$(PNR_VARIANT) \
+  FLOORPLAN_DIR=$(FLOORPLAN_DIR) OPENROAD_EXE=$(LAYOUT_EXE) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_ARGS = --engines $(ENGINES) --out $(FLOORPLAN_DIR) --netlist $(PNR_NETLIST) \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(if $(FLOORPLAN_CELL_AREA),--cell-area-mm2 $(FLOORPLAN_CELL_AREA)) \
+  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE))
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) \
+  --floorplan $(FLOORPLAN_DIR)/floorplan.json $(foreach f,$(PNR_LEFS),--lef $(f))
+
+.PHONY: floorplan place route-trial pnr-inputs
+
+# Outline, macro sites and pin regions, then the netlist and constraints as
+# the flow's synthesis results
+pnr-inputs:
+	mkdir -p $(PNR_RESULTS)
+	$(PYTHON) flow/floorplan.py $(FLOORPLAN_ARGS)
+	cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc || cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+
+# The flow's own dependencies miss the hooks, so every stage is built afresh.
+floorplan: pnr-inputs
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	LAYOUT_ODB=$(PNR_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/2_floorplan_def.log
+	LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def LAYOUT_IMAGE=$(PNR_REPORTS)/2_floorplan.png LAYOUT_VIEW=grid \
+	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/2_floorplan_image.log 2>&1
+	$(CHECK_FLOORPLAN) --stage floorplan $(PNR_RESULTS)/2_floorplan.def
+
+place: floorplan
+	$(ORFS) clean_place
+	$(ORFS) place
+	LAYOUT_ODB=$(PNR_RESULTS)/3_place.odb LAYOUT_DEF=$(PNR_RESULTS)/3_place.def \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/3_place_def.log
+	LAYOUT_DEF=$(PNR_RESULTS)/3_place.def LAYOUT_IMAGE=$(PNR_REPORTS)/3_place.png LAYOUT_VIEW=cells \
+	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/3_place_image.log 2>&1
+	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/3_place.def
+
+# A first clock tree and global route on the last placement, for congestion
+route-trial:
+	$(ORFS) clean_cts clean_route
+	$(ORFS) cts
+	$(ORFS) SKIP_INCREMENTAL_REPAIR=1 grt

@@ -1,0 +1,6 @@
+# After the macros: pins on their sides
+
+source $::env(FLOW_DIR)/pin_regions.tcl
+
+place_pins -hor_layers $floorplan_pin_layers_horizontal \
+  -ver_layers $floorplan_pin_layers_vertical
