@@ -2,7 +2,9 @@
 
 import wdf
 
-ENGINES = 6
+ENGINES = 3
+MIN_ENGINES = 3
+MAX_ENGINES = 8
 ID_BASE = 0x57440000
 PERIOD = 160
 OFFSET = 80
@@ -18,6 +20,13 @@ SOURCE_GAP_CYCLES = 8
 REFILL_CYCLES = 16
 # The last CTRL write of a file ends at least this long before step F.
 ENABLE_MARGIN = 192
+# The tree check of an enabled context, and with it REFUSED, settles within
+# this many core cycles of the enabling write. The interface gives no bound,
+# so the cases never look closer than this.
+CHECK_CYCLES = 64
+# Shortest transfer to a core resource: it crosses the bridge both ways, which
+# takes at least two fabric cycles.
+MIN_TRANSFER_CYCLES = 4
 NEVER = 1 << 40
 
 
@@ -101,6 +110,7 @@ class Engine:
         self.started = [NEVER, NEVER]
         self.underrun_at = [NEVER, NEVER]
         self.disabled_at = [NEVER, NEVER]
+        self.checked_at = [-NEVER, -NEVER]
 
     def table_entry(self, k, segment):
         high, low = self.table[(k << 7) | segment]
@@ -110,6 +120,12 @@ class Engine:
         return wdf.signed24(high), wdf.signed24(low)
 
     def status(self, k, time):
+        if self.refused[k] is None:
+            raise CaseError("engine %d context %d: REFUSED of a disabled context is not defined"
+                            % (self.index, k))
+        if time < self.checked_at[k]:
+            raise CaseError("engine %d context %d: STATUS read before the tree check has settled"
+                            % (self.index, k))
         value = 0
         if self.refused[k]:
             value |= 1 << 9
@@ -122,6 +138,8 @@ class Engine:
 
 class Chip:
     def __init__(self, engines=ENGINES):
+        if not MIN_ENGINES <= engines <= MAX_ENGINES:
+            raise ValueError("ENGINES must lie from %d to %d" % (MIN_ENGINES, MAX_ENGINES))
         self.engines = [Engine(e) for e in range(engines)]
         self.broadcast = False
         self.probe_drops = 0
@@ -183,7 +201,7 @@ class Chip:
         if kind == "register":
             k = (offset >> 2) & 1
             if offset < 0x08:
-                self.control(engine, k, bool(data & 1), time, start_step)
+                self.control(engine, k, data, time, start_step)
             elif offset < 0x10:
                 if not engine.enable[k]:
                     engine.tree[k] = data & 0x1F
@@ -212,23 +230,39 @@ class Chip:
                 index = (offset - 0x800) // 8
                 target.table[index][0 if offset & 4 else 1] = data & 0xFFFFFF
 
-    def control(self, engine, k, enable, time, start_step):
+    def control(self, engine, k, data, time, start_step):
+        """start_step 0 is an op 1 write, which starts the context at step F. A
+        plain write must carry START_STEP 0, which lies 65536 steps ahead in
+        any run, so a legal tree enabled that way waits for the whole run."""
+        enable = bool(data & 1)
         if enable and not engine.enable[k]:
-            if start_step != 0:
+            if start_step is None:
+                if data >> 16:
+                    raise CaseError("a plain CTRL write must carry START_STEP 0")
+            elif start_step != 0:
                 raise CaseError("contexts are enabled only for step F")
             engine.enable[k] = True
+            engine.disabled_at[k] = NEVER
+            engine.checked_at[k] = time + CHECK_CYCLES
             count = engine.tree[k]
             records = engine.copies[k]
             if count <= 16 and any(records[j] is None for j in range(count)):
                 raise CaseError("engine %d context %d enabled with unwritten records" % (engine.index, k))
             reason = wdf.check_tree(records, count) if count <= 16 else "adaptor count %d" % count
             engine.refused[k] = reason is not None
+            engine.state[k] = None
+            engine.started[k] = NEVER
             if not engine.refused[k]:
                 engine.state[k] = wdf.ContextState(records, count)
-                engine.started[k] = OFFSET * k
+                if start_step == 0:
+                    engine.started[k] = OFFSET * k
         elif not enable and engine.enable[k]:
             engine.enable[k] = False
             engine.disabled_at[k] = time
+            # Whether REFUSED stays set once a refused context is disabled is not
+            # stated, so the cases must not read it then.
+            if engine.refused[k]:
+                engine.refused[k] = None
 
     # engine side
 

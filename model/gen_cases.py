@@ -20,9 +20,10 @@ ALL = 0xFFFFFFFF
 
 
 class Case:
-    def __init__(self, name, steps):
+    def __init__(self, name, steps, engines):
         self.name = name
         self.steps = steps
+        self.engines = engines
         self.ops = []
         self.changes = []
         self.initial_sets = {}
@@ -30,6 +31,7 @@ class Case:
         self.flags = 0
         self.held = (0, 0)
         self.loop = (0, 0)
+        self.fill_unused = False
 
     # host operations
 
@@ -38,6 +40,24 @@ class Case:
 
     def enable(self, engine, k):
         self.ops.append([OP_ENABLE, chip.ctrl(engine, k), 0, 1])
+
+    def enable_now(self, engine, k):
+        """Plain CTRL write with START_STEP 0, for trees that are refused or
+        that must wait beyond the run."""
+        self.write(chip.ctrl(engine, k), 1)
+
+    def disable(self, engine, k):
+        self.write(chip.ctrl(engine, k), 0)
+
+    def settle(self):
+        """Wait for the first step that begins after every earlier operation
+        has ended and the tree checks it started have settled."""
+        self.ops.append(["settle"])
+
+    def load_records(self, engine, k, records, count):
+        for j, record in enumerate(records):
+            self.write(chip.program_address(engine, k, 0, j), wdf.program_word(wdf.ONE // 2, record))
+        self.write(chip.tree(engine, k), count)
 
     def read(self, address, mask=ALL, data=None):
         self.ops.append([OP_READ, address, mask, data])
@@ -81,6 +101,8 @@ class Case:
         self.changes.append((time, context, switch_set))
 
     def sample(self, context, volts):
+        if not 0 <= context < 16:
+            raise CaseError("context %d does not fit the word" % context)
         value = round(volts * VOLT)
         if not wdf.WAVE_MIN <= value <= wdf.WAVE_MAX:
             raise CaseError("sample out of range")
@@ -97,10 +119,20 @@ class Case:
                 self.sample(context, volts)
 
     def sw_lines(self):
+        """With fill_unused, the fields of contexts that do not run, absent ones
+        included, change at every line, which no context may see."""
+        def filler(line):
+            value = 0
+            if self.fill_unused:
+                for context in range(16):
+                    if context not in self.initial_sets:
+                        value |= ((line + 3 * context) & 7) << (3 * context)
+            return value
+
         value = 0
         for context, switch_set in self.initial_sets.items():
             value |= switch_set << (3 * context)
-        lines = [(0xFFFF, 0, value)]
+        lines = [(0xFFFF, 0, value | filler(0))]
         timeline = {}
         for time, context, switch_set in sorted(self.changes):
             timeline.setdefault(time, []).append((context, switch_set))
@@ -108,7 +140,7 @@ class Case:
             for context, switch_set in timeline[time]:
                 value = (value & ~(7 << (3 * context))) | (switch_set << (3 * context))
             step, offset = divmod(time, chip.PERIOD)
-            lines.append((step, offset, value))
+            lines.append((step, offset, value | filler(len(lines))))
         return lines
 
 
@@ -160,9 +192,17 @@ def switch_set_at(lines, context, edge):
 
 
 class Sources:
-    """Buffer contents at every start edge, from the order and the timing bounds of the words."""
+    """Buffer contents at every start edge, from the order and the timing bounds of
+    the words.
 
-    def __init__(self, words, running, refused, steps):
+    A running context keeps two samples and holds the stream at a third until its
+    next start edge. That holds before its first step too, so the third word for
+    a context waits for step F. A context that waits for a START_STEP beyond the
+    run would hold the stream for good, and may get two words at most. Words for
+    a refused, disabled or absent context are taken and discarded.
+    """
+
+    def __init__(self, words, running, waiting, steps):
         self.samples = {c: [] for c in running}
         self.taken = {c: [] for c in running}
         self.underrun = {}
@@ -170,14 +210,18 @@ class Sources:
         self.next_step = {c: 0 for c in running}
         self.steps = steps
         self.last = -chip.NEVER
+        kept = {c: 0 for c in waiting}
         early, late = -chip.NEVER, -chip.ENABLE_MARGIN
         for word in words:
             context = word >> 28
             value = wdf.signed24(word)
             early += 1
             late += 1 + chip.SOURCE_GAP_CYCLES
-            if context in refused:
-                raise CaseError("samples for a refused context are never taken")
+            if context in waiting:
+                kept[context] += 1
+                if kept[context] > 2:
+                    raise CaseError("a third word for context %d, which waits beyond the run, "
+                                    "holds the stream for good" % context)
             if context in running:
                 arrived = self.samples[context]
                 m = len(arrived)
@@ -223,7 +267,7 @@ def simulate(case, segments=None):
     """Runs the case in the model. segments limits the table loads to those read."""
     ops = expand(case, segments)
     windows = op_windows(ops)
-    model = chip.Chip()
+    model = chip.Chip(case.engines)
     result = Result()
     lines = case.sw_lines()
 
@@ -233,18 +277,25 @@ def simulate(case, segments=None):
         apply_op(model, op, -chip.NEVER, -chip.NEVER, result)
     position = first_enable
     while position < len(ops) and ops[position][0] == OP_ENABLE:
-        model.write(ops[position][1], ops[position][3], -chip.NEVER, start_step=0)
+        model.write(ops[position][1], ops[position][3], -chip.ENABLE_MARGIN, start_step=0)
         position += 1
 
-    running = set()
-    refused = set()
+    running, refused, waiting = set(), set(), set()
     for engine in model.engines:
         for k in (0, 1):
-            if engine.enable[k]:
-                (refused if engine.refused[k] else running).add(2 * engine.index + k)
+            context = 2 * engine.index + k
+            if not engine.enable[k]:
+                continue
+            if engine.refused[k]:
+                refused.add(context)
+            elif engine.started[k] == chip.NEVER:
+                waiting.add(context)
+            else:
+                running.add(context)
+    check_source_contexts(case, ops, first_enable, position, refused)
     last_late = max([w[1] for w in windows] + [0])
     simulated = max(case.steps, last_late // chip.PERIOD + 3)
-    sources = Sources(case.src, running, refused, simulated)
+    sources = Sources(case.src, running, waiting, simulated)
     if sources.last >= chip.PERIOD * case.steps:
         raise CaseError("%s: source words still waiting at the end of the run" % case.name)
     for context, edge in sources.underrun.items():
@@ -290,7 +341,10 @@ def simulate(case, segments=None):
 def expand(case, segments):
     ops = []
     for op in case.ops:
-        if op[0] == "table":
+        if op[0] == "settle":
+            late = op_windows(ops)[-1][1] + chip.CHECK_CYCLES
+            ops.append([OP_WAIT, 0, 0, late // chip.PERIOD + 1])
+        elif op[0] == "table":
             _, engine, k, table = op
             key = engine if engine is not None else 0
             if segments is None:
@@ -388,10 +442,36 @@ def check_disables(ops, windows, running):
                 and not op[3] & 1:
             engine, offset = divmod(op[1] - 0x1000, 0x100)
             context = 2 * engine + offset // 4
+            if context not in running:
+                continue
             for step in range(0, 1000):
                 edge = chip.PERIOD * step + chip.OFFSET * (context & 1)
                 if early < edge <= late:
                     raise CaseError("disable of context %d may land on a start edge" % context)
+
+
+def check_source_contexts(case, ops, first_enable, last_enable, refused):
+    """Words for a refused context must find its check settled. The stream starts
+    when the last op 1 ends, so the context must be enabled by a plain write
+    with at least CHECK_CYCLES / MIN_TRANSFER_CYCLES transfers after it. Words
+    for a context that is enabled during the stream could be kept or discarded."""
+    fed = {word >> 28 for word in case.src}
+    needed = chip.CHECK_CYCLES // chip.MIN_TRANSFER_CYCLES
+    for index, op in enumerate(ops):
+        if op[0] not in (OP_WRITE, OP_ENABLE) or not 0x1000 <= op[1] < 0x8000 \
+                or (op[1] - 0x1000) % 0x100 >= 8:
+            continue
+        engine, offset = divmod(op[1] - 0x1000, 0x100)
+        context = 2 * engine + offset // 4
+        if context not in fed:
+            continue
+        if index >= last_enable and op[3] & 1:
+            raise CaseError("%s: context %d gets words and is enabled during the stream" % (case.name, context))
+        if context in refused and op[3] & 1:
+            transfers = sum(1 for later in ops[index + 1:last_enable] if later[0] != OP_WAIT)
+            if op[0] == OP_ENABLE or transfers < needed:
+                raise CaseError("%s: words for refused context %d may arrive before its check settles"
+                                % (case.name, context))
 
 
 def build(case):
@@ -427,8 +507,8 @@ def choose_taps(circuit, count=4):
 
 # Runs
 
-def workload():
-    case = Case("workload", 8)
+def workload(engines):
+    case = Case("workload", 8, engines)
     first, second = circuits.workload_pair()
     sets = (0, 5)
     case.write(chip.CONTROL, 1)
@@ -438,28 +518,28 @@ def workload():
                 case.write(chip.program_address(0, k, switch_set, j), wdf.program_word(g, record))
         case.load_table(None, k, circuit.table)
     case.write(chip.CONTROL, 0)
-    for engine in range(chip.ENGINES):
+    for engine in range(engines):
         for k, circuit in ((0, first), (1, second)):
             case.configure(engine, k, circuit, sets, choose_taps(circuit))
-    for engine in range(chip.ENGINES):
+    for engine in range(engines):
         for k in (0, 1):
             case.enable(engine, k)
-    contexts = list(range(2 * chip.ENGINES))
+    contexts = list(range(2 * engines))
     for context in contexts:
         case.initial_sets[context] = 0
         case.switch(context, 3 + context % 4, 5)
     case.sine_samples(contexts, case.steps + 1, [2.0 + 0.25 * c for c in contexts],
                       [6 + c % 5 for c in contexts], phase=0.3)
     case.wait(2)
-    for engine in range(chip.ENGINES):
+    for engine in range(engines):
         for k in (0, 1):
             case.read(chip.status(engine, k), 0xF00)
     case.flags = FLAG_RUN_ON
     return case
 
 
-def loop():
-    case = Case("loop", 6)
+def loop(engines):
+    case = Case("loop", 6, engines)
     for engine, levels in ((0, 6), (1, 5)):
         circuit = circuits.rc_chain(levels, "chain%d" % levels)
         case.load_context(engine, 0, circuit, (0,), [(circuit.count - 1, 1)])
@@ -476,19 +556,20 @@ def loop():
     return case
 
 
-def mixed():
-    case = Case("mixed", 10)
-    engine = 3
+def mixed(engines):
+    case = Case("mixed", 10, engines)
+    engine = engines - 1
     first, second = circuits.mixed_pair()
     for k, circuit in ((0, first), (1, second)):
         case.load_context(engine, k, circuit, (0, 2), choose_taps(circuit))
         case.load_table(engine, k, circuit.table)
     case.enable(engine, 0)
     case.enable(engine, 1)
-    case.initial_sets = {6: 0, 7: 0}
-    case.switch(6, 4, 2)
-    case.switch(7, 6, 2)
-    case.sine_samples([6, 7], case.steps + 1, [4.0, 3.5], [7, 9], phase=0.5)
+    contexts = (2 * engine, 2 * engine + 1)
+    case.initial_sets = {context: 0 for context in contexts}
+    case.switch(contexts[0], 4, 2)
+    case.switch(contexts[1], 6, 2)
+    case.sine_samples(contexts, case.steps + 1, [4.0, 3.5], [7, 9], phase=0.5)
     case.wait(1)
     case.read(chip.status(engine, 0), 0xF00)
     case.read(chip.status(engine, 1), 0xF00)
@@ -496,13 +577,14 @@ def mixed():
     return case
 
 
-def switch():
+def switch(engines):
     """Every coefficient changes at each event. Changes one cycle before a start
     edge are seen at that edge, one cycle after it at the next step."""
-    case = Case("switch", 10)
+    case = Case("switch", 10, engines)
     circuit = circuits.chopper_ladder()
     sets = (0, 3, 5, 6)
-    users = ((0, 0), (0, 1), (5, 1))
+    users = ((0, 0), (0, 1), (engines - 1, 1))
+    last = 2 * engines - 1
     case.write(chip.CONTROL, 1)
     for k in (0, 1):
         for switch_set in sets:
@@ -514,14 +596,15 @@ def switch():
         case.configure(engine, k, circuit, sets, choose_taps(circuit))
     for engine, k in users:
         case.enable(engine, k)
-    case.initial_sets = {0: 3, 1: 5, 11: 6}
+    case.initial_sets = {0: 3, 1: 5, last: 6}
+    case.fill_unused = True
     schedule = {0: [(1, 159, 5), (4, 1, 6), (6, 159, 0), (8, 1, 3)],
                 1: [(2, 79, 6), (3, 81, 3), (6, 81, 0)],
-                11: [(1, 79, 0), (4, 81, 5), (7, 79, 3)]}
+                last: [(1, 79, 0), (4, 81, 5), (7, 79, 3)]}
     for context, changes in schedule.items():
         for step, offset, switch_set in changes:
             case.switch(context, step, switch_set, offset)
-    case.sine_samples([0, 1, 11], case.steps + 1, [5.0, 4.0, 4.5], [10, 10, 10], phase=0.3)
+    case.sine_samples([0, 1, last], case.steps + 1, [5.0, 4.0, 4.5], [10, 10, 10], phase=0.3)
     for before, after in ((3, 5), (5, 6), (6, 0), (0, 3), (5, 3), (3, 0), (6, 0), (0, 5)):
         unchanged = [j for j, (x, y) in enumerate(zip(circuit.coefficients(before), circuit.coefficients(after)))
                      if x == y]
@@ -530,13 +613,44 @@ def switch():
     case.flags = FLAG_RUN_ON
     case.expected_sets = {0: [3, 3, 5, 5, 5, 6, 6, 0, 0, 3],
                           1: [5, 5, 6, 6, 3, 3, 3, 0, 0, 0],
-                          11: [6, 0, 0, 0, 0, 5, 5, 3, 3, 3]}
+                          last: [6, 0, 0, 0, 0, 5, 5, 3, 3, 3]}
     return case
 
 
-def host():
-    """Host traffic to the memories of an engine running the worst trees, and refused trees."""
-    case = Case("host", 12)
+def refusals():
+    """Illegal trees as (what fails, records, adaptor count), each failing one rule."""
+    leaf = wdf.leaf_child(wdf.RESISTOR)
+    cap = wdf.leaf_child(wdf.CAPACITOR)
+    child = wdf.adaptor_child
+    bushy = circuits.worst_tree((1, 1, 1, 1, 2, 4, 6), circuits.alternate_positions(), 41, "seven")
+    trees = [
+        ("seven levels, 16 adaptors", bushy.records(), 16),
+        ("child index above its parent", [wdf.Record(wdf.SERIES, cap, leaf),
+                                          wdf.Record(wdf.SERIES, child(2), leaf),
+                                          wdf.Record(wdf.PARALLEL, child(0), cap),
+                                          wdf.Record(wdf.SERIES, child(1), leaf)], 4),
+        ("17 adaptors", [], 17),
+        ("an adaptor with two parents", [wdf.Record(wdf.SERIES, cap, leaf),
+                                         wdf.Record(wdf.SERIES, child(0), leaf),
+                                         wdf.Record(wdf.PARALLEL, child(0), child(1))], 3),
+        ("the root its own child", [wdf.Record(wdf.SERIES, cap, leaf),
+                                    wdf.Record(wdf.PARALLEL, child(0), child(1))], 2),
+        ("no adaptors", [], 0),
+        ("an adaptor with no parent", [wdf.Record(wdf.SERIES, cap, leaf),
+                                       wdf.Record(wdf.SERIES, cap, leaf),
+                                       wdf.Record(wdf.PARALLEL, child(1), leaf)], 3),
+        ("seven levels in a chain", circuits.rc_chain(7, "chain7").records(), 7),
+    ]
+    for name, records, count in trees:
+        if wdf.check_tree(records, count) is None:
+            raise CaseError("host: the tree with %s passes the check" % name)
+    return trees
+
+
+def host(engines):
+    """Host traffic to the memories of an engine running the worst trees, and
+    refused trees on the other engines, more of them after a second enable."""
+    case = Case("host", 12, engines)
     engine = 1
     first, second = circuits.workload_pair()
     taps = {0: choose_taps(first), 1: choose_taps(second)}
@@ -544,32 +658,28 @@ def host():
         case.load_context(engine, k, circuit, (0,), taps[k])
         case.load_table(engine, k, circuit.table)
 
-    # refused trees
-    leaf = wdf.leaf_child(wdf.RESISTOR)
-    cap = wdf.leaf_child(wdf.CAPACITOR)
-    chain7 = circuits.rc_chain(7, "chain7")
-    refusals = {
-        (2, 0): (chain7.records(), 7),
-        (2, 1): ([wdf.Record(wdf.SERIES, wdf.adaptor_child(1), leaf), wdf.Record(wdf.PARALLEL, cap, leaf)], 2),
-        (3, 0): ([], 17),
-        (3, 1): ([wdf.Record(wdf.SERIES, cap, leaf), wdf.Record(wdf.SERIES, wdf.adaptor_child(0), leaf),
-                  wdf.Record(wdf.PARALLEL, wdf.adaptor_child(0), wdf.adaptor_child(1))], 3),
-        (4, 0): ([], 0),
-        (4, 1): ([wdf.Record(wdf.SERIES, cap, leaf), wdf.Record(wdf.PARALLEL, cap, leaf)], 2),
-    }
-    for (refused_engine, k), (records, count) in refusals.items():
-        for j, record in enumerate(records):
-            case.write(chip.program_address(refused_engine, k, 0, j), wdf.program_word(wdf.ONE // 2, record))
-        case.write(chip.tree(refused_engine, k), count)
+    # refused trees, a first round enabled for step F
+    others = [(e, k) for e in range(engines) if e != engine for k in (0, 1)]
+    trees = refusals()
+    first_round = dict(zip(others, trees))
+    trees = trees[len(first_round):]
+    legal = circuits.rc_chain(2, "chain2")
+    second_round = {others[0]: ("a legal tree", legal.records(), legal.count)}
+    second_round.update(zip(others[1:], trees))
+    trees = trees[len(others) - 1:] or refusals()[-1:]
+    rounds = [first_round, second_round, {others[0]: trees[0]}]
+    for (refused_engine, k), (_, records, count) in rounds[0].items():
+        case.load_records(refused_engine, k, records, count)
         case.write(chip.root_g(refused_engine, k, 0), wdf.ONE)
         case.write(chip.tap(refused_engine, k, 0), wdf.tap_register(0, 1))
     case.enable(engine, 0)
     case.enable(engine, 1)
-    for refused_engine, k in refusals:
+    for refused_engine, k in rounds[0]:
         case.enable(refused_engine, k)
-    case.initial_sets = {2: 0, 3: 0}
-    case.switch(2, 10, 7)
-    case.sine_samples([2, 3], case.steps + 1, [3.0, 2.5], [8, 11], phase=0.2)
+    running = (2 * engine, 2 * engine + 1)
+    case.initial_sets = {context: 0 for context in running}
+    case.switch(running[0], 10, 7)
+    case.sine_samples(running, case.steps + 1, [3.0, 2.5], [8, 11], phase=0.2)
 
     # running: coefficients of an unused switch set, with records that the engine
     # must ignore because the context is enabled; set 7 is selected at step 10
@@ -582,8 +692,18 @@ def host():
         case.read(chip.program_address(engine, 0, 7, j))
     for k in (0, 1):
         case.read(chip.status(engine, k), 0xF00, 0x400)
-    for refused_engine, k in refusals:
+    for refused_engine, k in rounds[0]:
         case.read(chip.status(refused_engine, k), 0xF00, 0x200)
+
+    # second and third rounds: disable, load other records, enable again
+    for number in (1, 2):
+        for (refused_engine, k), (name, records, count) in rounds[number].items():
+            case.disable(refused_engine, k)
+            case.load_records(refused_engine, k, records, count)
+            case.enable_now(refused_engine, k)
+        case.settle()
+        for (refused_engine, k), (name, _, _) in rounds[number].items():
+            case.read(chip.status(refused_engine, k), 0xF00, 0 if name == "a legal tree" else 0x200)
 
     # running: registers
     case.read(0x0000)
@@ -597,7 +717,7 @@ def host():
         case.read(chip.root_g(engine, k, 0), 0xFFFFFF)
         for t in range(4):
             case.read(chip.tap(engine, k, t), 0x11F)
-    for refused_engine, k in refusals:
+    for refused_engine, k in rounds[0]:
         case.read(chip.root_v(refused_engine, k), 0xFFFFFF, 0)
     case.write(chip.tree(engine, 0), 5)
     case.read(chip.tree(engine, 0), 0x1F, 16)
@@ -626,25 +746,40 @@ def host():
             case.read(chip.table_address(engine, k, segment, 0), 0xFFFFFF)
         case.read_table(engine, k)
 
-    # top registers and errors
+    # top registers, then ERROR for unmapped addresses, an unaligned one, and the
+    # registers and windows of absent engines (so of absent contexts)
     case.write(chip.PROBE_DROPS, 0)
     case.read(chip.PROBE_DROPS, 0xFFFF, 0)
     case.write(chip.CONTROL, 1)
     case.read(chip.CONTROL, 1, 1)
     case.write(chip.CONTROL, 0)
     case.read(chip.CONTROL, 1, 0)
-    for address in (0x0004, 0x001C, 0x0FFC, 0x1080, 0x1600, 0x2000, 0x7FFC, 0xE000, 0x8002):
+    for address in (0x0004, 0x001C, 0x0FFC, 0x1080, chip.register(engines - 1, 0xFC), 0x2000, 0x7FFC, 0x8002):
         case.error(address)
+    for absent in sorted({engines, 7} & set(range(engines, chip.MAX_ENGINES))):
+        for offset in (0x00, 0x14, 0x1C, 0x3C, 0x7C):
+            case.error(chip.register(absent, offset))
+        for offset in (0x000, 0x7FC, 0x800, 0xFFC):
+            case.error(chip.window(absent, offset))
     case.flags = FLAG_RUN_ON
-    case.expected_sets = {2: [0] * 10 + [7, 7]}
+    case.expected_sets = {running[0]: [0] * 10 + [7, 7]}
     return case
 
 
-def sources():
+def sources(engines):
     """Discarded samples, a full buffer holding the stream, and underruns."""
-    case = Case("sources", 8)
+    case = Case("sources", 8, engines)
     rectifier = circuits.rectifier()
     buck = circuits.buck()
+    refused = (engines - 1, 0)
+    refused_context = 2 * refused[0]
+
+    # the refused context is enabled first, so that its check has long settled
+    # when the stream starts
+    case.load_records(*refused, circuits.rc_chain(7, "chain7").records(), 7)
+    case.write(chip.root_g(*refused, 0), wdf.ONE)
+    case.write(chip.tap(*refused, 0), wdf.tap_register(0, 1))
+    case.enable_now(*refused)
     case.load_context(0, 0, rectifier, (0,), choose_taps(rectifier))
     case.load_table(0, 0, rectifier.table)
     case.load_context(1, 1, buck, (0, 7), choose_taps(buck))
@@ -655,20 +790,27 @@ def sources():
     for step in range(2, case.steps, 2):
         case.switch(3, step, 0 if step % 4 == 2 else 7)
 
-    # context 1 is not enabled and 12 to 15 do not exist
+    # three words for the refused context lead the stream, then words for
+    # disabled contexts (1 and the last) and absent ones
+    absent = sorted({c for c in (2 * engines, 2 * engines + 1, 15) if 2 * engines <= c < 16})
+    for volts in (1.5, -1.5, 2.5):
+        case.sample(refused_context, volts)
     case.sample(1, 1.0)
     case.sample(1, -1.0)
-    case.sample(13, 2.0)
-    for _ in range(5):
-        case.sample(3, 5.0)
-    case.sample(12, -2.0)
-    case.sample(15, 0.5)
+    case.sample(2 * engines - 1, 0.75)
+    if absent:
+        case.sample(absent[0], 2.0)
+    for volts in (5.0, 4.0, 5.5, 3.0, 4.5):
+        case.sample(3, volts)
+    for context, volts in zip(absent[1:], (-2.0, 0.5)):
+        case.sample(context, volts)
     case.sample(0, 4.0)
     case.sample(0, 6.0)
 
     case.wait(1)
     case.read(chip.status(0, 0), 0xF00)
     case.read(chip.status(1, 1), 0xF00)
+    case.read(chip.status(*refused), 0xF00, 0x200)
     case.wait(6)
     case.read(chip.status(0, 0), 0xF00)
     case.read(chip.status(1, 1), 0xF00)
@@ -676,8 +818,8 @@ def sources():
     return case
 
 
-def overflow():
-    case = Case("overflow", 10)
+def overflow(engines):
+    case = Case("overflow", 10, engines)
     rectifier = circuits.rectifier()
     case.load_context(0, 0, rectifier, (0,), choose_taps(rectifier))
     case.load_table(0, 0, rectifier.table)
@@ -716,12 +858,14 @@ def write_case(directory, case, ops, result):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--engines", type=int, default=chip.ENGINES,
+                        choices=range(chip.MIN_ENGINES, chip.MAX_ENGINES + 1), metavar="N")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     failures = 0
     for run in RUNS:
-        case = run()
         try:
+            case = run(arguments.engines)
             ops, result = build(case)
             expected = getattr(case, "expected_sets", None)
             if expected:
@@ -730,7 +874,7 @@ def main():
                         raise CaseError("context %d saw sets %s" % (context, result.sets_seen[context]))
             count = write_case(arguments.out, case, ops, result)
         except CaseError as error:
-            print("FAIL %s: %s" % (case.name, error))
+            print("FAIL %s: %s" % (run.__name__, error))
             failures += 1
             continue
         print("ok   %-9s %3d host operations, %3d source words, %4d probe words, %d steps, "
