@@ -309,8 +309,9 @@ A transfer gets a two-cycle ERROR response when
 * it reaches a core register or window (every address but ``ID``) while the
   core is in reset or the clock-crossing bridge has not settled after a
   reset of either domain,
-* it is addressed to the slave in the two ``fabric_clk`` cycles after
-  ``fabric_rst_n`` rises, before the slave's own reset has ended.
+* it is addressed to the slave after ``fabric_rst_n`` rises and before the
+  slave's own reset has ended (the first two ``fabric_clk`` edges, or three
+  when the synchronizer resolves late).
 
 An ERROR response holds ``ahb_hreadyout`` low with ``ahb_hresp`` high for
 one cycle, then high with ``ahb_hresp`` high for one cycle. IDLE and BUSY
@@ -414,8 +415,10 @@ The order between contexts is free. A word is transferred in a cycle in which
 ``probe_valid`` and ``probe_ready`` are both 1. ``probe_valid`` is 0 while
 the core is in reset.
 
-The output holds 16 words. When a word arrives at a full output, the word is
-dropped and ``PROBE_DROPS`` counts it. Every word is either delivered or
+The output holds 16 words. When a word arrives while all 16 places are full,
+the word is dropped and ``PROBE_DROPS`` counts it, even in a cycle in which
+the sink takes a word. A drop in the cycle of a clearing write is counted
+after the clear. Every word is either delivered or
 counted. Nothing before the output can overflow, because the engines produce
 at most ``4E`` words in 80 cycles.
 
@@ -431,21 +434,22 @@ needs its own minimum.
 
 A core reset alone
 
-* disables every context, clears every register of the core domain except
-  the record copies, empties the source buffers, the probe path and the
-  probe output, and restarts the step count at 0,
+* disables every context, returns every register of the address map to its
+  reset value except the record copies, empties the source buffers, the
+  probe path and the probe output, and restarts the step count at 0,
 * keeps the contents of every memory,
 * clears both halves of the bridge. A transfer that is waiting on the bridge
   when the core reset asserts ends with ERROR as soon as the fabric domain
-  sees the reset, within 3 ``fabric_clk`` cycles. No request is replayed
-  after the reset.
+  sees the reset: the ERROR response begins within 3 ``fabric_clk`` edges
+  of the assertion and ends within 5. No request is replayed after the
+  reset.
 
 A fabric reset alone
 
 * clears the slave and both halves of the bridge,
-* leaves the engines running and every core register unchanged. A write that
-  had crossed to the core before the reset may or may not take effect; this
-  order is free.
+* leaves the engines running and every core register unchanged. A write
+  whose data phase ended before the reset asserted may or may not take
+  effect; this order is free.
 
 After either reset ends, transfers to core resources get ERROR until the
 bridge has settled, at most 8 ``fabric_clk`` cycles after both domains are

@@ -1,0 +1,27 @@
+# Bulawayo-WDF sign-off configuration: what follows the implementation
+include = "signoff/bulawayo_wdf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/bulawayo_wdf.v"
+def = "build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def"
+gds = "build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.gds"
+
+# the kit's memories, one of each per engine
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bulawayo_wdf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bulawayo_wdf_shift.sdc"]
