@@ -25,3 +25,18 @@ sdc = ["constraints/bulawayo_wdf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bulawayo_wdf_shift.sdc"]
+
+# Scan ports in the functional mode: the chains are stitched in the layout,
+# and the functional constraints time each port against its chain's clock at
+# a quarter of the period (chain 15 on fabric_clk, the others on core_clk).
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.56]
+output_ns = [0.0, 1.56]
