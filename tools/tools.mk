@@ -1,0 +1,62 @@
+# Tool names and command lines, included by the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+ENGINES ?= 3
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/bulawayo_wdf_func.sdc
+SYNTH_DIR ?= build/synth
+EQ_DIR ?= build/eqcheck
+
+STDCELL_SLOW_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_SLOW_LIBS ?= $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: synth synth-engines eqcheck
+
+# synthesis
+
+synth: $(SYNTH_DIR)/bulawayo_wdf.v
+
+# The engine count is kept in a file that changes only with its value, so that
+# a new count rebuilds the netlist and an unchanged one does not.
+synth-engines:
+	@mkdir -p $(SYNTH_DIR)
+	@echo $(ENGINES) | cmp -s - $(SYNTH_DIR)/engines || echo $(ENGINES) > $(SYNTH_DIR)/engines
+
+$(SYNTH_DIR)/engines: synth-engines
+
+# An SDC command that fails is only a warning in the log, so the run record is
+# written, which turns it into a failed run.
+$(SYNTH_DIR)/bulawayo_wdf.v: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/engines
+	rm -rf $(SYNTH_DIR)/stages
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(ENGINES) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-04[012]" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+# equivalence of the synthesized netlist with the RTL
+
+# eqcheck refuses inputs in its own folder, so they are copied one folder below.
+eqcheck: $(SYNTH_DIR)/bulawayo_wdf.v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top bulawayo_wdf -G ENGINES=$(ENGINES) $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) \
+		> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_DIR)/bulawayo_wdf.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \
+		tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/eqcheck.log
