@@ -9,7 +9,7 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-ENGINES ?= 6
+ENGINES ?= 3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/bulawayo_wdf.toml
 
@@ -41,3 +41,14 @@ signoff:
 
 ci:
 	$(PYTHON) scripts/ci.py
+
+# README picture, from the latest placed or routed DEF
+PICTURE_DEF ?= $(PNR_RESULTS)/3_place.def
+
+.PHONY: picture
+picture:
+	mkdir -p build/picture
+	LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=build/picture/layout.png LAYOUT_LEFS="$(PNR_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init -threads 4 scripts/layout_picture.tcl \
+	  > build/picture/layout.log 2>&1
+	pngquant --force --quality 40-80 --speed 1 --output doc/layout.png build/picture/layout.png

@@ -32,6 +32,7 @@ module probe_out (
   logic [3:0]             count_q;
   logic                   valid_q;
   logic [63:0]            data_q;
+  logic [63:0]            head;
   logic [15:0]            drops_q;
   logic                   push;
   logic                   drop;
@@ -73,9 +74,20 @@ module probe_out (
     end
   end
 
+  // The store has 15 entries, so the head is picked by a loop rather than an
+  // index that a 4-bit pointer could take past the end.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer_q == 4'(i)) begin
+        head = store_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      data_q <= store_q[read_pointer_q];
+      data_q <= head;
     end
   end
 
