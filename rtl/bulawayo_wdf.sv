@@ -203,6 +203,7 @@ module bulawayo_wdf #(
     .answer_rdata      (answer_rdata),
     .core_clk          (core_clk),
     .core_rst_n        (shared_rst_n),
+    .core_pin_rst_n    (core_rst_n),
     .step_number       (step_number),
     .probe_drops       (probe_drops),
     .probe_drops_clear (probe_drops_clear),

@@ -21,6 +21,7 @@ module cfg_bridge #(
   // core side
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               core_pin_rst_n,
   input  logic [15:0]        step_number,
   input  logic [15:0]        probe_drops,
   output logic               probe_drops_clear,
@@ -46,6 +47,7 @@ module cfg_bridge #(
   cfg_bridge_fabric u_fabric (
     .clk            (fabric_clk),
     .rst_n          (fabric_rst_n),
+    .core_pin_rst_n (core_pin_rst_n),
     .accept         (accept),
     .accept_write   (accept_write),
     .accept_address (accept_address),

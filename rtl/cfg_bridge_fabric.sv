@@ -7,6 +7,7 @@
 module cfg_bridge_fabric (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_pin_rst_n,  // core reset pin, for the open flag's synchronizer
 
   // from the slave
   input  logic        accept,          // address phase of a core access
@@ -41,9 +42,17 @@ module cfg_bridge_fabric (
     .q     (answer_seen)
   );
 
+  // The core reset pin also clears the open flag's synchronizer, so that an
+  // access waiting at a core reset is aborted at once rather than two fabric
+  // edges later. The core holds core_open low until long after its reset
+  // ends, so the synchronizer's input equals its reset value at release.
+  logic open_sync_rst_n;
+
+  assign open_sync_rst_n = rst_n & core_pin_rst_n;
+
   sync_bit u_core_open_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (open_sync_rst_n),
     .d     (core_open),
     .q     (core_open_seen)
   );
