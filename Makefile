@@ -18,6 +18,7 @@ SIGNOFF_CONFIG = signoff/bulawayo_wdf.toml
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
+include tools/sim.mk
 include flow/flow.mk
 
 .PHONY: help ci signoff-lock signoff-function signoff-early signoff

@@ -1,4 +1,4 @@
-# Testbench runs in Verilator (bench) and in the project simulator (bench-poppy)
+# Testbench runs in Verilator; the project simulator's target is in tools/sim.mk
 
 PDK_ROOT ?= /opt/pdk
 TB_BUILD ?= build/tb
@@ -29,12 +29,11 @@ TB_PROGRAM := $(TB_BUILD)/verilator/bench
 
 # reset_both starts from random register and memory contents
 TB_RANDOM_verilator := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
-TB_RANDOM_poppy := --two-state=random:$(TB_SEED) --two-state-module bulawayo_wdf
 
 # last line of a run's log, the simulator's own closing lines left out
 TB_VERDICT = grep -v -e '^- ' -e '^FIGURE ' -e '^$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build
 
 bench-build: $(TB_PROGRAM)
 
@@ -57,18 +56,4 @@ bench: $(TB_PROGRAM)
 	  if $(call TB_VERDICT,$$log); then echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; failed="$$failed $$run"; fi; \
 	done; \
 	grep -h '^FIGURE ' $(TB_BUILD)/run.*.log; \
-	test -z "$$failed"
-
-bench-poppy: $(TB_SOURCES)
-	@mkdir -p $(TB_BUILD)/poppy
-	@printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(TB_SOURCES) $(TB_CELLS) > $(TB_BUILD)/poppy/files.f
-	@failed=""; \
-	for run in $(TB_RUNS); do \
-	  extra=""; \
-	  if [ $$run = reset_both ]; then extra="$(TB_RANDOM_poppy)"; fi; \
-	  log=$(TB_BUILD)/poppy/run.$$run.log; \
-	  poppy sim -f $(TB_BUILD)/poppy/files.f --top $(TB_TOP) --seed $(TB_SEED) --cache $(TB_BUILD)/poppy/cache \
-	    $$extra +test=$$run +seed=$(TB_SEED) +period_ns=6.25 > $$log 2>&1; \
-	  if $(call TB_VERDICT,$$log); then echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; failed="$$failed $$run"; fi; \
-	done; \
 	test -z "$$failed"
