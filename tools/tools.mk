@@ -22,7 +22,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth synth-engines eqcheck
+.PHONY: synth synth-engines equiv
 
 # synthesis
 
@@ -48,7 +48,7 @@ $(SYNTH_DIR)/bulawayo_wdf.v: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DI
 # equivalence of the synthesized netlist with the RTL
 
 # eqcheck refuses inputs in its own folder, so they are copied one folder below.
-eqcheck: $(SYNTH_DIR)/bulawayo_wdf.v
+equiv: $(SYNTH_DIR)/bulawayo_wdf.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top bulawayo_wdf -G ENGINES=$(ENGINES) $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
