@@ -79,7 +79,7 @@
       "+test=overflow +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_fabric +seed=1",
-      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=1 +verilator+rand+reset+2",
       "+test=bridge_core +seed=1",
       "+test=bridge_fabric +seed=1"
     ]

@@ -1,4 +1,4 @@
-// Address map, access rules and helpers shared by the testbench modules
+// Address map, access rules and small functions common to the testbench modules
 
 `timescale 1ns/1ps
 
