@@ -32,7 +32,7 @@ signoff-lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out build/signoff/early

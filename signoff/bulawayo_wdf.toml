@@ -40,3 +40,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 1.56]
 output_ns = [0.0, 1.56]
+
+# Scan is stitched in the layout. The RTL declares the scan ports, ties
+# scan_out low and drives the clock gates' test enables from scan_en.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the functional mode holds scan_en and test_mode at 0"

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Continuous integration steps, run by `make ci` from the project root."""
+
+import os
+import subprocess
+import sys
+import time
+
+ENGINES = os.environ.get("ENGINES", "3")
+
+# Each step is a name and a command. A later step that needs an earlier one's
+# output is skipped, and counted as failed, when that one failed.
+STEPS = [
+    ("model", "make model", []),
+    ("signoff-function", "make signoff-function", []),
+    ("synthesis", f"make synth ENGINES={ENGINES}", []),
+    ("placement", f"make place ENGINES={ENGINES}", ["synthesis"]),
+    ("signoff-early", f"make signoff-early ENGINES={ENGINES}", ["placement"]),
+]
+
+
+def main():
+    os.makedirs("build/ci", exist_ok=True)
+    passed = []
+    failed = []
+    for name, command, needs in STEPS:
+        missing = [need for need in needs if need not in passed]
+        if missing:
+            print(f"FAIL {name}: not run, needs {', '.join(missing)}", flush=True)
+            failed.append(name)
+            continue
+        log = f"build/ci/{name}.log"
+        start = time.time()
+        with open(log, "w") as out:
+            result = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT)
+        minutes = (time.time() - start) / 60
+        if result.returncode == 0:
+            print(f"PASS {name} ({minutes:.1f} min)", flush=True)
+            passed.append(name)
+        else:
+            print(f"FAIL {name} ({minutes:.1f} min), exit {result.returncode}; last lines of {log}:", flush=True)
+            with open(log) as text:
+                for line in text.readlines()[-25:]:
+                    print("    " + line.rstrip())
+            failed.append(name)
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
