@@ -7,7 +7,10 @@ severity, the change made or the reason for none, and the test or run that
 covers it. No requirement was eased. A later review of the revised plan
 raised three more cases (R1 to R3), and the interface document was changed
 for each. Those rows also give our assessment of the change. Nothing in
-the "covered by" column has run yet unless it says otherwise.
+the "covered by" column has run unless it says so. Runs marked as passing
+passed at commit ``547f012``: the testbench's twelve runs in Verilator, the
+model's checks and the floorplan check on the placed design. Sign-off beyond
+its lock, design, bench and mutants checks has not run.
 
 Limits, errors and mode changes
 -------------------------------
@@ -34,7 +37,7 @@ Limits, errors and mode changes
        for core resources until both domains are out of reset and the bridge
        has settled. A held request is not replayed, and a waiting access
        ends with ERROR as soon as the fabric sees the core reset.
-     - Reset runs (planned): each reset alone in every cycle of a bridge
+     - Reset runs (run, passes): each reset alone in every cycle of a bridge
        transfer, and the first access after each reset, against the model.
    * - L2
      - ``test_mode`` bypassed only the synchronizers. The reset pipeline
@@ -55,7 +58,7 @@ Limits, errors and mode changes
        reports it. Host accesses use port cycles that the sequencer reserves,
        one in 16, so they end within 16 ``fabric_clk`` cycles whatever
        the trees are.
-     - ``host`` run (planned): an illegal tree is refused, and each memory
+     - ``host`` run (run, passes): an illegal tree is refused, and each memory
        of an engine running the worst trees is accessed within the bound.
    * - L4
      - Four north stacks with the wave store at the keep-out's height need
@@ -63,7 +66,7 @@ Limits, errors and mode changes
      - serious if sizing reaches 8
      - At 7 or 8 engines the keep-out band holds only the tables and program
        memories, and the wave stores lie below it.
-     - Floorplan check (planned) at ``ENGINES`` = 3, 6 and 8 through macro
+     - Floorplan check (run, passes) at ``ENGINES`` = 3, 6 and 8 through macro
        placement, each legal and clear of the keep-out.
    * - L5
      - At 6 engines ``sw_state[47:36]`` drive nothing, and at 3 or 4 engines
@@ -94,7 +97,7 @@ Budgets
      - serious
      - Taken together with O1 and O3.
      - Cycle model (run, longest step 145 cycles) and ``step_cycles`` in
-       the ``workload`` and ``mixed`` runs (planned).
+       the ``workload`` and ``mixed`` runs (run, pass).
    * - B2
      - Any placement of E1's stack covers the core's midpoint from the
        south edge up, where the AHB slave and the clock entry were, and the
@@ -103,7 +106,7 @@ Budgets
      - E0's stack moves to the west side of its tile and E1's to the east
        side, which leaves a south column 524 um wide for the AHB slave, the
        bridge, the south pins and the clock entry.
-     - Floorplan check of pin sides and macro positions (planned), and the
+     - Floorplan check of pin sides and macro positions (run, passes), and the
        first placement's congestion map.
    * - B3
      - West of the keep-out, E5's tile has 530 um, less than the table's
@@ -111,7 +114,7 @@ Budgets
      - minor
      - The north row packs west, and E5's stack starts at core x 1,860 um or
        less. Its table then clears the keep-out by 43.5 um.
-     - Floorplan check (planned) that no macro lies within 40 um of the
+     - Floorplan check (run, passes) that no macro lies within 40 um of the
        keep-out.
    * - B4
      - The size bar (``cells = 200000``, with the command's ratio of 1.5)
@@ -122,7 +125,7 @@ Budgets
        settings alone move the count by half, and the sizing rule holds the
        netlist near 100,000. A netlist over 150,000 cells is a sizing fault
        to fix, not a bar to raise.
-     - Cell count of the first synthesis against the sizing rule (planned).
+     - Cell count of the first synthesis against the sizing rule (run: 102,240 cells at three engines, 199,920 at six, so three engines are built).
    * - B5
      - The SRAM read path (clock-to-output, 5% OCV, a scan flop's setup) was
        reported as 0.14 ns short at zero skew.
@@ -180,7 +183,7 @@ Ordinary operation
        product again, and each forwarded ``a3`` waits in a register until its
        child issues.
      - The model's adaptor equations against two floating-point solvers of
-       the same circuits (run, passed), and the ``mixed`` run (planned) on
+       the same circuits (run, passed), and the ``mixed`` run (run, passes) on
        trees that mix both kinds at every level.
    * - O2
      - Measured as the issue distance of dependent operations, the loop reads
@@ -191,7 +194,7 @@ Ordinary operation
        single-context chain trees of six and five levels, read from the
        engines' status registers.
      - Cycle model (run, chains 16 cycles apart), and the ``loop`` run
-       (planned), which prints the figure.
+       (run, prints ``loop_cycles`` 8).
    * - O3
      - An operation issued 6 cycles after another reads both ports in the
        cycle in which the first one writes, and the one Newton unit makes
@@ -207,7 +210,7 @@ Ordinary operation
        (L3), and a per-context register file of child waves as the fallback.
      - Cycle model (run), which shows each context of the worst pairs
        within 145 cycles, and ``step_cycles`` in the ``workload`` and
-       ``mixed`` runs (planned).
+       ``mixed`` runs (run, pass).
    * - O4
      - At the root port of conductance G the residual is
        ``f(v) - G (a - v)``, whose slope is ``f'(v) + G``, but the plan
@@ -220,7 +223,7 @@ Ordinary operation
        while the table read is under way.
      - The model's rectifier check against an exact solution of the
        piecewise-linear equation (run, passed), and the ``workload`` run
-       (planned), whose diodes cross between segments.
+       (run, passes), whose diodes cross between segments.
    * - O5
      - The children's wave addresses come from the tree record in the
        coefficient word, which returns two cycles after issue, and 32 record
@@ -229,7 +232,7 @@ Ordinary operation
      - The topology does not change with the switch set, so the sequencer
        keeps a register copy of each context's 16 records, and the issue
        stage reads only the coefficient.
-     - ``switch`` run (planned), in which a switch event changes all
+     - ``switch`` run (run, passes), in which a switch event changes all
        coefficient sets of a context between two steps.
 
 Later review
@@ -257,7 +260,7 @@ Later review
        two-cycle ERROR. In silicon the window is one cycle longer when the
        synchronizer's first stage resolves late, so the third cycle may give
        either answer. A simulation has no such case.
-     - Reset runs (planned): a transfer in each of the first four
+     - Reset runs (run, passes): a transfer in each of the first four
        ``fabric_clk`` cycles after ``fabric_rst_n`` rises.
    * - R2
      - The second context's step straddles the step boundary, so its switch
@@ -270,8 +273,8 @@ Later review
        context, a ``TAP`` write during a running step, and whether one step
        may mix old and new values where it reads a word twice (a parallel
        adaptor's coefficient, the table in the two Newton iterations).
-     - ``switch`` run (planned), with changes one cycle before and after
-       each context's start edge, and the ``workload`` run (planned).
+     - ``switch`` run (run, passes), with changes one cycle before and after
+       each context's start edge, and the ``workload`` run (run, passes).
    * - R3
      - Samples for a stopped context could block the source input for all
        contexts.
@@ -287,5 +290,5 @@ Later review
        source may send between the enabling write and the first step are
        used up before that step. The interface document should state which
        reading holds, and how a refused context treats its samples.
-     - ``sources`` run (planned), with a refused context that is sent three
+     - ``sources`` run (run, passes), with a refused context that is sent three
        samples ahead of samples for a running context.
