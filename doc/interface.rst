@@ -440,9 +440,10 @@ A core reset alone
 * keeps the contents of every memory,
 * clears both halves of the bridge. A transfer that is waiting on the bridge
   when the core reset asserts ends with ERROR as soon as the fabric domain
-  sees the reset: the core reset pin clears the fabric's view of the core
-  at once, and the two-cycle ERROR response ends within 3 ``fabric_clk``
-  edges of the assertion. No request is replayed after the reset.
+  sees the reset: the core reset pin clears the fabric's view of the core at
+  once, and the two-cycle ERROR response ends within 3 ``fabric_clk`` edges
+  of the assertion, even if the core's answer was already crossing. No
+  request is replayed after the reset.
 
 A fabric reset alone
 

@@ -7,7 +7,7 @@
 module cfg_bridge_fabric (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_pin_rst_n,  // core reset pin, for the open flag's synchronizer
+  input  logic        core_pin_rst_n,  // core reset pin, to abort at once
 
   // from the slave
   input  logic        accept,          // address phase of a core access
@@ -42,20 +42,29 @@ module cfg_bridge_fabric (
     .q     (answer_seen)
   );
 
-  // The core reset pin also clears the open flag's synchronizer, so that an
-  // access waiting at a core reset is aborted at once rather than two fabric
-  // edges later. The core holds core_open low until long after its reset
-  // ends, so the synchronizer's input equals its reset value at release.
-  logic open_sync_rst_n;
-
-  assign open_sync_rst_n = rst_n & core_pin_rst_n;
-
   sync_bit u_core_open_sync (
     .clk   (clk),
-    .rst_n (open_sync_rst_n),
+    .rst_n (rst_n),
     .d     (core_open),
     .q     (core_open_seen)
   );
+
+  // The core reset pin clears core_alive_q at once, so that an access still
+  // waiting when the core reset asserts ends with ERROR even if the core's
+  // answer is already in the synchronizer. Its input is the synchronized open
+  // flag, which is low when the pin releases, so the release is safe.
+  logic core_alive_q;
+  logic core_up;
+
+  always_ff @(posedge clk or negedge core_pin_rst_n) begin
+    if (!core_pin_rst_n) begin
+      core_alive_q <= 1'b0;
+    end else begin
+      core_alive_q <= core_open_seen;
+    end
+  end
+
+  assign core_up = core_open_seen && core_alive_q;
 
   // The request toggle and the open flag share one reset and sit side by
   // side, so that a fabric reset changes both at once and the core sees the
@@ -96,10 +105,10 @@ module cfg_bridge_fabric (
     end
   end
 
-  assign link_up    = open_q && core_open_seen;
+  assign link_up    = open_q && core_up;
   assign link_ready = link_up && !pending_q && answer_seen == request_q;
-  assign answer     = pending_q && core_open_seen && answer_seen == request_q;
-  assign abort      = pending_q && !core_open_seen;
+  assign answer     = pending_q && core_up && answer_seen == request_q;
+  assign abort      = pending_q && !core_up;
 
   assign request_toggle = request_q;
   assign fabric_open    = open_q;
