@@ -1143,6 +1143,99 @@ module bulawayo_wdf_tb;
     try_tree("two adaptors", 0, 2, trees, 1'b0);
   endtask
 
+  // A legal run, then a root record that breaks the check and an enabling
+  // write whose START_STEP comes due a few cycles after the write. The
+  // context must be refused and send no word, however early the start edge
+  // falls. The tree has 16 adaptors, so the check has the most to read, and
+  // the enabling writes go one engine at a time so that each is timed.
+  task automatic check_late_refusal();
+    logic [11:0] tree [16];
+    logic [11:0] root_legal;
+    logic [11:0] root_illegal;
+    logic [31:0] data;
+    longint      step;
+    int          words_before;
+
+    for (int j = 0; j < 8; j++) begin
+      tree[j] = {child_leaf(LEAF_SOURCE), child_leaf(LEAF_CAPACITOR)};
+    end
+    for (int j = 8; j < 15; j++) begin
+      tree[j] = {child_adaptor(2 * (j - 8)), child_adaptor(2 * (j - 8) + 1)};
+    end
+    root_legal = {child_adaptor(14), child_leaf(LEAF_INDUCTOR)};
+    root_illegal = {child_adaptor(14), child_adaptor(15)};
+    arm_watchdog(1_500_000.0);
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int j = 0; j < 15; j++) begin
+      ahb_write(program_addr(0, 0, 0, j), {18'h08000, 1'b0, tree[j], 1'b0});
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    for (int e = 0; e < engines; e++) begin
+      ahb_write(tree_addr(e, 0), 32'd16);
+    end
+
+    for (int lead = 2; lead <= 122; lead += 4) begin
+      ahb_write(ADDR_CONTROL, 32'h1);
+      ahb_write(program_addr(0, 0, 0, 15), {18'h08000, 1'b1, root_legal, 1'b0});
+      ahb_write(ADDR_CONTROL, 32'h0);
+      for (int e = 0; e < engines; e++) begin
+        for (int t = 0; t < 4; t++) begin
+          ahb_write(tap_addr(e, 0, t), 32'h0);
+        end
+      end
+      bus_drain();
+      step = step_at(core_edge) + 2;
+      for (int e = 0; e < engines; e++) begin
+        ahb_write(ctrl_addr(e, 0), {16'(step), 16'h0001});
+      end
+      bus_drain();
+      wait_edge(step_edge(step) + 1);
+      for (int e = 0; e < engines; e++) begin
+        ahb_expect(status_addr(e, 0), 32'h400, 32'h600);
+        ahb_write(ctrl_addr(e, 0), 32'h0);
+      end
+      bus_drain();
+      wait_edge(core_edge + 2 * STEP_CYCLES);
+
+      ahb_write(ADDR_CONTROL, 32'h1);
+      ahb_write(program_addr(0, 0, 0, 15), {18'h08000, 1'b1, root_illegal, 1'b0});
+      ahb_write(ADDR_CONTROL, 32'h0);
+      for (int e = 0; e < engines; e++) begin
+        ahb_write(tap_addr(e, 0, 0), 32'h100);
+        ahb_write(tap_addr(e, 0, 1), 32'h10f);
+      end
+      bus_drain();
+      words_before = u_sink.received;
+      for (int e = 0; e < engines; e++) begin
+        step = step_at(core_edge) + 1;
+        wait_edge(step_edge(step) - longint'(lead));
+        ahb_write(ctrl_addr(e, 0), {16'(step), 16'h0001});
+        bus_drain();
+        wait_edge(step_edge(step) + 1);
+      end
+      wait_edge(core_edge + STEP_CYCLES + 100);
+      for (int e = 0; e < engines; e++) begin
+        ahb_read_okay(status_addr(e, 0), data);
+        if (!data[STATUS_REFUSED] || data[STATUS_RUNNING]) begin
+          complain($sformatf("re-enable %0d cycles before a start: context %0d has STATUS 0x%08h, not refused",
+                             lead, 2 * e, data));
+        end
+        ahb_write(ctrl_addr(e, 0), 32'h0);
+      end
+      bus_drain();
+      if (u_sink.received != words_before) begin
+        complain($sformatf("re-enable %0d cycles before a start: %0d probe words from refused contexts", lead,
+                           u_sink.received - words_before));
+      end
+      wait_edge(core_edge + 2 * STEP_CYCLES);
+    end
+    for (int e = 0; e < engines; e++) begin
+      ahb_write(tap_addr(e, 0, 0), 32'h0);
+      ahb_write(tap_addr(e, 0, 1), 32'h0);
+    end
+    bus_drain();
+  endtask
+
   task automatic run_case(string name);
     int          steps;
     logic [31:0] flags;
@@ -1227,6 +1320,16 @@ module bulawayo_wdf_tb;
     check_status(longest, lengths, status);
     $display("FIGURE step_cycles %0d", longest);
 
+    // every engine runs the same two trees
+    if (name == "workload") begin
+      for (int c = 2; c < contexts; c++) begin
+        if (lengths[c] != lengths[c % 2]) begin
+          complain($sformatf("context %0d: LONGEST %0d, context %0d of the same tree %0d", c, lengths[c], c % 2,
+                             lengths[c % 2]));
+        end
+      end
+    end
+
     // loop figure from the two chain trees that params.hex names
     if (flags[2]) begin
       six = int'(param_lines[2]);
@@ -1270,6 +1373,7 @@ module bulawayo_wdf_tb;
     if (name == "host") begin
       check_registers();
       check_refusals();
+      check_late_refusal();
     end
     bus_drain();
   endtask
