@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -53,8 +53,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_hook.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Routing took up to 0.15 ns off the hold slack that repair left at the fast
+# corner, mostly on short scan hops into SCD.
+export HOLD_SLACK_MARGIN = 0.2
 
 # The cells' fanout limit of 8 binds the tree's leaves too. The buffer distance
 # is left to the tree builder: a fixed 100 um gave a tree of 28 to 40 levels,
@@ -63,3 +66,7 @@ export CTS_CLUSTER_SIZE = 8
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hook.tcl
+
+# Fill without decap cells, which break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -22,6 +22,11 @@ PNR_HOME = $(abspath $(PNR_DIR))
 FLOORPLAN_DIR = $(PNR_HOME)/$(PNR_VARIANT)/floorplan
 PNR_RESULTS = $(PNR_HOME)/results/ihp-sg13g2/bulawayo_wdf/$(PNR_VARIANT)
 PNR_REPORTS = $(PNR_HOME)/reports/ihp-sg13g2/bulawayo_wdf/$(PNR_VARIANT)
+PNR_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*P_256x[34][28]_c2_bm_bist
+PNR_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(wildcard $(addsuffix _slow_1p08V_125C.lib,$(PNR_SRAM_LIBS)))
+PNR_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(wildcard $(addsuffix _fast_1p32V_m55C.lib,$(PNR_SRAM_LIBS)))
 PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*P_256x[34][28]_c2_bm_bist.lef)
@@ -37,10 +42,18 @@ FLOORPLAN_ARGS = --engines $(ENGINES) --out $(FLOORPLAN_DIR) --netlist $(PNR_NET
   $(if $(FLOORPLAN_CELL_AREA),--cell-area-mm2 $(FLOORPLAN_CELL_AREA)) \
   $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE))
 
+# Clock report of a stage at one corner: $(call clock_report,STAGE,CORNER,LIBS,PARASITICS).
+# At the slow corner it fails where an SRAM clock leads its capture registers
+# by less than the read path budget's 0.3 ns.
+clock_report = LAYOUT_ODB=$(PNR_RESULTS)/$(1).odb LAYOUT_SDC=$(abspath $(PNR_SDC)) \
+  LAYOUT_CORNER=$(2) LAYOUT_LIBS="$(3)" LAYOUT_PARASITICS=$(4) $(if $(filter slow,$(2)),LAYOUT_MIN_LEAD=0.3) \
+  LAYOUT_REPORT=$(PNR_REPORTS)/$(1)_clocks_$(2).rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/clock_report.tcl > $(PNR_REPORTS)/$(1)_clocks_$(2).log
+
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) \
   --floorplan $(FLOORPLAN_DIR)/floorplan.json $(foreach f,$(PNR_LEFS),--lef $(f))
 
-.PHONY: floorplan place route-trial pnr-inputs
+.PHONY: floorplan place cts route final clock-report route-trial pnr-inputs
 
 # Outline, macro sites and pin regions, then the netlist and constraints as
 # the flow's synthesis results
@@ -70,6 +83,48 @@ place: floorplan
 	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/3_place_image.log 2>&1
 	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/3_place.def
+
+# Later stages start from the saved result of the one before.
+cts:
+	test -f $(PNR_RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) cts
+	$(call clock_report,4_cts,slow,$(PNR_SLOW_LIBS),placement)
+	$(call clock_report,4_cts,fast,$(PNR_FAST_LIBS),placement)
+
+# Global route with its timing, then detailed route, antennas and fill
+route:
+	test -f $(PNR_RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) grt
+	$(ORFS) route
+	$(call clock_report,5_route,slow,$(PNR_SLOW_LIBS),extract)
+	$(call clock_report,5_route,fast,$(PNR_FAST_LIBS),extract)
+
+# Final database, DEF, GDS and picture
+final:
+	test -f $(PNR_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SPEF=$(PNR_RESULTS)/6_final.spef \
+	  LAYOUT_SDC=$(abspath $(PNR_SDC)) LAYOUT_SLOW_LIBS="$(PNR_SLOW_LIBS)" LAYOUT_FAST_LIBS="$(PNR_FAST_LIBS)" \
+	  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_paths.rpt \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/final_report.tcl > $(PNR_REPORTS)/6_final_paths.log
+	$(call clock_report,6_final,slow,$(PNR_SLOW_LIBS),extract)
+	$(call clock_report,6_final,fast,$(PNR_FAST_LIBS),extract)
+	LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/6_final_def.log
+	LAYOUT_DEF=$(PNR_RESULTS)/6_final.def LAYOUT_IMAGE=$(PNR_REPORTS)/6_final.png LAYOUT_VIEW=cells \
+	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/6_final_image.log 2>&1
+	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def
+
+# Clock report of any saved stage, such as PNR_STAGE=5_route PNR_PARASITICS=extract
+PNR_STAGE ?= 4_cts
+PNR_PARASITICS ?= placement
+clock-report:
+	$(call clock_report,$(PNR_STAGE),slow,$(PNR_SLOW_LIBS),$(PNR_PARASITICS))
+	$(call clock_report,$(PNR_STAGE),fast,$(PNR_FAST_LIBS),$(PNR_PARASITICS))
 
 # A first clock tree and global route on the last placement, for congestion
 route-trial:

@@ -78,6 +78,15 @@ proc output_net {flop block} {
   return $net
 }
 
+proc place_at_port {inst port block} {
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc stitch_chain {index flops block buffer_master} {
   # Scan input, or the port buffer behind it
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -86,10 +95,23 @@ proc stitch_chain {index flops block buffer_master} {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $port connect $net
   }
+  set buffered 0
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_1" && [$iterm isInputSignal]} {
       set net [[[$iterm getInst] findITerm X] getNet]
+      set buffered 1
     }
+  }
+
+  # Port buffering skipped the inputs that the netlist left unread, and
+  # every port that switches needs a buffer.
+  if {!$buffered} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    set buffered_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    place_at_port $buffer $port $block
+    set net $buffered_net
   }
 
   foreach flop $flops {
@@ -112,12 +134,7 @@ proc stitch_chain {index flops block buffer_master} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_at_port $buffer $port $block
 }
 
 # Core chains, with no chain ending on a synchronizer's first stage

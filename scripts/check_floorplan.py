@@ -31,6 +31,9 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SCAN_CHAINS = 16
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SYNCHRONIZER_FIRST = re.compile(r"_sync\.stage1_q")
+# Read capture registers stand in a band along their macro's pin edge
+CAPTURE_REGISTER = re.compile(r"^(.*u_sram[./])(a_|b_)?rdata\\?\[")
+CAPTURE_DISTANCE = 20.0
 
 
 def trace_chains(layout):
@@ -406,6 +409,25 @@ def run(args):
     report.check("macro_clearance", nearest >= KEEPOUT_CLEARANCE and not outside and not crossing,
                  f"nearest macro {nearest:.1f} um from the keep-out (at least {KEEPOUT_CLEARANCE:.0f}), "
                  f"{len(outside)} outside the core, {len(crossing)} overlaps")
+
+    if placed_stage:
+        by_prefix = {m["name"][:-len("u_macro")]: m for m in macros if m["location"]}
+        captures = [(c, CAPTURE_REGISTER.match(c["name"])) for c in layout.components
+                    if SCAN_FLOP.match(c["master"])]
+        captures = [(c, by_prefix.get(match.group(1))) for c, match in captures if match]
+        far = []
+        for flop, macro in captures:
+            if macro is None or flop["location"] is None:
+                far.append(f"{flop['name']} has no placed macro")
+                continue
+            box, macro_box = component_box(flop, cells), component_box(macro, cells)
+            pin_side = box[3] <= macro_box[1] + 0.01 if macro["orient"] == "N" else box[1] >= macro_box[3] - 0.01
+            if not pin_side or gap(box, macro_box) > CAPTURE_DISTANCE:
+                far.append(f"{flop['name']} is {gap(box, macro_box):.1f} um from its macro"
+                           + ("" if pin_side else ", off its pin edge"))
+        report.check("capture_registers", captures and not far,
+                     f"{len(captures) - len(far)} of {len(captures)} read capture registers within "
+                     f"{CAPTURE_DISTANCE:.0f} um of their macro's pin edge" + (f"; {far[0]}" if far else ""))
 
     # Routing layers in the settings and in the layout
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")

@@ -1,0 +1,19 @@
+# Timing of the final layout at both corners, from its extracted parasitics
+
+define_corners slow fast
+foreach lib $::env(LAYOUT_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(LAYOUT_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LAYOUT_SPEF)
+}
+
+set stage_report_file $::env(LAYOUT_REPORT)
+source [file dirname [info script]]/stage_report.tcl

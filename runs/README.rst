@@ -1,0 +1,43 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow that decided something. Setup WNS and
+TNS are at the slow corner, hold WNS at the fast corner, all in ns, from the
+flow's own timing. Clocks are ideal at placement, and the final stage is
+timed on the flow's extraction. Overflow counts gcell edges over their real
+capacity after global routing, with the edges over the adjusted capacity in
+brackets. DRC is the router's violation count. Area is the design area that
+the flow reports, macros included. Every run used the 3-engine netlist with
+sha1 ``18dda9d30ed6``.
+
+=================================  =====  ======  ======  ======  ========  ===  =====  ======================
+Run                                Stage  Setup   TNS     Hold    Overflow  DRC  Area   Record
+=================================  =====  ======  ======  ======  ========  ===  =====  ======================
+Placement, no capture regions      place  -0.387  -4.193                                capture_regions.rst
+Placement with capture regions     place  -0.105  -0.207                                capture_regions.rst
+Lead 0.4 ns, hold margin 0.1       final  +0.099  0.000   +0.004  0 (428)   0    2.557  clock_tree_route.rst
+Lead 0.4 ns, hold margin 0.15      final  +0.230  0.000   +0.024  0 (403)   0    2.564  clock_tree_route.rst
+Lead 0.4 ns, hold margin 0.2       final  +0.447  0.000   +0.055  0 (487)   0    2.606  clock_tree_route.rst
+Scan inputs buffered               final  +0.231  0.000   +0.120  0 (459)   0    2.611  clock_tree_route.rst
+Port buffers kept, leads again     place  -0.088  -0.166
+Port buffers kept, leads again     final  +0.301  0.000   +0.129  0 (387)   0    2.615  clock_tree_route.rst
+Every port buffered                place  -0.081  -0.154                                capture_regions.rst
+Every port buffered                final  +0.377  0.000   +0.103  0 (432)   0    2.617  clock_tree_route.rst
+=================================  =====  ======  ======  ======  ========  ===  =====  ======================
+
+Sign-off's slack and electrical groups ran on four of the final layouts:
+
+=================================  =============  ============  ===========================
+Run                                Setup slack    Hold slack    Electrical
+=================================  =============  ============  ===========================
+Lead 0.4 ns, hold margin 0.2       +0.278         +0.081        7 scan inputs unbuffered
+Scan inputs buffered               +0.053         +0.100        src_valid unbuffered
+Port buffers kept, leads again     +0.090         +0.083        src_valid unbuffered
+Every port buffered                +0.290         +0.118        all ports buffered, passed
+=================================  =============  ============  ===========================
+
+Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
+floorplan check counts as 60.2% utilization at placement and 62.8% in the
+last final layout. The first run with a macro clock lead of 0.35 ns reached
+routing, and only its leads were kept. The records of the first placement
+and of the floorplan at 3, 6 and 8 engines predate this table.
