@@ -21,7 +21,7 @@ include tb/tb.mk
 include tools/sim.mk
 include flow/flow.mk
 
-.PHONY: help ci signoff-lock signoff-function signoff-early signoff
+.PHONY: help ci signoff-lock signoff-function signoff-early signoff-timing signoff
 
 help:
 	@sed -n '3,9p' Makefile
@@ -34,10 +34,17 @@ signoff-lock:
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
-signoff-early: place
+# on the placed design of the last layout run
+signoff-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out build/signoff/early
 
+# slack and electrical checks on the final layout
+signoff-timing:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,slack,electrical --out build/signoff/timing
+
+# every level from the sources to GDS, then the whole sign-off run
 signoff:
+	$(MAKE) synth place cts route final ENGINES=$(ENGINES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 ci:

@@ -14,8 +14,9 @@ STEPS = [
     ("model", "make model", []),
     ("signoff-function", "make signoff-function", []),
     ("synthesis", f"make synth ENGINES={ENGINES}", []),
-    ("placement", f"make place ENGINES={ENGINES}", ["synthesis"]),
-    ("signoff-early", f"make signoff-early ENGINES={ENGINES}", ["placement"]),
+    ("layout", f"make place cts route final ENGINES={ENGINES}", ["synthesis"]),
+    ("signoff-early", f"make signoff-early ENGINES={ENGINES}", ["layout"]),
+    ("signoff-timing", f"make signoff-timing ENGINES={ENGINES}", ["layout"]),
 ]
 
 
