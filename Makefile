@@ -50,8 +50,8 @@ signoff:
 ci:
 	$(PYTHON) scripts/ci.py
 
-# README picture, from the latest placed or routed DEF
-PICTURE_DEF ?= $(PNR_RESULTS)/3_place.def
+# README picture, from the final DEF
+PICTURE_DEF ?= $(PNR_RESULTS)/6_final.def
 
 .PHONY: picture
 picture:

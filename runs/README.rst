@@ -7,8 +7,10 @@ flow's own timing. Clocks are ideal at placement, and the final stage is
 timed on the flow's extraction. Overflow counts gcell edges over their real
 capacity after global routing, with the edges over the adjusted capacity in
 brackets. DRC is the router's violation count. Area is the design area that
-the flow reports, macros included. Every run used the 3-engine netlist with
-sha1 ``18dda9d30ed6``.
+the flow reports, macros included. Every run but the last two used the
+3-engine netlist with sha1 ``18dda9d30ed6``, synthesized before the bridge
+and probe output fixes. The last two used the netlist of commit ``9c9e0ca``
+(sha1 ``4e232d4c3c08``, 102,431 cells).
 
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 Run                                Stage  Setup   TNS     Hold    Overflow  DRC  Area   Record
@@ -23,6 +25,8 @@ Port buffers kept, leads again     place  -0.088  -0.166
 Port buffers kept, leads again     final  +0.301  0.000   +0.129  0 (387)   0    2.615  clock_tree_route.rst
 Every port buffered                place  -0.081  -0.154                                capture_regions.rst
 Every port buffered                final  +0.377  0.000   +0.103  0 (432)   0    2.617  clock_tree_route.rst
+Netlist of commit 9c9e0ca          place  -0.138  -1.094                                README.md
+Netlist of commit 9c9e0ca          final  +0.500  0.000   +0.129  0 (532)   0    2.608  README.md
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on four of the final layouts:

@@ -10,55 +10,64 @@ on a valid/ready input, and probe words leave on a valid/ready output. The
 block is implemented flat in IHP SG13G2 as one sign-off level,
 `bulawayo_wdf`, with three engines and nine SRAM macros.
 
-![Placed layout, three engines](doc/layout.png)
+![Routed layout, three engines](doc/layout.png)
 
-The picture is the placed design (`make place picture`): engine 0's macro
+The picture is the routed design (`make final picture`): engine 0's macro
 stack at the southwest, engine 1's at the southeast, engine 2's at the
-northwest, and the monitor keep-out at the northeast corner.
+northwest, and the monitor keep-out at the northeast corner, which holds no
+cells and no wires below TopMetal1.
 
-**Status: not signed off.** The design has been synthesized and placed at
-full size. Clock tree, routing, GDS and the full sign-off run are open.
+**Status: not signed off.** The design has been synthesized, placed, given
+its clock tree, routed and streamed to GDS at full size. The whole sign-off
+run (DRC, LVS, IR at the top's feed points, power, gate-level simulation,
+equivalence of the routed netlist, crossings and structure) has not been run
+yet.
 
 ## Targets and results
 
-Figures come from commit `b7f9cd7` (RTL as of `6209d77` plus the probe
-output fix), run on this machine. The run records are in [runs/](runs/).
+Figures come from commit `9c9e0ca` (netlist sha1 `4e232d4c3c08`), run on
+this machine with four threads. The run records are in [runs/](runs/).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Engines | 3 to 8, nearest 100,000 cells | 3 | synthesis, [tools/README.rst](tools/README.rst) |
-| Synthesized cells | about 100,000 | 102,240 (94,188 without buffers and ties) | `make synth` |
-| Step length, worst context | at most 160 cycles | 141 (`bench_max_step_cycles`) | testbench, all runs |
+| Engines | 3 to 8, nearest 100,000 cells | 3 (6 contexts, 9 SRAMs) | synthesis, [tools/README.rst](tools/README.rst) |
+| Synthesized cells | about 100,000 | 102,431 | `make synth` |
+| Step length, worst context | at most 160 cycles | 141 (`bench_max_step_cycles`) | testbench |
 | Adaptor loop | at most 8 cycles | 8 (`bench_max_loop_cycles`) | testbench run `loop` |
-| Step, worst legal tree pair (cycle model) | 150 cycles with margin | 145 | `make model` |
-| Core outline | about 1.6:1, under 7 mm2 | 2,620.32 x 1,636.74 um (4.29 mm2), 1.60:1, provisional | `make place` |
-| Utilization | 60% with the base netlist | 60.2% placed | `make place` |
-| Setup at placement, slow corner | WNS at least -0.31 ns (5%) | -0.387 ns, all on SRAM read paths; other paths +0.058 ns | `make place`, [runs/first_placement.rst](runs/first_placement.rst) |
-| Setup and hold, both modes, slow and fast, routed | no negative slack | not run | open |
-| Static IR drop | at most 3% per rail | 0.60% VDD, 0.69% VSS (estimate, default activity, placed) | [runs/first_placement.rst](runs/first_placement.rst) |
-| Equivalence, synthesized netlist to RTL | proved | proved | `make equiv` |
+| Step, worst legal tree pair (cycle model) | 150 cycles | 145 | `make model` |
+| Testbench | every run passes | 12 of 12 | `make bench`, sign-off `bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants` |
+| Core outline | about 1.6:1, under 7 mm2 | 2,620.32 x 1,636.74 um (4.29 mm2), 1.60:1, provisional until RTL freeze | `make place` |
+| Utilization | 60% with the base netlist | 60.2% placed, 61% final | `make place`, `make final` |
+| Setup at placement, slow corner, ideal clocks | WNS at least -0.31 ns (5%) | -0.138 ns (SRAM read paths +0.083) | `make place` |
+| SRAM clock lead over capture registers | at least 0.3 ns after OCV | 0.388 to 0.720 ns, routed | `make final`, clock report |
+| Setup, routed, slow corner (flow's extraction) | no negative slack | +0.500 ns | `make final` |
+| Hold, routed, fast corner (flow's extraction) | no negative slack | +0.129 ns | `make final` |
+| Sign-off slack, electrical and clocks, both modes, slow, typical and fast | pass | pass: setup +0.115 ns, hold +0.140 ns (42 of 42 slack items), 19 of 19 electrical, 16 of 16 clocks (skew 0.286 ns) | `signoff --only lock,slack,electrical,clocks` |
+| Global route overflow, router DRC, antennas | none | 0 real overflow, 0 DRC, 0 antenna | `make route` |
 | Constraints (early sign-off) | PARTIAL, not FAIL | PARTIAL: lock, sdc, constrained, exceptions pass | `make signoff-early` |
-| Testbench | every run passes | 10 of 12; `reset_core` and `bridge_core` fail | `make bench` |
-| DRC, LVS, antennas, grid | clean | not run | open |
+| Equivalence, synthesized netlist to RTL | proved | proved | `make equiv` |
+| Static IR drop | at most 3% per rail | not measured on this layout (0.60% VDD, 0.69% VSS on an earlier placement, default activity, estimate) | open |
+| DRC, LVS | clean | not run | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (doc/), the reference
-model and cycle model, the full RTL, synthesis at the chosen engine count,
-equivalence of the synthesized netlist, the floorplan at 3, 6 and 8 engines,
-placement with scan flops and stitched chains, and the early sign-off of the
-constraints.
+model and cycle model, the full RTL, the testbench with all runs passing and
+the mutant bars met, synthesis at the chosen engine count, equivalence of the
+synthesized netlist, the floorplan at 3, 6 and 8 engines, placement with scan
+flops, stitched chains and capture registers at the SRAM pin edges, the clock
+tree with early SRAM clocks, routing, the final GDS, and the early sign-off
+of the constraints.
 
-Open, as listed in [signoff/pending](signoff/pending):
-
-- two testbench runs fail: a transfer waiting at a core reset ends 5 fabric
-  cycles after it, where the bench holds it to 3;
-- SRAM read paths miss by up to 0.387 ns at placement, because their capture
-  registers are placed far from the macro pins;
-- the clock tree with the early macro clock, routing, GDS and the full
-  sign-off run have not been done, so slack after the tree, hold, IR at the
-  top's feed points, DRC and LVS are unmeasured;
-- mutants and coverage have not been run in CI yet.
+Open: the whole sign-off run, with DRC, LVS, IR drop at the top's feed
+points, power, gate-level simulation, coverage, equivalence of the routed
+netlist, crossings and structure; the scan shift simulation and the
+four-state reset check as project scripts; RTL freeze and the fixed outline;
+the drop revision. Misses found by sign-off go into
+[signoff/pending](signoff/pending), which is empty now because every check
+that has run passes. The block is one level, so flat timing needs no run of
+its own.
 
 ## Building
 
@@ -75,10 +84,14 @@ runs each step. `make picture` needs `pngquant`.
 | `make bench` | every testbench run in Verilator |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, power grid, scan, placement and the floorplan check |
+| `make cts route final` | clock tree with early SRAM clocks, routing, GDS, each from the saved stage before |
+| `make picture` | the README's layout picture from the final DEF |
+| `make bench-four-state` | every testbench run in the four-state simulator |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make signoff-function` | `signoff` lock, design and bench |
 | `make signoff-early` | `signoff --early` on the placed design |
-| `make signoff` | the whole sign-off run |
+| `make signoff-timing` | `signoff` slack and electrical checks on the final layout |
+| `make signoff` | every stage from the sources, then the whole sign-off run |
 | `make ci` | what CI runs |
 
 The test command is `make ci` (CI runs it through `.ci/run`). It prints a
