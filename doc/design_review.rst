@@ -137,9 +137,10 @@ Budgets
        because 0.15 ns at most is a thin margin once the clock
        tree's variation on the two branches comes off it, and because it also
        shortens the macro input hold deficit. The specification (Macro read path) gives the figures.
-     - Clock tree stage's report of the macro clock offsets, and the slack of
-       each macro read path at the slow corner in the sign-off run
-       (planned).
+     - Clock tree stage's report of the macro clock offsets (run: leads of
+       0.388 to 0.720 ns on the routed layout), and the slack of each macro
+       read path at the slow corner (run: sign-off setup slack +0.115 ns
+       over every path, read paths +0.515 ns by the flow's extraction).
    * - B6
      - The plan named only VDD and VSS. Each macro also has VDDARRAY bars on
        Metal4, which the flow's stock connections do not cover, so all 18
@@ -158,8 +159,9 @@ Budgets
        the early macro clock, one sg13g2_dlygate4sd3_1 on each driven
        address, data and mask pin covers both corners (specification, Macro
        input hold).
-     - Hold slack at the slow and fast corners in the first full sign-off
-       run (planned).
+     - Hold slack at the slow and fast corners (run: sign-off hold slack
+       +0.140 ns; into the SRAM inputs +0.165 ns at the fast corner by the
+       flow's extraction).
 
 Ordinary operation
 ------------------
