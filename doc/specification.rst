@@ -328,6 +328,15 @@ netlist as placed, and the drop revision must fit the same outline. All
 coordinates below are core coordinates in um, with the origin at the
 southwest corner of the core.
 
+The block is built with three engines (see Sizing), in a core of
+2,620.32 x 1,636.74 um (1.60 to 1, 4.29 mm2) with a 20 um margin, sized by
+``flow/floorplan.py`` for 60% utilization of the netlist as placed. Engine
+0's macro stack sits at the southwest corner, engine 1's at the southeast
+and engine 2's at the northwest, every stack with its pin edges facing the
+spine, and the keep-out at the northeast corner is 799 um from the nearest
+macro. The plan below is the six-engine arrangement that the same script
+builds at ``ENGINES`` = 6, with the figures of the architecture.
+
 The first outline is a core of 2,900 x 1,810 um (1.60 to 1) with a 20 um
 margin to the die, so the die is 2,940 x 1,850 um (5.44 mm2). The data flow is
 west to east. A horizontal spine 120 um tall (y 845 to 965) runs from the
@@ -668,21 +677,28 @@ Sizing
 ~~~~~~
 
 ``ENGINES`` (3 to 8) is set after the first synthesis to the value whose cell
-count comes nearest 100,000, and this table records the counts that decided
-it. Synthesis fills in the cell counts. The macro columns follow from
-``3 * ENGINES``.
+count comes nearest 100,000. The table gives the counts that decided it,
+from the synthesis of the RTL at commit ``6209d77`` (tools/README.rst has the
+run). Five, seven and eight engines were not synthesized, since each engine
+adds about 32,500 cells. The macro columns follow from ``3 * ENGINES``.
 
 =========  ==================  ======  ============
 ENGINES    Synthesized cells   Macros  Macro area
                                        (mm2)
 =========  ==================  ======  ============
-3                              9       0.650
-4                              12      0.866
-5                              15      1.083
-6                              18      1.300
-7                              21      1.516
-8                              24      1.733
+3          102,240             9       0.650
+4          134,854             12      0.866
+5          not run             15      1.083
+6          199,920             18      1.300
+7          not run             21      1.516
+8          not run             24      1.733
 =========  ==================  ======  ============
+
+So the block is built with three engines, six contexts and nine SRAM macros.
+An engine is about 1.7 times the cell area that the requirements' estimate
+of 1.8 mm2 for six engines implies, so six engines would need about
+3.0 mm2 of cells, twice the planned count, and would not fit the 7 mm2
+outline at 60% utilization. Three engines serve six circuits at a 1 us step.
 
 The sign-off command fits about 150,000 synthesized cells at this node in one
 level. A netlist over that is a sizing fault, fixed by a lower ``ENGINES``.
