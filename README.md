@@ -43,7 +43,7 @@ this machine with four threads. The run records are in [runs/](runs/).
 | SRAM clock lead over capture registers | at least 0.3 ns after OCV | 0.388 to 0.720 ns, routed | `make final`, clock report |
 | Setup, routed, slow corner (flow's extraction) | no negative slack | +0.500 ns | `make final` |
 | Hold, routed, fast corner (flow's extraction) | no negative slack | +0.129 ns | `make final` |
-| Sign-off slack, electrical and clocks, both modes, slow, typical and fast | pass | pass: setup +0.115 ns, hold +0.140 ns (42 of 42 slack items), 19 of 19 electrical, 16 of 16 clocks (skew 0.286 ns) | `signoff --only lock,slack,electrical,clocks` |
+| Sign-off slack, electrical and clocks, both modes, slow, typical and fast | pass | one run passed (setup +0.115 ns, hold +0.140 ns, 42 of 42 slack items, 19 of 19 electrical, 16 of 16 clocks, skew 0.286 ns); a rebuild of the same commit from a clean clone missed shift-mode recovery by 6.40 ns at one flop, listed in signoff/pending | `make signoff-timing` |
 | Global route overflow, router DRC, antennas | none | 0 real overflow, 0 DRC, 0 antenna | `make route` |
 | Constraints (early sign-off) | PARTIAL, not FAIL | PARTIAL: lock, sdc, constrained, exceptions pass | `make signoff-early` |
 | Equivalence, synthesized netlist to RTL | proved | proved | `make equiv` |
@@ -65,8 +65,11 @@ points, power, gate-level simulation, coverage, equivalence of the routed
 netlist, crossings and structure; the scan shift simulation and the
 four-state reset check as project scripts; RTL freeze and the fixed outline;
 the drop revision. Misses found by sign-off go into
-[signoff/pending](signoff/pending), which is empty now because every check
-that has run passes. The block is one level, so flat timing needs no run of
+[signoff/pending](signoff/pending). It holds one miss: in the shift mode the
+core reset pin reaches the reset of the bridge's abort flop in the fabric
+domain against the 6.25 ns crossing bound while it carries the 10 ns port
+delay of that mode (-6.40 ns recovery at the slow corner). The two layout
+runs of the same commit disagree on it, which is not yet explained. The block is one level, so flat timing needs no run of
 its own.
 
 ## Building
