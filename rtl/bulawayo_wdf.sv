@@ -185,6 +185,13 @@ module bulawayo_wdf #(
     .answer_rdata   (answer_rdata)
   );
 
+  // The bridge's abort flop sits in the fabric domain but is cleared by the
+  // core reset pin. In test mode it takes the fabric reset pin like the rest
+  // of its chain, so that no reset crosses between the clocks while shifting.
+  logic bridge_abort_rst_n;
+
+  assign bridge_abort_rst_n = test_mode ? fabric_rst_n : core_rst_n;
+
   cfg_bridge #(
     .ENGINES (ENGINES)
   ) u_cfg_bridge (
@@ -203,7 +210,7 @@ module bulawayo_wdf #(
     .answer_rdata      (answer_rdata),
     .core_clk          (core_clk),
     .core_rst_n        (shared_rst_n),
-    .core_pin_rst_n    (core_rst_n),
+    .core_pin_rst_n    (bridge_abort_rst_n),
     .step_number       (step_number),
     .probe_drops       (probe_drops),
     .probe_drops_clear (probe_drops_clear),
