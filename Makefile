@@ -42,9 +42,23 @@ signoff-early:
 signoff-timing:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,slack,electrical --out build/signoff/timing
 
+# Feed points of the IR check, from the final DEF's TopMetal1 stripes. The
+# committed file must equal the one written from the layout just built;
+# UPDATE=1 replaces it.
+POWER_SOURCES = signoff/bulawayo_wdf.power.toml
+
+.PHONY: power-sources
+power-sources:
+	mkdir -p build/signoff
+	$(PYTHON) scripts/power_sources.py $(PNR_RESULTS)/6_final.def --out build/signoff/power.toml
+	$(if $(UPDATE),cp build/signoff/power.toml $(POWER_SOURCES))
+	@cmp -s build/signoff/power.toml $(POWER_SOURCES) \
+	  || (echo "FAIL power-sources: $(POWER_SOURCES) differs from the final layout's stripes"; exit 1)
+
 # every level from the sources to GDS, then the whole sign-off run
 signoff:
 	$(MAKE) synth place cts route final ENGINES=$(ENGINES)
+	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 ci:

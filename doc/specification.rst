@@ -323,18 +323,32 @@ reset does alone, and its minimum length, are given in the interface document
 Floorplan
 ---------
 
-The outline is provisional until RTL freeze. It is then fixed from the base
-netlist as placed, and the drop revision must fit the same outline. All
-coordinates below are core coordinates in um, with the origin at the
-southwest corner of the core.
+The RTL was frozen at commit ``3962825``, and the outline was fixed then
+from the base netlist as placed. The drop revision must fit the same
+outline, and from the freeze on an RTL change needs a reason from a report,
+a review or a failing test. All coordinates below are core coordinates in
+um, with the origin at the southwest corner of the core.
 
 The block is built with three engines (see Sizing), in a core of
-2,620.32 x 1,636.74 um (1.60 to 1, 4.29 mm2) with a 20 um margin, sized by
-``flow/floorplan.py`` for 60% utilization of the netlist as placed. Engine
-0's macro stack sits at the southwest corner, engine 1's at the southeast
-and engine 2's at the northwest, every stack with its pin edges facing the
-spine, and the keep-out at the northeast corner is 799 um from the nearest
-macro. The plan below is the six-engine arrangement that the same script
+2,619.84 x 1,636.74 um (1.60 to 1, 4.288 mm2) with a margin of 20.16 um
+east and west and 22.68 um north and south, so the die is 2,660.16 x
+1,682.10 um (4.475 mm2). Engine 0's macro stack sits at the southwest
+corner, engine 1's at the southeast and engine 2's at the northwest, every
+stack with its pin edges facing the spine, and the keep-out at the
+northeast corner is 799 um from the nearest macro.
+
+``flow/floorplan.py`` derived the outline from the base netlist. Its cells
+come to 1.852 mm2 as placed (the netlist's cell area with the script's
+allowance for scan flops and placement buffers), the nine macros to
+0.650 mm2, and the keep-out to 0.120 mm2. At 60% over the core less the
+keep-out the core is ``(1.852 + 0.650) / 0.60 + 0.120 = 4.290 mm2``, and at
+1.6 to 1 that is ``sqrt(4.290 * 1.6) = 2.620 mm`` wide and 1.637 mm tall.
+Snapped to the 0.48 um site and the 3.78 um row, that gives 2,619.84 x
+1,636.74 um. The outline is now set in ``flow/flow.mk``
+(``FLOORPLAN_OUTLINE``). The netlist of the freeze commit places at 60.2%
+of the core less the keep-out (floorplan check on the placed design).
+
+The plan below is the six-engine arrangement that the same script
 builds at ``ENGINES`` = 6, with the figures of the architecture.
 
 The first outline is a core of 2,900 x 1,810 um (1.60 to 1) with a 20 um
@@ -430,16 +444,20 @@ the block has one power net and one ground net.
   over a channel, where the capture registers need Metal5 for routing, or
   over the keep-out.
 * TopMetal1 carries vertical stripes over the whole core, the keep-out
-  included, 2.2 um wide at a pitch of 75.6 um for each net, with VSS stripes
+  included, 2.2 um wide at a pitch of 25.2 um for each net, with VSS stripes
   midway between VDD stripes. They hold the block's supply pins.
 
 TopMetal2 belongs to the top. The top's TopMetal2 straps run east to west,
 and the block is fed where they cross its TopMetal1 stripes of the same net.
 For sign-off we take straps at a pitch of 200 um for each net, VDD at die y
-= 120 + 200 n and VSS at die y = 220 + 200 n (n = 0 to 8). The feed points
-in the sign-off configuration (``power.sources``) are all crossings of a
-VDD strap with a VDD stripe, and likewise for VSS, on TopMetal1 at the
-stripe's centre line. That gives 9 rows of about 38 points for each net.
+= 120 + 200 n and VSS at die y = 220 + 200 n, for every n that falls inside
+the die. The feed points in the sign-off configuration (``power.sources``)
+are all crossings of a VDD strap with a VDD stripe, and likewise for VSS, on
+TopMetal1 at the stripe's centre line. In the fixed outline (die height
+1,682.1 um) that gives 8 rows of 104 points for each net.
+``scripts/power_sources.py`` writes them from the final DEF into
+``signoff/bulawayo_wdf.power.toml``, and ``make power-sources`` fails when
+the committed file no longer matches the layout.
 
 The grid alone does not reach the minimum density of TopMetal1 (25% in each
 200 um window), so the layout needs metal fill on it.
@@ -658,20 +676,22 @@ only). The real power comes from the sign-off power run on the workload.
 ==========================================  ==========================  ========
 Part                                        Basis                       mV
 ==========================================  ==========================  ========
-Metal1 rail between vias 75.6 um apart      0.135 ohm/sq, 0.44 um wide  0.08
-Via stack Metal1 to TopMetal1               4 layers of 5 cuts at 20    0.48
+Metal1 rail between vias 25.2 um apart      0.135 ohm/sq, 0.44 um wide  0.01
+Via stack Metal1 to TopMetal1               4 layers of 5 cuts at 20    0.16
                                             ohm, 2 TopVia1 cuts at 4
                                             ohm (18 ohm)
-TopMetal1 stripe between feed points 200    0.021 ohm/sq, 2.2 um wide   0.33
+TopMetal1 stripe between feed points 200    0.021 ohm/sq, 2.2 um wide   0.11
 um apart
-total                                                                   0.89
+total                                                                   0.28
 ==========================================  ==========================  ========
 
-On that basis the grid reaches 3% only near 3.7 W/mm2 of evenly spread power.
+The rail part falls with the square of the stripe pitch and the other two
+with the pitch itself, so a pitch of 75.6 um would give 0.89 mV. On that
+basis the grid reaches 3% only near 11 W/mm2 of evenly spread power.
 The evenly spread case is far from the limit, so the real drop will come
 from where the power concentrates, at the macros and the datapaths beside
 them. A strap pitch of 200 um is not the limit, since
-the TopMetal1 part grows with the square of the pitch (1.3 mV at 400 um).
+the TopMetal1 part grows with the square of the pitch (0.44 mV at 400 um).
 
 Sizing
 ~~~~~~

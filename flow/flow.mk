@@ -14,8 +14,11 @@ PYTHON ?= python3
 
 # Cell area that sizes the outline, in mm2; empty takes it from the netlist
 FLOORPLAN_CELL_AREA ?=
-# Core outline WIDTHxHEIGHT in um, once it is fixed
-FLOORPLAN_OUTLINE ?=
+# Core outline WIDTHxHEIGHT in um, fixed at RTL freeze. It is the outline that
+# the base netlist gave at 60% utilization over the core less the keep-out
+# (doc/specification.rst, Floorplan). FLOORPLAN_OUTLINE= sizes it from the
+# netlist again, as it does at any other engine count.
+FLOORPLAN_OUTLINE ?= $(if $(filter 3,$(ENGINES)),2619.84x1636.74)
 FLOORPLAN_CHECK_ARGS ?=
 
 PNR_HOME = $(abspath $(PNR_DIR))

@@ -1,5 +1,5 @@
 # Bulawayo-WDF sign-off configuration: what follows the implementation
-include = "signoff/bulawayo_wdf.limits.toml"
+include = ["signoff/bulawayo_wdf.limits.toml", "signoff/bulawayo_wdf.power.toml"]
 design = "design.json"
 patience = 3
 
