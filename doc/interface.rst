@@ -51,7 +51,10 @@ and ``probe_ready`` enters one. In the functional mode ``scan_en`` and
 
 Chains 0 to 14 are on ``core_clk`` and chain 15 is on ``fabric_clk``. The
 chains are stitched in the layout. In the RTL, ``scan_out`` is tied low and
-``scan_in`` is unread.
+``scan_in`` is unread. In the layout each ``scan_out`` follows the last flop
+of its chain, so in the functional mode its value is undefined, and it may
+stay unknown after reset where that flop has no reset. The top must not use
+it outside test.
 
 
 Timing of a step
@@ -413,7 +416,8 @@ Bits     Field
 Each context's words leave in step order, and within a step in tap order.
 The order between contexts is free. A word is transferred in a cycle in which
 ``probe_valid`` and ``probe_ready`` are both 1. ``probe_valid`` is 0 while
-the core is in reset.
+the core is in reset. ``probe_data`` is undefined while ``probe_valid`` is 0,
+and it is unknown from power-up until the first word.
 
 The output holds 16 words. When a word arrives while all 16 places are full,
 the word is dropped and ``PROBE_DROPS`` counts it, even in a cycle in which
@@ -451,6 +455,9 @@ A fabric reset alone
 * leaves the engines running and every core register unchanged. A write
   whose data phase ended before the reset asserted may or may not take
   effect; this order is free.
+
+While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0,
+as AHB-Lite expects of a slave in reset.
 
 After either reset ends, transfers to core resources get ERROR until the
 bridge has settled, at most 8 ``fabric_clk`` cycles after both domains are
