@@ -67,7 +67,10 @@ pnr-inputs:
 	cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc || cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 
 # The flow's own dependencies miss the hooks, so every stage is built afresh.
+# The netlist's database goes too: make is told never to remake the netlist,
+# which also keeps it from remaking what is built from it.
 floorplan: pnr-inputs
+	rm -f $(PNR_RESULTS)/1_synth.odb $(PNR_RESULTS)/1_synth.sdc
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 	LAYOUT_ODB=$(PNR_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def \
