@@ -466,4 +466,7 @@ reset has ended.
 
 In ``test_mode`` every reset comes straight from its pin, bypassing the
 synchronizers and the reset pipeline, so shifting a chain does not clear the
-engines.
+engines. Each flop takes the pin of its own clock's domain. The bridge's
+abort flop, which the core reset pin clears in the functional mode, takes
+``fabric_rst_n`` in test mode, so that no reset crosses between the clocks
+while shifting.

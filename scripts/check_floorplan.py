@@ -37,7 +37,8 @@ CAPTURE_DISTANCE = 20.0
 
 
 def trace_chains(layout):
-    """Follows each chain from scan_in to scan_out through buffers and inverters."""
+    """Follows each chain from scan_in to scan_out through buffers and inverters, and each flop's clock
+    back to its port through buffers, inverters and clock gates."""
     masters = {c["name"]: c["master"] for c in layout.components}
     pin_net = {}
     for net, pins in layout.connections.items():
@@ -62,8 +63,18 @@ def trace_chains(layout):
                             queue.append(pin_net[(inst, out)])
         return found
 
-    chains, faults = {}, []
-    for index in range(SCAN_CHAINS):
+    # Chain ports
+    indices = {"scan_in": set(), "scan_out": set()}
+    for port in layout.pins:
+        match = re.match(r"^(scan_in|scan_out)\[(\d+)\]$", port["name"])
+        if match:
+            indices[match.group(1)].add(int(match.group(2)))
+    faults = []
+    if indices["scan_in"] != indices["scan_out"]:
+        faults.append(f"scan_in has {len(indices['scan_in'])} bits and scan_out {len(indices['scan_out'])}")
+
+    chains, ended = {}, set()
+    for index in sorted(indices["scan_in"] | indices["scan_out"] | set(range(SCAN_CHAINS))):
         start = pin_net.get(("PIN", f"scan_in[{index}]"))
         flops, net = [], start
         while net is not None:
@@ -75,16 +86,56 @@ def trace_chains(layout):
             if inst == "PIN":
                 if pin != f"scan_out[{index}]":
                     faults.append(f"chain {index} ends at {pin}")
+                elif flops:
+                    ended.add(index)
                 break
             if inst in flops or len(flops) > len(masters):
                 faults.append(f"chain {index} loops at {inst}")
                 break
             flops.append(inst)
             net = pin_net.get((inst, "Q")) or pin_net.get((inst, "Q_N"))
+        if start is None:
+            faults.append(f"chain {index} has no scan_in net")
         chains[index] = flops
         if flops and SYNCHRONIZER_FIRST.search(flops[-1]):
             faults.append(f"chain {index} ends on the synchronizer stage {flops[-1]}")
-    return chains, faults
+
+    # Clock of every chained flop, back to its port
+    clock_gate = re.compile(r"^sg13g2_s?lgcp")
+    driver_pins = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+    sources = {}
+
+    def clock_source(net):
+        path = []
+        while net not in sources:
+            path.append(net)
+            pins = layout.connections.get(net, []) if net is not None else []
+            drivers = [(inst, pin) for inst, pin in pins if inst != "PIN" and pin in driver_pins]
+            ports = [pin for inst, pin in pins if inst == "PIN"]
+            if ports and not drivers:
+                sources[net] = ports[0]
+                break
+            if len(drivers) != 1 or len(path) > 100:
+                sources[net] = f"net {net} with {len(drivers)} drivers"
+                break
+            inst, pin = drivers[0]
+            if PASS_THROUGH.match(masters.get(inst, "")):
+                net = pin_net.get((inst, "A"))
+            elif clock_gate.match(masters.get(inst, "")):
+                net = pin_net.get((inst, "CLK"))
+            else:
+                sources[net] = f"{inst} ({masters.get(inst)})"
+                break
+        for step in path:
+            sources[step] = sources[net]
+        return sources[net]
+
+    clocks = {}
+    for index, flops in chains.items():
+        clocks[index] = {}
+        for flop in flops:
+            clocks[index].setdefault(clock_source(pin_net.get((flop, "CLK"))), []).append(flop)
+    return chains, ended, clocks, faults
 
 
 class Layout:
@@ -465,13 +516,41 @@ def run(args):
                  f"{len(scan)} scan flops, {len(plain)} plain flops"
                  + (f", such as {plain[0]}" if plain else ""))
     if placed_stage:
-        chains, faults = trace_chains(layout)
+        chains, ended, clocks, faults = trace_chains(layout)
         on_chains = {flop for flops in chains.values() for flop in flops}
         missing = len(scan) - len(on_chains)
         lengths = [len(flops) for flops in chains.values()]
         report.check("scan_chains", not faults and missing == 0,
-                     f"{SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops, "
+                     f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
                      f"{missing} scan flops on no chain" + (f"; {faults[0]}" if faults else ""))
+
+        report.check("scan_chain_count", len(chains) == SCAN_CHAINS and len(ended) == SCAN_CHAINS,
+                     f"{len(ended)} chains from scan_in to scan_out of {len(chains)} port pairs, "
+                     f"{SCAN_CHAINS} required")
+
+        # Chain 15 shifts on the fabric clock, every other chain on the core clock
+        wrong = []
+        for index, found in clocks.items():
+            wanted = "fabric_clk" if index == SCAN_CHAINS - 1 else "core_clk"
+            for source, flops in sorted(found.items()):
+                if source != wanted:
+                    wrong.append(f"chain {index} has flops on {source} ({len(flops)}, such as {flops[0]})")
+        traced = sum(len(flops) for found in clocks.values() for flops in found.values())
+        report.check("scan_chain_clocks", traced > 0 and not wrong,
+                     f"{traced} chained flops traced to their clock port, chain {SCAN_CHAINS - 1} on "
+                     f"fabric_clk and the rest on core_clk"
+                     + (f"; {wrong[0]}" if wrong else "")
+                     + (f", {len(wrong) - 1} more" if len(wrong) > 1 else ""))
+
+        # The core flops are split into runs of ceil(n / 15), so the last core
+        # chain can be up to 14 flops short of the others and no more. The fabric
+        # chain shifts beside them and must not set the shift time.
+        core = [len(chains.get(index, [])) for index in range(SCAN_CHAINS - 1)]
+        fabric = len(chains.get(SCAN_CHAINS - 1, []))
+        spread_limit = SCAN_CHAINS - 2
+        report.check("scan_chain_balance", max(core) - min(core) <= spread_limit and fabric <= max(core),
+                     f"core chains of {min(core)} to {max(core)} flops (spread at most {spread_limit}), "
+                     f"fabric chain of {fabric} (at most {max(core)})")
 
     return report.failed
 
