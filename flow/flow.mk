@@ -107,6 +107,28 @@ route:
 	$(call clock_report,5_route,slow,$(PNR_SLOW_LIBS),extract)
 	$(call clock_report,5_route,fast,$(PNR_FAST_LIBS),extract)
 
+# ECO on the routed database, run between route and final. Setup and hold
+# ends count as violations at or below these slacks (ns). Repair aims at the
+# larger of each and the flow's margin, in up to ECO_ROUNDS rounds of repair
+# and routing. The route stage's own result 5_3_fillcell.odb is never changed:
+# a clean ECO goes to 5_route.odb through 5_4_eco.odb, and a run with nothing
+# to repair puts the routed database back.
+ECO_SETUP_TARGET ?= 0
+ECO_HOLD_TARGET ?= 0
+ECO_ROUNDS ?= 3
+
+.PHONY: eco
+eco:
+	test -f $(PNR_RESULTS)/5_3_fillcell.odb
+	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	if test -f $(PNR_RESULTS)/5_4_eco.odb; then \
+	  cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
+	else \
+	  cmp -s $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_route.odb || \
+	    cp $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_route.odb; \
+	fi
+
 # Final database, DEF, GDS and picture
 final:
 	test -f $(PNR_RESULTS)/5_route.odb
