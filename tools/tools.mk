@@ -60,3 +60,28 @@ equiv: $(SYNTH_DIR)/bulawayo_wdf.v
 		tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
 	@grep -h "Verdict" $(EQ_DIR)/eqcheck.log
+
+# equivalence of the layout's last netlist with the RTL
+
+# The chains are stitched in the layout, so the reference has no scan_out, the
+# netlist copy keeps it as a wire, and scan_en and test_mode are held at 0.
+EQ_FINAL_DIR ?= build/eqcheck_final
+EQ_FINAL_NETLIST ?= build/pnr/results/ihp-sg13g2/bulawayo_wdf/e$(ENGINES)/6_final.v
+
+.PHONY: equiv-final
+equiv-final: $(EQ_FINAL_NETLIST)
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	$(GATESYN) ref --top bulawayo_wdf -G ENGINES=$(ENGINES) $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+		--remove-port scan_out -o $(EQ_FINAL_DIR)/in/ref.v --findings $(EQ_FINAL_DIR)/in/ref.findings $(RTL_FILES) \
+		> $(EQ_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQ_FINAL_DIR)/ref.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(EQ_FINAL_NETLIST) > $(EQ_FINAL_DIR)/in/net.v
+	@if grep -q "output.*scan_out" $(EQ_FINAL_DIR)/in/net.v; then echo "FAIL equiv-final: scan_out still a port"; exit 1; fi
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	sed -e "s|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \
+		-e "s|^constants: .*|constants: {scan_en: 0, test_mode: 0}|" \
+		tools/eqcheck_job.yaml > $(EQ_FINAL_DIR)/job.yaml
+	@grep -q "test_mode: 0" $(EQ_FINAL_DIR)/job.yaml || { echo "FAIL equiv-final: job has no test_mode constant"; exit 1; }
+	cd $(EQ_FINAL_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_FINAL_DIR)/eqcheck.log
