@@ -20,8 +20,9 @@ include model/model.mk
 include tb/tb.mk
 include tools/sim.mk
 include flow/flow.mk
+include tools/scan.mk
 
-.PHONY: help ci signoff-lock signoff-function signoff-early signoff-timing signoff
+.PHONY: help ci signoff-lock signoff-function signoff-early signoff-timing signoff-layout signoff
 
 help:
 	@sed -n '3,9p' Makefile
@@ -32,7 +33,7 @@ signoff-lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # on the placed design of the last layout run
 signoff-early:
@@ -41,6 +42,13 @@ signoff-early:
 # slack and electrical checks on the final layout
 signoff-timing:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,slack,electrical --out build/signoff/timing
+
+# what CI holds the final layout to: every endpoint constrained, every
+# exception matching, legal macros, supplies connected, every net routed with
+# no rule broken, and no slack or electrical miss that is not pending
+signoff-layout:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,constrained,exceptions,macros,grid,routing,slack,electrical \
+	  --out build/signoff/layout
 
 # Feed points of the IR check, from the final DEF's TopMetal1 stripes. The
 # committed file must equal the one written from the layout just built;
@@ -56,10 +64,14 @@ power-sources:
 	  || (echo "FAIL power-sources: $(POWER_SOURCES) differs from the final layout's stripes"; exit 1)
 
 # every level from the sources to GDS, then the whole sign-off run
+# and the project's own checks: four-state reset, scan shift and the
+# equivalence of the layout's netlist
 signoff:
-	$(MAKE) synth place cts route final ENGINES=$(ENGINES)
+	$(MAKE) synth place cts route eco final ENGINES=$(ENGINES)
 	$(MAKE) power-sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) -k reset-x reset-x-netlist scan-shift equiv-final ENGINES=$(ENGINES); own=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; \
+	test $$own -eq 0 && test $$status -eq 0
 
 ci:
 	$(PYTHON) scripts/ci.py

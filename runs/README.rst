@@ -7,10 +7,18 @@ flow's own timing. Clocks are ideal at placement, and the final stage is
 timed on the flow's extraction. Overflow counts gcell edges over their real
 capacity after global routing, with the edges over the adjusted capacity in
 brackets. DRC is the router's violation count. Area is the design area that
-the flow reports, macros included. Every run but the last two used the
-3-engine netlist with sha1 ``18dda9d30ed6``, synthesized before the bridge
-and probe output fixes. The last two used the netlist of commit ``9c9e0ca``
-(sha1 ``4e232d4c3c08``, 102,431 cells).
+the flow reports, macros included.
+
+Until the floorplan stage was made to rebuild the netlist's database, every
+layout in one build folder started from the database of the first netlist
+that the folder had seen. The rows down to the ECO runs all hold a
+3-engine netlist of 102,240 instances without the bridge's abort flop (by
+its count, the netlist with sha1 ``18dda9d30ed6``, which predates the bridge
+and probe output fixes), although the two rows labelled
+with commit ``9c9e0ca`` (sha1 ``4e232d4c3c08``) and the ECO rows were given
+newer netlists. The last two rows are the first layout of the freeze netlist
+(commit ``3962825``, sha1 ``bb3860f29dca``, 102,030 instances) in the fixed
+outline.
 
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 Run                                Stage  Setup   TNS     Hold    Overflow  DRC  Area   Record
@@ -27,6 +35,15 @@ Every port buffered                place  -0.081  -0.154                        
 Every port buffered                final  +0.377  0.000   +0.103  0 (432)   0    2.617  clock_tree_route.rst
 Netlist of commit 9c9e0ca          place  -0.138  -1.094                                README.md
 Netlist of commit 9c9e0ca          final  +0.500  0.000   +0.129  0 (532)   0    2.608  README.md
+ECO, nothing to repair             eco    +0.500  0.000   +0.129            0    2.608  eco_stage.rst
+ECO, hold target 0.2 ns            eco    +0.501  0.000   +0.203            0    2.628  eco_stage.rst
+ECO, setup target 0.51 ns          eco    +0.515  0.000   +0.129            0    2.608  eco_stage.rst
+ECO, hold target 0.25 ns           eco    +0.509  0.000   +0.251            0    2.753  eco_stage.rst
+ECO, setup target 0.55 ns (fails)  eco    +0.524  0.000   +0.129            0    2.608  eco_stage.rst
+ECO hold 0.2 ns, final             final  +0.501  0.000   +0.203            0    2.628  eco_stage.rst
+ECO hold 0.25 ns, final            final  +0.509  0.000   +0.251            0    2.753  eco_stage.rst
+Freeze netlist, fixed outline      place  +0.005  0.000                                 README.md
+Freeze netlist, fixed outline      final  +0.416  0.000   +0.136  0 (333)   0    2.619  README.md
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on four of the final layouts:

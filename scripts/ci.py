@@ -13,10 +13,14 @@ ENGINES = os.environ.get("ENGINES", "3")
 STEPS = [
     ("model", "make model", []),
     ("signoff-function", "make signoff-function", []),
+    ("reset-x", "make reset-x", []),
     ("synthesis", f"make synth ENGINES={ENGINES}", []),
-    ("layout", f"make place cts route final ENGINES={ENGINES}", ["synthesis"]),
+    ("reset-x-netlist", "make reset-x-netlist", ["synthesis"]),
+    ("layout", f"make place cts route eco final ENGINES={ENGINES}", ["synthesis"]),
+    ("scan-shift", f"make scan-shift ENGINES={ENGINES}", ["layout"]),
     ("signoff-early", f"make signoff-early ENGINES={ENGINES}", ["layout"]),
-    ("signoff-timing", f"make signoff-timing ENGINES={ENGINES}", ["layout"]),
+    ("signoff-layout", f"make signoff-layout ENGINES={ENGINES}", ["layout"]),
+    ("equiv-final", f"make equiv-final ENGINES={ENGINES}", ["layout"]),
 ]
 
 
