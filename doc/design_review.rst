@@ -46,8 +46,12 @@ Limits, errors and mode changes
      - serious
      - The test-mode mux sits at each engine's reset input, after the
        pipeline.
-     - Scan shift simulation through each chain (planned), with a pattern
-       that holds 0s in the reset pipeline registers.
+     - Scan shift simulation through each chain (run, passes on the routed
+       netlist of the freeze commit ``3962825``): ``make scan-shift`` holds
+       0s in the eight reset synchronizer and pipeline registers for 256
+       cycles with ``test_mode`` high, and every bit of all 16 chains comes
+       out unchanged. A copy whose engine 0 reset mux takes the pipeline
+       flop in test mode fails it.
    * - L3
      - Host access to a running engine's memories was served only in an idle
        window after both contexts. A nine-level tree, or a step of exactly 160
@@ -75,7 +79,12 @@ Limits, errors and mode changes
      - minor
      - The sign-off configuration lists them as allowed, derived from
        ``ENGINES``, with the reason.
-     - Structure check of the first full sign-off run (planned).
+     - Structure check of the first full sign-off run (run, passes on the
+       freeze layout with the configuration of commit ``dba1384``). At 3
+       engines it found 35 unread inputs, ``sw_state[47:18]``,
+       ``src_data[27:24]`` and ``ahb_htrans[0]``, which are listed with
+       their reasons. It reported no constant output, so nothing is listed
+       for the probe word's context bits.
 
 Budgets
 -------
@@ -138,9 +147,10 @@ Budgets
        tree's variation on the two branches comes off it, and because it also
        shortens the macro input hold deficit. The specification (Macro read path) gives the figures.
      - Clock tree stage's report of the macro clock offsets (run: leads of
-       0.388 to 0.720 ns on the routed layout), and the slack of each macro
-       read path at the slow corner (run: sign-off setup slack +0.115 ns
-       over every path, read paths +0.515 ns by the flow's extraction).
+       0.433 to 0.781 ns on the routed layout of the freeze commit
+       ``3962825``), and the slack of each macro read path at the slow
+       corner (run: read paths +0.489 ns by the flow's extraction on that
+       layout; sign-off slack in the README).
    * - B6
      - The plan named only VDD and VSS. Each macro also has VDDARRAY bars on
        Metal4, which the flow's stock connections do not cover, so all 18
