@@ -50,3 +50,17 @@ The flop's clear is asynchronous to ``fabric_clk``, so the slave can sample
 the abort in the cycle of the reset's assertion. That can only move the
 ERROR by one cycle. The crossings check of the whole sign-off run has not
 been run on it yet.
+
+Shift mode and sign-off
+-----------------------
+
+In the shift mode ``core_rst_n`` carries the 10 ns port delay of every
+input on ``core_clk``, and it reached the abort flop's reset against the
+6.25 ns bound between the clocks (-6.40 ns of recovery at the slow corner,
+seen only in a layout built in a fresh folder, see
+``stale_netlist_database.rst``). Commit ``3962825`` gives the flop the
+fabric reset pin in test mode, which removes the path in shift. The freeze
+layout meets every slack item in both modes. The crossings check of the
+whole sign-off run then asked for one entry, ``core_rst_n`` to this flop,
+which is listed with the scheme ``other`` and its reason, so it rests on
+the reason and on the two testbench runs rather than on a structural proof.
