@@ -42,6 +42,21 @@ proc cut_soft_blockages {block x0 y0 x1 y1} {
   }
 }
 
+# A row whose n-well faces the macro must keep the well spacing to the
+# macro's own n-well (NW.b1, 1.8 um), which reaches 0.23 um past its outline,
+# while the row's well reaches 0.39 um past the row. Such a row starts at
+# least 2.5 um from the outline, or the band moves one row further out.
+set nwell_clearance [expr {round(2.5 * $dbu)}]
+
+proc row_orient {block y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  return ""
+}
+
 set regions 0
 set members 0
 foreach macro [$block getInsts] {
@@ -76,10 +91,29 @@ foreach macro [$block getInsts] {
   set depth [expr {$band_rows * $row_height}]
   if {abs($pin_y - [$outline yMax]) < abs($pin_y - [$outline yMin])} {
     set y0 [expr {$row_bottom + int(ceil(double([$outline yMax] - $row_bottom) / $row_height)) * $row_height}]
+    if {[row_orient $block $y0] eq "MX" && $y0 - [$outline yMax] < $nwell_clearance} {
+      set y0 [expr {$y0 + $row_height}]
+    }
     set y1 [expr {$y0 + $depth}]
+    set gap [list [expr {[$outline xMin] - $nwell_clearance}] [$outline yMax] \
+               [expr {[$outline xMax] + $nwell_clearance}] $y0]
   } else {
     set y1 [expr {$row_bottom + int(floor(double([$outline yMin] - $row_bottom) / $row_height)) * $row_height}]
+    if {[row_orient $block [expr {$y1 - $row_height}]] eq "R0" && [$outline yMin] - $y1 < $nwell_clearance} {
+      set y1 [expr {$y1 - $row_height}]
+    }
     set y0 [expr {$y1 - $depth}]
+    set gap [list [expr {[$outline xMin] - $nwell_clearance}] $y1 \
+               [expr {[$outline xMax] + $nwell_clearance}] [$outline yMin]]
+  }
+
+  # Nothing, fill included, goes between the macro and the band, nor beside
+  # the macro's corners there.
+  lassign $gap gx0 gy0 gx1 gy1
+  set gx0 [expr {max($gx0, [$core xMin])}]
+  set gx1 [expr {min($gx1, [$core xMax])}]
+  if {$gy1 > $gy0} {
+    odb::dbBlockage_create $block $gx0 $gy0 $gx1 $gy1
   }
 
   cut_soft_blockages $block $x0 $y0 $x1 $y1
