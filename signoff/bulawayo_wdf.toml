@@ -92,6 +92,13 @@ to = ["u_ahb_slave.ready_q", "u_ahb_slave.error_q"]
 modes = ["func"]
 reason = "the AHB response register runs on the raw pin so that a transfer in the cycles before the synchronized reset ends gets ERROR (interface, Resets); AHB-Lite releases HRESETn in step with HCLK, and the pin's recovery to these two flops is timed within the 6.25 ns reset bound"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_cfg_bridge.u_fabric.core_alive_q"]
+modes = ["func"]
+reason = "the core reset pin clears the bridge's abort flop at once, so that an access waiting on the bridge ends with ERROR (interface, Resets); the flop loads the fabric's synchronized copy of the core's open flag, which is already 0 when the minimum 80 ns reset ends, so its release changes nothing; the reset_core and bridge_core runs check the abort"
+
 # bridge handshake: request and answer toggles, and each side's open flag
 [[crossing]]
 scheme = "synchroniser"
