@@ -17,6 +17,15 @@ FLAG_RUN_ON = 2
 FLAG_LOOP = 4
 WAVE_LIMIT = 3 << 21
 ALL = 0xFFFFFFFF
+IGNORED_LEAF_BITS = 0b011100
+
+
+def program_word(g, record):
+    """Program word with ones in the ignored bits of each leaf field. An engine
+    that took them for an adaptor index would wait on adaptor 12 + code."""
+    fields = [child if wdf.child_is_adaptor(child) else child | IGNORED_LEAF_BITS
+              for child in record.children()]
+    return wdf.program_word(g, wdf.Record(record.kind, *fields))
 
 
 class Case:
@@ -56,7 +65,7 @@ class Case:
 
     def load_records(self, engine, k, records, count):
         for j, record in enumerate(records):
-            self.write(chip.program_address(engine, k, 0, j), wdf.program_word(wdf.ONE // 2, record))
+            self.write(chip.program_address(engine, k, 0, j), program_word(wdf.ONE // 2, record))
         self.write(chip.tree(engine, k), count)
 
     def read(self, address, mask=ALL, data=None):
@@ -78,7 +87,7 @@ class Case:
     def load_context(self, engine, k, circuit, sets, taps):
         for switch_set in sets:
             for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
-                self.write(chip.program_address(engine, k, switch_set, j), wdf.program_word(g, record))
+                self.write(chip.program_address(engine, k, switch_set, j), program_word(g, record))
         self.configure(engine, k, circuit, sets, taps)
 
     def configure(self, engine, k, circuit, sets, taps):
@@ -515,7 +524,7 @@ def workload(engines):
     for k, circuit in ((0, first), (1, second)):
         for switch_set in sets:
             for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
-                case.write(chip.program_address(0, k, switch_set, j), wdf.program_word(g, record))
+                case.write(chip.program_address(0, k, switch_set, j), program_word(g, record))
         case.load_table(None, k, circuit.table)
     case.write(chip.CONTROL, 0)
     for engine in range(engines):
@@ -556,23 +565,54 @@ def loop(engines):
     return case
 
 
+def high_impedance():
+    """A source and a capacitor behind 40 kOhm into the diode, so that s + G is 2
+    below the knee and the Newton step rests on its lowest product bits. Driven
+    across the knee, the second iteration of a step often runs below it."""
+    supply = circuits.Adaptor(wdf.SERIES, circuits.Source(0.5), circuits.Resistor(20e3))
+    storage = circuits.Adaptor(wdf.SERIES, circuits.Capacitor(1e-9), circuits.Resistor(20e3))
+    root = circuits.Adaptor(wdf.SERIES, supply, storage)
+    circuit = circuits.Circuit("high-z", root, circuits.diode_table(),
+                               "source and capacitor through 40 kOhm into the diode")
+    if circuit.root_conductance(0) > 3:
+        raise CaseError("high-z: root conductance %d" % circuit.root_conductance(0))
+    return circuit
+
+
 def mixed(engines):
+    """The worst trees on the last engine. In engine 0 the leaf states written at
+    the end of the first context's down sweep meet the second context's up sweep,
+    whose leaf adaptors read two states each, so the write buffer fills to six.
+    Engine 1 runs the high-impedance root beside a six-level tree. The ignored
+    leaf bits of the wide tree's adaptor 11 point above it."""
     case = Case("mixed", 10, engines)
     engine = engines - 1
     first, second = circuits.mixed_pair()
-    for k, circuit in ((0, first), (1, second)):
-        case.load_context(engine, k, circuit, (0, 2), choose_taps(circuit))
-        case.load_table(engine, k, circuit.table)
-    case.enable(engine, 0)
-    case.enable(engine, 1)
-    contexts = (2 * engine, 2 * engine + 1)
+    longest = circuits.worst_tree(circuits.WORST_PROFILES[0], circuits.alternate_positions(wdf.SERIES),
+                                  61, "A-long", leaves=("C", "L"))
+    filling = circuits.worst_tree((1, 1, 1, 2, 3, 2), circuits.alternate_positions(wdf.SERIES), 61,
+                                  "A-fill", leaves=("C", "L"))
+    wide = circuits.worst_tree((1, 2, 4, 8), circuits.alternate_positions(wdf.PARALLEL), 52, "B-wide",
+                               leaves=("C", "L"))
+    loads = {(engine, 0): first, (engine, 1): second,
+             (0, 0): filling, (0, 1): wide,
+             (1, 0): longest, (1, 1): high_impedance()}
+    for (target, k), circuit in loads.items():
+        case.load_context(target, k, circuit, (0, 2), choose_taps(circuit))
+        case.load_table(target, k, circuit.table)
+    for target, k in loads:
+        case.enable(target, k)
+    contexts = sorted(2 * target + k for target, k in loads)
     case.initial_sets = {context: 0 for context in contexts}
-    case.switch(contexts[0], 4, 2)
-    case.switch(contexts[1], 6, 2)
-    case.sine_samples(contexts, case.steps + 1, [4.0, 3.5], [7, 9], phase=0.5)
+    case.switch(2 * engine, 4, 2)
+    case.switch(2 * engine + 1, 6, 2)
+    amplitudes = {2 * engine: 4.0, 2 * engine + 1: 3.5, 0: 2.0, 1: 2.5, 2: 3.0, 3: 2.0}
+    periods = {2 * engine: 7, 2 * engine + 1: 9, 0: 6, 1: 8, 2: 9, 3: 5}
+    case.sine_samples(contexts, case.steps + 1, [amplitudes[c] for c in contexts],
+                      [periods[c] for c in contexts], phase=0.5)
     case.wait(1)
-    case.read(chip.status(engine, 0), 0xF00)
-    case.read(chip.status(engine, 1), 0xF00)
+    for target, k in loads:
+        case.read(chip.status(target, k), 0xF00)
     case.flags = FLAG_RUN_ON
     return case
 
@@ -589,7 +629,7 @@ def switch(engines):
     for k in (0, 1):
         for switch_set in sets:
             for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
-                case.write(chip.program_address(0, k, switch_set, j), wdf.program_word(g, record))
+                case.write(chip.program_address(0, k, switch_set, j), program_word(g, record))
         case.load_table(None, k, circuit.table)
     case.write(chip.CONTROL, 0)
     for engine, k in users:
@@ -686,7 +726,7 @@ def host(engines):
     case.wait(1)
     for j, (g, record) in enumerate(zip(first.coefficients(7), first.records())):
         altered = wdf.Record(record.kind ^ 1, record.port2, record.port1)
-        case.write(chip.program_address(engine, 0, 7, j), wdf.program_word(g, altered))
+        case.write(chip.program_address(engine, 0, 7, j), program_word(g, altered))
     case.write(chip.root_g(engine, 0, 7), first.root_conductance(7))
     for j in (0, 7, 15):
         case.read(chip.program_address(engine, 0, 7, j))
