@@ -1,0 +1,124 @@
+Whole sign-off runs on the routed layout
+========================================
+
+Three whole runs of ``signoff run signoff/bulawayo_wdf.toml`` were made on
+routed layouts of the freeze netlist. Each ran with ``-j 8`` on this machine.
+
+First run
+---------
+
+The first run was made on the layout that still held an older netlist (see
+``stale_netlist_database.rst``). Equivalence of the routed netlist and the
+gate-level runs ``reset_core`` and ``bridge_core`` on it failed, which led to
+that finding. The run was ended by the out-of-memory killer after about 25
+minutes, when a second sign-off run was started beside it, so it left no
+report. IR drop at the typical corner had already run: 0.04% on VDD from
+the 832 feed points.
+
+Second run, freeze layout
+-------------------------
+
+The second run, at commit ``dba1384``, judged the first layout of the freeze
+netlist. Every check that finished passed but crossings::
+
+    PASS  structure    7 of 7 items passed, 90 s
+            note: unread inputs that are listed: 35
+    PASS  coverage     3 of 3 items passed, 261 s
+    FAIL  crossings    8 of 9 items passed, 282 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_cfg_bridge.u_fabric.core_alive_q (fabric_clk).
+            note: listed with a reason, and not verified: other/fabric_rst_n
+    PASS  equiv        6 of 6 items passed, 345 s
+    PASS  slack        42 of 42 items passed, 674 s
+    PASS  gatesim      24 of 24 items passed, 865 s
+    PASS  rtl          6 of 6 items passed, 882 s
+    PASS  power        4 of 4 items passed, 1158 s
+    PASS  routing      6 of 6 items passed, 1774 s
+    PASS  mutants      2 of 2 items passed, 1900 s
+    PASS  ir           2 of 2 items passed, 2244 s
+            note: static, with ideal supplies: VDD at the 832 points of power.sources; VSS at the 832 points of power.sources
+    PASS  lvs          12 of 12 items passed, 2327 s
+
+The other checks (lock, design, size, bench, antenna, placement, grid,
+parasitics, electrical, corners, macros, exceptions, constrained, clocks,
+sdc) passed too. The missing crossing entry is the abort flop of the
+bridge, now listed (commit ``722ac94``). Figures of this run:
+
+==========================  =====================================
+Figure                      Value
+==========================  =====================================
+Line and branch coverage    98.5%, 96.3%
+Mutants caught              27 of 30, 15 of 20 in control logic
+Power, typical corner       106 mW on the workload
+Static IR drop, typical     0.05% VDD, 0.04% VSS
+==========================  =====================================
+
+The kit's DRC deck had not finished when the run was stopped after 2 hours
+and 50 minutes. Its main rules had ended, and found two markers of one
+rule in the n-well tables::
+
+    NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um
+    polygon: (2223.36,342.025;2222.471,343.59;2640.24,343.59;2640,342.025)
+    polygon: (20.16,342.025;19.92,343.59;437.689,343.59;436.8,342.025)
+
+Both lie along the top edge of the program memory of engines 0 and 1, where
+the first row above the macro is flipped and its n-well came 1.57 um from
+the macro's own. Commit ``4182b38`` keeps that row and the gap free. Of the
+extra rules, three decks had ended with no marker, and three were still
+running after more than two hours each, so they were stopped.
+
+The survivors among the mutants are:
+
+=======  =========  ===========================================================
+Mutant   Draw       Change
+=======  =========  ===========================================================
+10       all        bit 1 of the final product add inverted in engine 1's
+                    Newton multiplier (``newton_multiplier.sv:115``)
+29       all        engine 1's latched switch set ``set_q`` never reset
+                    (``context_control.sv:177``)
+30       all        the leaf test of an up-sweep operation stuck in engine 0
+                    (``tree_sequencer.sv:275``)
+93       control    engine 0's table grant stuck at 0 (``root_newton.sv:142``)
+95       control    one insert-first bit of engine 0's wave store stuck at 0
+                    (``wave_store.sv:284``)
+97       control    the bridge's held error stuck at 0 in the answer
+                    (``cfg_bridge_core.sv:203``)
+100      control    engine 0's down-sweep pick stuck at 1 in the coefficient
+                    read (``tree_sequencer.sv:235``)
+107      control    engine 1's capture hit ignored in the up-sweep valid bits
+                    (``tree_sequencer.sv:418``)
+=======  =========  ===========================================================
+
+Third run, layout with the n-well gap
+-------------------------------------
+
+The third run judged the layout of commit ``4182b38`` at commit ``722ac94``
+with ``--release``, under which the kit's extra DRC rules are left out for a
+block of over 10,000 cells, as at a release. It took 41 minutes. Every check
+passed but ``record``, which had no row to compare with yet::
+
+    PASS  crossings    10 of 10 items passed, 317 s
+            note: listed with a reason, and not verified: other/fabric_rst_n, other/core_rst_n
+    PASS  slack        42 of 42 items passed, 673 s
+    PASS  gatesim      24 of 24 items passed, 924 s
+    PASS  routing      6 of 6 items passed, 1425 s
+    PASS  mutants      2 of 2 items passed, 2034 s
+    PASS  lvs          12 of 12 items passed, 2055 s
+    PASS  ir           2 of 2 items passed, 2084 s
+    PASS  drc          3 of 3 items passed, 2475 s
+            note: density was not checked
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bulawayo_wdf: run once with --record, and commit it
+    figures: ... power_mw=103.7 period_ns=6.25 setup_slack_ns=0.064445 hold_slack_ns=0.10515 ...
+    SIGNOFF FAIL bulawayo_wdf (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The DRC markers of the second run are gone. The sign-off setup slack of
++0.064 ns at the slow corner is less than the flow's +0.214 ns on its own
+extraction.
+
+Slow corner power and IR drop
+-----------------------------
+
+``signoff/bulawayo_wdf_slow.toml`` is the same configuration with the power
+corner set to the slow one. Its run of ``power`` and ``ir`` on the same
+layout gave 83.0 mW and a static drop of 0.04% on VDD and on VSS, from the
+same feed points.
