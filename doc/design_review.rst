@@ -147,10 +147,10 @@ Budgets
        tree's variation on the two branches comes off it, and because it also
        shortens the macro input hold deficit. The specification (Macro read path) gives the figures.
      - Clock tree stage's report of the macro clock offsets (run: leads of
-       0.433 to 0.781 ns on the routed layout of the freeze commit
-       ``3962825``), and the slack of each macro read path at the slow
-       corner (run: read paths +0.489 ns by the flow's extraction on that
-       layout; sign-off slack in the README).
+       0.395 to 0.649 ns on the routed layout of commit ``4182b38``), and
+       the slack of each macro read path at the slow corner (run: read paths
+       +0.510 ns by the flow's extraction on that layout, and sign-off setup
+       slack +0.064 ns over every path).
    * - B6
      - The plan named only VDD and VSS. Each macro also has VDDARRAY bars on
        Metal4, which the flow's stock connections do not cover, so all 18

@@ -16,9 +16,9 @@ that the folder had seen. The rows down to the ECO runs all hold a
 its count, the netlist with sha1 ``18dda9d30ed6``, which predates the bridge
 and probe output fixes), although the two rows labelled
 with commit ``9c9e0ca`` (sha1 ``4e232d4c3c08``) and the ECO rows were given
-newer netlists. The last two rows are the first layout of the freeze netlist
+newer netlists. The last four rows are layouts of the freeze netlist
 (commit ``3962825``, sha1 ``bb3860f29dca``, 102,030 instances) in the fixed
-outline.
+outline, the second pair with the n-well gap of commit ``4182b38``.
 
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 Run                                Stage  Setup   TNS     Hold    Overflow  DRC  Area   Record
@@ -44,6 +44,8 @@ ECO hold 0.2 ns, final             final  +0.501  0.000   +0.203            0   
 ECO hold 0.25 ns, final            final  +0.509  0.000   +0.251            0    2.753  eco_stage.rst
 Freeze netlist, fixed outline      place  +0.005  0.000                                 README.md
 Freeze netlist, fixed outline      final  +0.416  0.000   +0.136  0 (333)   0    2.619  README.md
+N-well gap at the pin edges        place  +0.087  0.000                                 signoff_full.rst
+N-well gap at the pin edges        final  +0.214  0.000   +0.129  0 (351)   0    2.615  signoff_full.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on four of the final layouts:

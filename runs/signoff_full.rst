@@ -88,6 +88,33 @@ Mutant   Draw       Change
                     (``tree_sequencer.sv:418``)
 =======  =========  ===========================================================
 
+Commit ``d0552ee`` extends the mixed run (ignored leaf bits set in every
+program word, all three engines busy, a root that sits two below the knee of
+the Newton table). A copy of the RTL with each survivor switched in by hand
+showed the following. The sign-off mutants check has not run on that commit
+yet.
+
+=======  ============================================================
+Mutant   Status
+=======  ============================================================
+10       caught by the mixed run (probe word off by one in context 3)
+30       caught by the mixed run (a step waits on a wrong adaptor)
+95       caught by the mixed run (a wave written to a stale slot)
+29       changes nothing at the ports: ``set_q`` is read only after a
+         start edge, which loads it
+93       changes nothing at the ports: with the table read pending the
+         phase is always 0, so both branches assign the same
+97       changes nothing at the ports: an engine's error comes in the
+         cycle of its own answer, and the memory writes that wait on
+         several engines never raise one
+100      changes nothing at the ports: the extra coefficient reads on
+         series operations return data that nothing uses, in slots
+         that a real read would take
+107      not caught: it needs a down-sweep capture of context 0 on an
+         entry that context 1 holds valid in the same cycle, which about
+         1,070 tried mixed-run trees did not reach
+=======  ============================================================
+
 Third run, layout with the n-well gap
 -------------------------------------
 

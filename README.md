@@ -17,60 +17,78 @@ stack at the southwest, engine 1's at the southeast, engine 2's at the
 northwest, and the monitor keep-out at the northeast corner, which holds no
 cells and no wires below TopMetal1.
 
-**Status: not signed off.** The design has been synthesized, placed, given
-its clock tree, routed and streamed to GDS at full size. The whole sign-off
-run (DRC, LVS, IR at the top's feed points, power, gate-level simulation,
-equivalence of the routed netlist, crossings and structure) has not been run
-yet.
+**Status: not signed off.** The freeze netlist has been synthesized, placed,
+given its clock tree, routed and streamed to GDS at full size, and the whole
+sign-off run has been made on that layout with `--release`. Every check
+passed but `record`, which needs a committed row of figures in
+`runs/signoff.csv` to compare with (see below). The RTL was frozen at commit
+`3962825`, and the core outline is fixed (see the specification, Floorplan).
 
 ## Targets and results
 
-Figures come from commit `9c9e0ca` (netlist sha1 `4e232d4c3c08`), run on
-this machine with four threads. The run records are in [runs/](runs/).
+Figures come from the freeze netlist (commit `3962825`, netlist sha1
+`bb3860f29dca`, 102,030 cells) and its layout with the n-well gap of commit
+`4182b38`, run on this machine with four threads for the layout. Sign-off
+figures come from the release run at commit `722ac94` on that layout, and
+the slow-corner power and IR drop from `signoff/bulawayo_wdf_slow.toml` on
+the same layout. The mutant and bench figures come from the second whole run
+(commit `dba1384`), before the mixed run was extended at commit `d0552ee`.
+The run records are in [runs/](runs/), and the sign-off excerpts in
+[runs/signoff_full.rst](runs/signoff_full.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Engines | 3 to 8, nearest 100,000 cells | 3 (6 contexts, 9 SRAMs) | synthesis, [tools/README.rst](tools/README.rst) |
-| Synthesized cells | about 100,000 | 102,431 | `make synth` |
-| Step length, worst context | at most 160 cycles | 141 (`bench_max_step_cycles`) | testbench |
+| Synthesized cells | about 100,000 | 102,030 (95,401 without buffers and ties) | `make synth` |
+| Step length, worst context | at most 160 cycles | 140 (`bench_max_step_cycles`) | testbench |
 | Adaptor loop | at most 8 cycles | 8 (`bench_max_loop_cycles`) | testbench run `loop` |
 | Step, worst legal tree pair (cycle model) | 150 cycles | 145 | `make model` |
-| Testbench | every run passes | 12 of 12 | `make bench`, sign-off `bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants` |
-| Core outline | about 1.6:1, under 7 mm2 | 2,620.32 x 1,636.74 um (4.29 mm2), 1.60:1, provisional until RTL freeze | `make place` |
-| Utilization | 60% with the base netlist | 60.2% placed, 61% final | `make place`, `make final` |
-| Setup at placement, slow corner, ideal clocks | WNS at least -0.31 ns (5%) | -0.138 ns (SRAM read paths +0.083) | `make place` |
-| SRAM clock lead over capture registers | at least 0.3 ns after OCV | 0.388 to 0.720 ns, routed | `make final`, clock report |
-| Setup, routed, slow corner (flow's extraction) | no negative slack | +0.500 ns | `make final` |
-| Hold, routed, fast corner (flow's extraction) | no negative slack | +0.129 ns | `make final` |
-| Sign-off slack, electrical and clocks, both modes, slow, typical and fast | pass | one run passed (setup +0.115 ns, hold +0.140 ns, 42 of 42 slack items, 19 of 19 electrical, 16 of 16 clocks, skew 0.286 ns); a rebuild of the same commit from a clean clone missed shift-mode recovery by 6.40 ns at one flop, listed in signoff/pending | `make signoff-timing` |
-| Global route overflow, router DRC, antennas | none | 0 real overflow, 0 DRC, 0 antenna | `make route` |
-| Constraints (early sign-off) | PARTIAL, not FAIL | PARTIAL: lock, sdc, constrained, exceptions pass | `make signoff-early` |
-| Equivalence, synthesized netlist to RTL | proved | proved | `make equiv` |
-| Static IR drop | at most 3% per rail | not measured on this layout (0.60% VDD, 0.69% VSS on an earlier placement, default activity, estimate) | open |
-| DRC, LVS | clean | not run | open |
+| Testbench | every run passes | 12 of 12, on the RTL and on the synthesized and routed netlists | `make bench`, sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.3% of branches, nothing excluded | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20; three more caught by hand since | sign-off `mutants`, runs/signoff_full.rst |
+| Core outline | about 1.6:1, under 7 mm2 | 2,619.84 x 1,636.74 um (4.288 mm2), 1.60:1, die 4.475 mm2, fixed | `make place` |
+| Utilization | 60% with the base netlist | 60.2% placed, 62.7% final (cells and macros over the core less the keep-out) | floorplan check |
+| Setup at placement, slow corner, ideal clocks | WNS at least -0.31 ns (5%) | +0.087 ns | `make place` |
+| Clock tree, slow corner | balanced | core_clk insertion 1.675 to 1.930 ns (skew 0.255 ns), fabric_clk 0.516 to 0.523 ns | clock report |
+| SRAM clock lead over capture registers | at least 0.3 ns after OCV | 0.395 to 0.649 ns, routed | clock report |
+| Setup and hold, routed (flow's extraction) | no negative slack | setup +0.214 ns slow (SRAM read paths +0.510 ns), hold +0.129 ns fast | `make final` |
+| Sign-off slack, both modes, slow, typical and fast | pass | pass, 42 of 42 items, setup +0.064 ns, hold +0.105 ns | sign-off `slack` |
+| Electrical, clocks, constraints, crossings, structure | pass | pass | sign-off |
+| Global route overflow, router DRC, antennas | none | 0 real overflow (351 edges over the adjusted capacity), 0 DRC, 0 antenna | `make route`, sign-off `routing`, `antenna` |
+| Equivalence | proved | routed netlist to synthesized (sign-off `equiv`) and to the RTL (sign-off `rtl`, and `make equiv-final`) | |
+| Scan | 16 chains, one clock each, balanced | 15 core chains of 1,029 to 1,037 flops, 1 fabric chain of 92, shift passes on the routed netlist | floorplan check, `make scan-shift` |
+| Four-state reset | no control output unknown | passes on the RTL and the synthesized netlist | `make reset-x`, `make reset-x-netlist` |
+| Power | | 103.7 mW typical, 83.0 mW slow, on the workload | sign-off `power` |
+| Static IR drop, typical and slow corner | at most 3% per rail | 0.04% VDD and VSS at both, from the 832 feed points of each net | sign-off `ir` |
+| DRC | clean | clean with the kit's main rules (extra rules left out as at a release; density not checked) | sign-off `drc --release` |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | sign-off `lvs` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (doc/), the reference
-model and cycle model, the full RTL, the testbench with all runs passing and
-the mutant bars met, synthesis at the chosen engine count, equivalence of the
-synthesized netlist, the floorplan at 3, 6 and 8 engines, placement with scan
-flops, stitched chains and capture registers at the SRAM pin edges, the clock
-tree with early SRAM clocks, routing, the final GDS, and the early sign-off
-of the constraints.
+model and cycle model, the full RTL (frozen), the testbench with all runs
+passing on the RTL and on both netlists, coverage and the mutant bars,
+synthesis at the chosen engine count, the fixed outline, placement with scan
+flops and stitched chains, the clock tree with early SRAM clocks, routing,
+the ECO stage, the final GDS, and every sign-off check in the table. The
+project's own checks (floorplan and keep-out, clock report, scan shift,
+four-state reset, equivalence of the routed netlist) pass on the freeze
+layout. [signoff/pending](signoff/pending) is empty. The block is one
+level, so flat timing needs no run of its own.
 
-Open: the whole sign-off run, with DRC, LVS, IR drop at the top's feed
-points, power, gate-level simulation, coverage, equivalence of the routed
-netlist, crossings and structure; the scan shift simulation and the
-four-state reset check as project scripts; RTL freeze and the fixed outline;
-the drop revision. Misses found by sign-off go into
-[signoff/pending](signoff/pending). It holds one miss: in the shift mode the
-core reset pin reaches the reset of the bridge's abort flop in the fabric
-domain against the 6.25 ns crossing bound while it carries the 10 ns port
-delay of that mode (-6.40 ns recovery at the slow corner). The two layout
-runs of the same commit disagree on it, which is not yet explained. The block is one level, so flat timing needs no run of
-its own.
+Open: the sign-off verdict, which needs the `record` row written by a
+release run with `--record` and committed, then a release run that passes;
+the kit's extra DRC rules on the final layout (on the freeze layout before
+the n-well gap, three of their six decks ended clean and three had not ended
+after two hours); metal density; the drop revision and the hand-off views.
+
+Known weak points: the crossings check takes the AHB response register on
+the raw fabric reset pin and the bridge's abort flop on the raw core reset
+pin by their written reasons, not by proof; the stages after the floorplan
+rebuild whenever make runs them, not when their inputs' content changes;
+mutant 107 survives, and 29, 93, 97 and 100 are argued to change nothing at
+the ports (runs/signoff_full.rst); sign-off setup slack (+0.064 ns) is
+thinner than the flow's own figure (+0.214 ns).
 
 ## Building
 
@@ -87,14 +105,18 @@ runs each step. `make picture` needs `pngquant`.
 | `make bench` | every testbench run in Verilator |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, power grid, scan, placement and the floorplan check |
-| `make cts route final` | clock tree with early SRAM clocks, routing, GDS, each from the saved stage before |
+| `make cts route eco final` | clock tree with early SRAM clocks, routing, the ECO stage, GDS, each from the saved stage before |
 | `make picture` | the README's layout picture from the final DEF |
 | `make bench-four-state` | every testbench run in the four-state simulator |
-| `make equiv` | equivalence of the synthesized netlist with the RTL |
-| `make signoff-function` | `signoff` lock, design and bench |
+| `make reset-x`, `make reset-x-netlist` | four-state reset check on the RTL and on the synthesized netlist |
+| `make scan-shift` | scan shift through every chain of the routed netlist |
+| `make equiv`, `make equiv-final` | equivalence of the synthesized and of the routed netlist with the RTL |
+| `make power-sources` | checks the IR feed points against the final layout (`UPDATE=1` rewrites them) |
+| `make signoff-function` | `signoff` lock, design, bench, coverage and mutants |
 | `make signoff-early` | `signoff --early` on the placed design |
 | `make signoff-timing` | `signoff` slack and electrical checks on the final layout |
-| `make signoff` | every stage from the sources, then the whole sign-off run |
+| `make signoff-layout` | `signoff` constraints, macros, grid, routing, slack and electrical on the final layout |
+| `make signoff` | every stage from the sources, the project's own checks, then the whole sign-off run |
 | `make ci` | what CI runs |
 
 The test command is `make ci` (CI runs it through `.ci/run`). It prints a
