@@ -64,3 +64,10 @@ floorplan check counts as 60.2% utilization at placement and 62.8% in the
 last final layout. The first run with a macro clock lead of 0.35 ns reached
 routing, and only its leads were kept. The records of the first placement
 and of the floorplan at 3, 6 and 8 engines predate this table.
+
+``signoff.csv`` holds the sign-off run's main figures, written by ``signoff
+run signoff/bulawayo_wdf.toml --record`` with the checks that give them
+(lock, bench, goals, size, placement, routing, power, slack, exceptions,
+constrained) on the layout of commit ``4182b38``. Later runs must come
+within 2% of them. Its figures equal those of the release run in
+``signoff_full.rst``.
