@@ -17,22 +17,23 @@ stack at the southwest, engine 1's at the southeast, engine 2's at the
 northwest, and the monitor keep-out at the northeast corner, which holds no
 cells and no wires below TopMetal1.
 
-**Status: not signed off.** The freeze netlist has been synthesized, placed,
-given its clock tree, routed and streamed to GDS at full size, and the whole
-sign-off run has been made on that layout with `--release`. Every check
-passed but `record`, which needs a committed row of figures in
-`runs/signoff.csv` to compare with (see below). The RTL was frozen at commit
-`3962825`, and the core outline is fixed (see the specification, Floorplan).
+**Status: SIGNOFF PASS** in the release run of commit `9518abe` (runs/signoff_full.rst).
+The freeze netlist has been synthesized, placed, given its clock tree,
+routed and streamed to GDS at full size, and the whole sign-off run with
+`--release` passed on that layout, with [signoff/pending](signoff/pending)
+empty. A release run leaves out the kit's extra DRC rules for a block of
+this size, and the metal density rules were not checked. The RTL was frozen
+at commit `3962825`, and the core outline is fixed (see the specification,
+Floorplan).
 
 ## Targets and results
 
 Figures come from the freeze netlist (commit `3962825`, netlist sha1
 `bb3860f29dca`, 102,030 cells) and its layout with the n-well gap of commit
 `4182b38`, run on this machine with four threads for the layout. Sign-off
-figures come from the release run at commit `722ac94` on that layout, and
+figures come from the release run at commit `9518abe` on that layout, and
 the slow-corner power and IR drop from `signoff/bulawayo_wdf_slow.toml` on
-the same layout. The mutant and bench figures come from the second whole run
-(commit `dba1384`), before the mixed run was extended at commit `d0552ee`.
+the same layout.
 The run records are in [runs/](runs/), and the sign-off excerpts in
 [runs/signoff_full.rst](runs/signoff_full.rst).
 
@@ -45,7 +46,7 @@ The run records are in [runs/](runs/), and the sign-off excerpts in
 | Step, worst legal tree pair (cycle model) | 150 cycles | 145 | `make model` |
 | Testbench | every run passes | 12 of 12, on the RTL and on the synthesized and routed netlists | `make bench`, sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 96.3% of branches, nothing excluded | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20; three more caught by hand since | sign-off `mutants`, runs/signoff_full.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants`, runs/signoff_full.rst |
 | Core outline | about 1.6:1, under 7 mm2 | 2,619.84 x 1,636.74 um (4.288 mm2), 1.60:1, die 4.475 mm2, fixed | `make place` |
 | Utilization | 60% with the base netlist | 60.2% placed, 62.7% final (cells and macros over the core less the keep-out) | floorplan check |
 | Setup at placement, slow corner, ideal clocks | WNS at least -0.31 ns (5%) | +0.087 ns | `make place` |
@@ -70,15 +71,13 @@ model and cycle model, the full RTL (frozen), the testbench with all runs
 passing on the RTL and on both netlists, coverage and the mutant bars,
 synthesis at the chosen engine count, the fixed outline, placement with scan
 flops and stitched chains, the clock tree with early SRAM clocks, routing,
-the ECO stage, the final GDS, and every sign-off check in the table. The
+the ECO stage, the final GDS, and the release sign-off run. The
 project's own checks (floorplan and keep-out, clock report, scan shift,
 four-state reset, equivalence of the routed netlist) pass on the freeze
 layout. [signoff/pending](signoff/pending) is empty. The block is one
 level, so flat timing needs no run of its own.
 
-Open: the sign-off verdict, which needs the `record` row written by a
-release run with `--record` and committed, then a release run that passes;
-the kit's extra DRC rules on the final layout (on the freeze layout before
+Open: the kit's extra DRC rules on the final layout (on the freeze layout before
 the n-well gap, three of their six decks ended clean and three had not ended
 after two hours); metal density; the drop revision and the hand-off views.
 
