@@ -86,3 +86,9 @@ max = 160
 [[goal]]
 figure = "bench_max_loop_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 60% utilization of the base netlist as placed,
+# over the core less the keep-out, at 1.6:1 (die 4.475 mm2, under 7 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 4475000
