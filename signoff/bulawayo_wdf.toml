@@ -1,7 +1,7 @@
 # Bulawayo-WDF sign-off configuration: what follows the implementation
 include = ["signoff/bulawayo_wdf.limits.toml", "signoff/bulawayo_wdf.power.toml"]
 design = "design.json"
-patience = 3
+patience = 10
 
 [files]
 synth = "build/synth/bulawayo_wdf.v"
