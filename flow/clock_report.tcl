@@ -10,14 +10,13 @@ read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 # Routed stages are extracted, earlier ones estimated
 if {$::env(LAYOUT_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source [file dirname [info script]]/extract_corners.tcl
   set spef [file rootname $::env(LAYOUT_REPORT)].spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  extract_corners $spef
+  file delete $spef {*}[glob -nocomplain [file rootname $spef]_*.spef]
 } else {
   estimate_parasitics -placement
 }

@@ -27,6 +27,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire values for estimates, scaled for each corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Floorplan: outline, pin layers and macro sites from floorplan.py
 FLOORPLAN_DIR ?= $(PROJECT_ROOT)/build/pnr/floorplan
 include $(FLOORPLAN_DIR)/floorplan.mk
@@ -55,6 +58,9 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_hook.tcl
+# Repair aims at 0.1 ns of setup slack at the slow corner, room for the
+# drop revision's down-sweep multiply.
+export SETUP_SLACK_MARGIN = 0.1
 # Routing took up to 0.15 ns off the hold slack that repair left at the fast
 # corner, mostly on short scan hops into SCD.
 export HOLD_SLACK_MARGIN = 0.2

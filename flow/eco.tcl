@@ -18,18 +18,15 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# One extraction serves both corners, as in the final report.
+# Extracted at both corners, as in the final report
+source $::env(FLOW_DIR)/extract_corners.tcl
 proc extract_routed_parasitics {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
+  extract_corners $spef
+  file delete $spef {*}[glob -nocomplain [file rootname $spef]_*.spef]
 }
 
 # Worst slack, ends at or under the target and limit violations at each corner

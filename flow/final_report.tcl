@@ -11,9 +11,8 @@ read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LAYOUT_SPEF)
-}
+source [file dirname [info script]]/extract_corners.tcl
+extract_corners $::env(LAYOUT_SPEF)
 
 set stage_report_file $::env(LAYOUT_REPORT)
 source [file dirname [info script]]/stage_report.tcl

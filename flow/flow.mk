@@ -12,6 +12,13 @@ LAYOUT_EXE ?= $(shell command -v openroad)
 VIEWER_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
 
+# Capacitance of each corner's parasitics over the nominal extraction: the
+# slow corner at maximum and the fast corner at minimum RC, as sign-off
+# extracts them (runs/timing_correlation.rst)
+export RC_CORNER_CAPACITANCE ?= slow 1.12 fast 0.88
+PNR_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+PNR_RC_ENV = RCX_RULES=$(PNR_RCX_RULES)
+
 # Cell area that sizes the outline, in mm2; empty takes it from the netlist
 FLOORPLAN_CELL_AREA ?=
 # Core outline WIDTHxHEIGHT in um, fixed at RTL freeze. It is the outline that
@@ -34,6 +41,13 @@ PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*P_256x[34][28]_c2_bm_bist.lef)
 
+# Pins are placed from the frozen file, once it exists (make pins)
+export PIN_PLACEMENT_FILE = $(if $(wildcard flow/pins.tcl),$(abspath flow/pins.tcl))
+
+# Routed layouts are extracted by the same extractor as the sign-off parasitics
+export EXTRACT_EXE = $(VIEWER_EXE)
+export EXTRACT_LEFS = $(PNR_LEFS)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_HOME) FLOW_VARIANT=$(PNR_VARIANT) \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -45,10 +59,11 @@ FLOORPLAN_ARGS = --engines $(ENGINES) --out $(FLOORPLAN_DIR) --netlist $(PNR_NET
   $(if $(FLOORPLAN_CELL_AREA),--cell-area-mm2 $(FLOORPLAN_CELL_AREA)) \
   $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE))
 
-# Clock report of a stage at one corner: $(call clock_report,STAGE,CORNER,LIBS,PARASITICS).
+# Clock report of a stage at one corner: $(call clock_report,STAGE,CORNER,LIBS,PARASITICS),
+# with a nominal SPEF of the layout as an optional fifth argument.
 # At the slow corner it fails where an SRAM clock leads its capture registers
 # by less than the read path budget's 0.3 ns.
-clock_report = LAYOUT_ODB=$(PNR_RESULTS)/$(1).odb LAYOUT_SDC=$(abspath $(PNR_SDC)) \
+clock_report = $(PNR_RC_ENV) $(if $(5),LAYOUT_NOMINAL_SPEF=$(5)) LAYOUT_ODB=$(PNR_RESULTS)/$(1).odb LAYOUT_SDC=$(abspath $(PNR_SDC)) \
   LAYOUT_CORNER=$(2) LAYOUT_LIBS="$(3)" LAYOUT_PARASITICS=$(4) $(if $(filter slow,$(2)),LAYOUT_MIN_LEAD=0.3) \
   LAYOUT_REPORT=$(PNR_REPORTS)/$(1)_clocks_$(2).rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   $(LAYOUT_EXE) -exit -no_init -threads 4 flow/clock_report.tcl > $(PNR_REPORTS)/$(1)_clocks_$(2).log
@@ -134,12 +149,12 @@ final:
 	test -f $(PNR_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) finish
-	LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SPEF=$(PNR_RESULTS)/6_final.spef \
+	$(PNR_RC_ENV) LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SPEF=$(PNR_RESULTS)/6_final_timing.spef \
 	  LAYOUT_SDC=$(abspath $(PNR_SDC)) LAYOUT_SLOW_LIBS="$(PNR_SLOW_LIBS)" LAYOUT_FAST_LIBS="$(PNR_FAST_LIBS)" \
 	  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_paths.rpt \
 	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/final_report.tcl > $(PNR_REPORTS)/6_final_paths.log
-	$(call clock_report,6_final,slow,$(PNR_SLOW_LIBS),extract)
-	$(call clock_report,6_final,fast,$(PNR_FAST_LIBS),extract)
+	$(call clock_report,6_final,slow,$(PNR_SLOW_LIBS),extract,$(PNR_RESULTS)/6_final_timing.spef)
+	$(call clock_report,6_final,fast,$(PNR_FAST_LIBS),extract,$(PNR_RESULTS)/6_final_timing.spef)
 	LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
 	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/6_final_def.log
 	LAYOUT_DEF=$(PNR_RESULTS)/6_final.def LAYOUT_IMAGE=$(PNR_REPORTS)/6_final.png LAYOUT_VIEW=cells \
@@ -159,3 +174,62 @@ route-trial:
 	$(ORFS) clean_cts clean_route
 	$(ORFS) cts
 	$(ORFS) SKIP_INCREMENTAL_REPAIR=1 grt
+
+# Endpoint slack of the final layout against a sign-off run's timing, in each
+# mode at the slow and the fast corner. TIMING_SIGNOFF_DIR is the run's
+# output folder (make signoff-timing writes build/signoff/timing).
+TIMING_SIGNOFF_DIR ?= build/signoff/timing
+TIMING_COMPARE_DIR = $(PNR_REPORTS)/timing_compare
+TIMING_CORNER_slow = slow_1p08V_125C
+TIMING_CORNER_fast = fast_1p32V_m40C
+TIMING_LIBS_slow = $(PNR_SLOW_LIBS)
+TIMING_LIBS_fast = $(PNR_FAST_LIBS)
+TIMING_SDC_func = constraints/bulawayo_wdf_func.sdc
+TIMING_SDC_shift = constraints/bulawayo_wdf_shift.sdc
+
+.PHONY: timing-compare
+timing-compare:
+	mkdir -p $(TIMING_COMPARE_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    case $$corner in slow) libs="$(TIMING_LIBS_slow)"; dir=$(TIMING_CORNER_slow);; \
+	      fast) libs="$(TIMING_LIBS_fast)"; dir=$(TIMING_CORNER_fast);; esac; \
+	    case $$mode in func) sdc=$(abspath $(TIMING_SDC_func));; shift) sdc=$(abspath $(TIMING_SDC_shift));; esac; \
+	    tsv=$(TIMING_SIGNOFF_DIR)/timing/$$mode/$$dir/sta.tsv; \
+	    base=$(TIMING_COMPARE_DIR)/$${mode}_$$corner; \
+	    $(PYTHON) scripts/compare_timing.py $$tsv --endpoints $$base.ends || exit 1; \
+	    $(PNR_RC_ENV) LAYOUT_NOMINAL_SPEF=$(PNR_RESULTS)/6_final_timing.spef \
+	      LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SDC=$$sdc LAYOUT_LIBS="$$libs" \
+	      LAYOUT_CORNER=$$corner LAYOUT_ENDPOINTS=$$base.ends LAYOUT_REPORT=$$base.tsv \
+	      $(LAYOUT_EXE) -exit -no_init -threads 4 flow/endpoint_slacks.tcl > $$base.log 2>&1 \
+	      || { tail -5 $$base.log; exit 1; }; \
+	    $(PYTHON) scripts/compare_timing.py $$tsv --compare $$base.tsv --label "$$mode $$corner" \
+	      | tee $$base.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# scan_en timed as an input at the shift clock, on the final layout
+.PHONY: scan-enable-report
+scan-enable-report:
+	$(PNR_RC_ENV) LAYOUT_NOMINAL_SPEF=$(PNR_RESULTS)/6_final_timing.spef LAYOUT_CORNER=slow \
+	  LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SDC=$(abspath $(TIMING_SDC_shift)) LAYOUT_LIBS="$(PNR_SLOW_LIBS)" \
+	  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_scan_enable.rpt \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/scan_enable_report.tcl > $(PNR_REPORTS)/6_final_scan_enable.log 2>&1 \
+	  || { tail -5 $(PNR_REPORTS)/6_final_scan_enable.log; exit 1; }
+	cat $(PNR_REPORTS)/6_final_scan_enable.rpt | head -8
+
+# Frozen pin placement: flow/pins.tcl, written from the base revision's final
+# layout. The committed file must equal the one written from the layout just
+# built; UPDATE=1 replaces it.
+PINS_FILE = flow/pins.tcl
+
+.PHONY: pins
+pins:
+	LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_PINS=$(PNR_REPORTS)/pins.tcl \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_pins.tcl > $(PNR_REPORTS)/pins.log 2>&1 \
+	  || { tail -5 $(PNR_REPORTS)/pins.log; exit 1; }
+	$(if $(UPDATE),cp $(PNR_REPORTS)/pins.tcl $(PINS_FILE))
+	@cmp -s $(PNR_REPORTS)/pins.tcl $(PINS_FILE) \
+	  || (echo "FAIL pins: $(PINS_FILE) differs from the final layout's pins"; exit 1)
