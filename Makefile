@@ -20,6 +20,7 @@ include model/model.mk
 include tb/tb.mk
 include tools/sim.mk
 include flow/flow.mk
+include handoff/handoff.mk
 include tools/scan.mk
 
 .PHONY: help ci signoff-lock signoff-function signoff-early signoff-timing signoff-layout signoff
