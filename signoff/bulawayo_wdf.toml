@@ -120,3 +120,17 @@ reason = "the held request is written before its toggle and stays still until th
 scheme = "qualified"
 from = ["u_cfg_bridge.u_core.answer_rdata_q", "u_cfg_bridge.u_core.answer_error_q"]
 reason = "the answer is written before its toggle and stays still until the next request, and the slave takes it only after the synchronized answer toggle agrees with its request"
+
+# Hand-off views of the base revision: the committed abstract, timing views
+# and constraints for the top equal those that make handoff builds
+[[rebuilt]]
+committed = "handoff/base/bulawayo_wdf.lef"
+built = "build/handoff/base/bulawayo_wdf.lef"
+
+[[rebuilt]]
+committed = "handoff/base/bulawayo_wdf_*.lib"
+built = "build/handoff/base/bulawayo_wdf_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/bulawayo_wdf.sdc"
+built = "build/handoff/base/bulawayo_wdf.sdc"
