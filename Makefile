@@ -70,6 +70,7 @@ power-sources:
 signoff:
 	$(MAKE) synth place cts route eco final ENGINES=$(ENGINES)
 	$(MAKE) power-sources
+	$(MAKE) handoff
 	$(MAKE) -k reset-x reset-x-netlist scan-shift equiv-final ENGINES=$(ENGINES); own=$$?; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; \
 	test $$own -eq 0 && test $$status -eq 0

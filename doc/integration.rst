@@ -2,179 +2,345 @@ Bulawayo-WDF integration notes
 ==============================
 
 Bulawayo-WDF is delivered to chip integration as one hardened block,
-``bulawayo_wdf``, laid out flat in IHP SG13G2. The top places it, feeds it
-power from TopMetal2, and connects its ports to the PWM capture block, the
-source stream, the DAC block and the fabric's AHB-Lite interconnect. The
-behaviour at the ports is defined in the interface document, and the design in
-the specification.
+``bulawayo_wdf``, laid out flat in IHP SG13G2 with three engines and nine
+SRAM macros. The top places it, feeds it from TopMetal2, places the process
+and temperature monitor in its keep-out, and connects its ports to the PWM
+capture block, the source stream, the DAC block and the fabric's AHB-Lite
+interconnect. What is seen at the ports is defined in the interface
+document, and the design in the specification.
 
-The outline is provisional until RTL freeze. The first outline is a die of
-2,940 x 1,850 um with the core 20 um inside it on each side. Once frozen,
-it does not change between the base and drop revisions.
+Two revisions are delivered from the same floorplan. The base revision is
+the frozen RTL. The drop revision adds the probe taps of port voltages and
+currents. Outline, pins, keep-out and power grid are the same in both, and
+placement and clock tree are rebuilt for each.
+
+Unless a figure says otherwise, it comes from the base revision's final
+layout: the freeze netlist (sha1 ``bb3860f29dca``) in the layout with the
+n-well gap at the macros' pin edges, which is the run "N-well gap at the pin
+edges" in ``runs/README.rst`` and the layout that passed the release
+sign-off run of commit ``9518abe`` (``runs/signoff_full.rst``). Figures of
+the views come from ``make handoff`` and ``make handoff-check`` on that
+layout.
 
 
-Ports and sides
----------------
+Views
+-----
 
-Each budget below counts from the mean arrival of the port's clock at the
-block's registers, and gives the share of the period that the top may use
-outside the block. Inputs are timed as driven by sg13g2_buf_4 and outputs as
-loaded with 20 fF. A weaker driver or a heavier load uses up part of the
-top's share.
+``make handoff`` builds the views of one revision from its final layout
+into ``build/handoff/REVISION/``, and ``make handoff REVISION=drop`` builds
+the drop revision's. The layout must have been built first (``make synth
+place cts route eco final``).
 
-=================  ======  ===================================================  ==========  =============
-Interface          Side    Ports                                                Clock       Top's share
-=================  ======  ===================================================  ==========  =============
-switch states      west    ``sw_state[47:0]``                                   core_clk    2.5 ns in
-source samples     west    ``src_valid``, ``src_data[31:0]`` in,                core_clk    2.8 ns each
-                           ``src_ready`` out                                                way
-probe output       east    ``probe_valid``, ``probe_data[63:0]`` out,           core_clk    3.4 ns each
-                           ``probe_ready`` in                                               way
-AHB-Lite           south   ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans``,   fabric_clk  9 ns each way
-                           ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``,
-                           ``ahb_hwdata``, ``ahb_hrdata``, ``ahb_hreadyout``,
-                           ``ahb_hresp``
-test               south   ``scan_en``, ``test_mode``, ``scan_in[15:0]``,       both        10 ns each way
-                           ``scan_out[15:0]``                                               in shift
-clocks, resets     south   ``core_clk``, ``core_rst_n``, ``fabric_clk``,
-                           ``fabric_rst_n``
-=================  ======  ===================================================  ==========  =============
+=============================  ===============================================
+View                           Contents
+=============================  ===============================================
+``bulawayo_wdf.gds``           the final GDS, with the kit's SRAM layouts
+``bulawayo_wdf.lef``           outline, signal pins, TopMetal1 supply pins and
+                               obstructions
+``bulawayo_wdf_slow.lib``      timing view at 1.08 V, 125 C, maximum RC
+``bulawayo_wdf_fast.lib``      timing view at 1.32 V, -40 C (macros -55 C),
+                               minimum RC
+``bulawayo_wdf.v``             final netlist without supply pins
+``bulawayo_wdf_supply.v``      final netlist with VDD and VSS connections
+``bulawayo_wdf_slow.spef``     parasitics at maximum RC
+``bulawayo_wdf_typ.spef``      parasitics at nominal RC
+``bulawayo_wdf_fast.spef``     parasitics at minimum RC
+``bulawayo_wdf.sdc``           functional constraints for the top, with the
+                               budgets and insertion delays as numbers
+=============================  ===============================================
 
-Below 8 engines the ``sw_state`` bits of absent contexts are unread (bits
-47:36 at six engines), samples named for absent contexts are discarded, and
-some context bits of the probe word are constant. The top may leave the
-unread bits unconnected.
+The LEF, both Liberty views and the SDC of each revision are committed in
+``handoff/REVISION/``, together with a ``MANIFEST`` that gives the size and
+SHA-256 of the larger views. ``make handoff-check`` fails when a view just
+built differs from the committed one or from the manifest, and the sign-off
+configuration compares the committed views with a fresh build
+(``[[rebuilt]]``). The netlists leave out fill cells, which have no signal
+pin, and keep the antenna diodes.
+
+Each Liberty view is written in a session that has only its own corner
+loaded, from the functional constraints without the input driving cells.
+With both corners loaded, the fast view would carry the slow corner's
+clock-to-output times and hide hold problems at the top. The views are for
+the functional mode, with ``scan_en`` and ``test_mode`` at 0.
+
+The kit has one correlated rule set for the extractor. Its minimum and
+maximum rule sets give this layout 0.885 and 1.115 times the nominal wire
+capacitance and 0.896 and 1.104 times the resistance, so the slow and fast
+SPEF are the nominal extraction scaled by those factors. The Liberty views
+are timed on the SPEF of their corner.
+
+
+Outline and pins
+----------------
+
+The die is 2,660.16 x 1,682.10 um (4.475 mm2) and the core lies 20.16 um
+inside it east and west and 22.68 um north and south. The outline was fixed
+at RTL freeze and does not change between revisions. All coordinates below
+are die coordinates in um, as in the LEF.
+
+=================  ======  =======  =========  ===============================
+Pins               Side    Count    Layer      Span
+=================  ======  =======  =========  ===============================
+``sw_state``,      west    82       Metal3     y 719.4 to 959.0
+``src_*``
+``probe_*``        east    66       Metal3     y 904.2 to 959.0
+``ahb_*``          south   90       Metal2     x 1,069.8 to 1,400.3
+clocks, resets     south   4        Metal2     x 1,404.9 to 1,463.6
+``scan_*``,        south   34       Metal2     x 1,464.4 to 1,564.4
+``test_mode``
+VDD, VSS           top     104      TopMetal1  stripes over the whole core
+                           each
+=================  ======  =======  =========  ===============================
+
+Signal pins are 0.2 um wide and 0.72 um deep at the die edge. Below eight
+engines the ``sw_state`` bits of absent contexts are unread (bits 47:18 at
+three engines), as are ``ahb_htrans[0]`` and ``src_data[27:24]``, and the
+top may leave them unconnected.
+
+
+Port budgets
+------------
+
+Each budget is the share of the period that the top may use outside the
+block, counted from the mean clock arrival at the block's registers. Inputs
+are timed as driven by sg13g2_buf_4 and outputs as loaded with 20 fF, and a
+weaker driver or a heavier load uses up part of the top's share. The
+earliest change is 0 ns after the mean arrival on every port.
+
+=================  =========================================  ==========  =========  ========
+Interface          Ports                                      Clock       In (ns)    Out (ns)
+=================  =========================================  ==========  =========  ========
+switch states      ``sw_state[47:0]``                         core_clk    2.5
+source samples     ``src_valid``, ``src_data[31:0]``,         core_clk    2.8        2.8
+                   ``src_ready``
+probe output       ``probe_ready``, ``probe_valid``,          core_clk    3.4        3.4
+                   ``probe_data[63:0]``
+AHB-Lite           ``ahb_h*``                                 fabric_clk  9.0        9.0
+scan, functional   ``scan_in[14:0]``, ``scan_out[14:0]``      core_clk    1.56       1.56
+scan, functional   ``scan_in[15]``, ``scan_out[15]``          fabric_clk  5.0        5.0
+scan shift mode    every port                                 both        10.0       10.0
+=================  =========================================  ==========  =========  ========
+
+``bulawayo_wdf.sdc`` states these budgets with the insertion delay added,
+so that it reads no file outside itself. An input's maximum delay there is
+the budget plus the insertion delay below, and an output's is the budget
+less it. For example, ``sw_state`` gets ``-max [expr {2.5 + 1.741}]`` at
+the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast`` before reading
+the file takes the fast corner's insertion delays.
 
 
 Clocks
 ------
 
-``core_clk`` runs at 160 MHz (6.25 ns) and ``fabric_clk`` at 50 MHz (20 ns).
-The two are asynchronous. All paths between them lies inside the block and
-is constrained there, so the top needs no relation between them at this
-block. In the scan shift mode both run at 25 MHz (40 ns). The block is signed
-off with setup uncertainty of 0.19 ns on ``core_clk`` and 0.6 ns on
-``fabric_clk``, hold uncertainty of 0.05 ns, and 5% on-chip variation.
+``core_clk`` runs at 160 MHz (6.25 ns) and ``fabric_clk`` at 50 MHz (20 ns),
+asynchronous to each other. Every path between them lies inside the block
+and is bounded there, so the top needs no relation between the two at this
+block. In the scan shift mode both run at 25 MHz (40 ns). The block was
+signed off with these uncertainties and 5% on-chip variation:
 
-The Liberty views give each clock pin's latency to the registers. The top's
-tree must balance to that latency, because the port budgets count from it.
-The macros inside are clocked at least 0.3 ns before their capture registers,
-which the views already include.
+============  ========  ============  =============  ============  ============
+Clock         Period    Setup         Hold           Insertion,    Insertion,
+              (ns)      uncertainty   uncertainty    slow (ns)     fast (ns)
+============  ========  ============  =============  ============  ============
+core_clk      6.25      0.19          0.05           1.741         0.765
+fabric_clk    20        0.6           0.05           0.519         0.223
+============  ========  ============  =============  ============  ============
+
+The insertion delay is the mean clock arrival at the block's 15,547
+``core_clk`` and 92 ``fabric_clk`` registers, from the final layout's clock
+report (``6_final_clocks_slow.rpt`` and ``_fast.rpt``). At the slow corner
+the ``core_clk`` registers lie between 1.675 and 1.930 ns (0.255 ns of skew)
+and the ``fabric_clk`` registers between 0.516 and 0.523 ns. The Liberty
+views carry the same trees as clock tree path delays, so a top timed with
+them sees the latency, and its own tree must balance its registers to the
+block's registers, because the port budgets count from their mean arrival.
+
+Each SRAM macro is clocked ahead of its capture registers, so that its read
+data has time to reach them within the period. The lead in the final layout
+is 0.395 to 0.649 ns at the slow corner (at least 0.3 ns is needed) and
+0.177 to 0.247 ns at the fast corner. It lies inside the block and asks
+nothing of the top.
 
 
-Resets and modes
-----------------
+Resets
+------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
-and released through synchronizers inside the block, so the top may release
-them at any time. Each must be held low for at least 4 ``fabric_clk`` cycles
-(80 ns), including when both are asserted together.
+``core_rst_n`` and ``fabric_rst_n`` are active low and asserted
+asynchronously. Each must be held low for at least 4 ``fabric_clk`` cycles
+(80 ns), also when both are asserted together. The interface document
+(Resets) gives what each reset alone does.
 
-A core reset alone stops every context, clears the core registers, the
-source buffers and the probe path, and restarts the step count, but keeps
-the memories and the tree records. The host must then enable the contexts
-again. A fabric reset alone clears the AHB slave and the bridge and leaves
-the engines running. After either, core registers and memories answer ERROR
-for a few ``fabric_clk`` cycles while the bridge settles. During a core
-reset ``src_ready`` and ``probe_valid`` are low. The interface document
-(Resets) gives the exact rules and the time limits.
+The core reset is released through a synchronizer inside the block, so the
+top may release it at any time.
+
+The fabric reset must be released in step with ``fabric_clk``, as AHB-Lite
+releases HRESETn, from a register on that clock. The block's AHB response
+register (``u_ahb_slave.ready_q`` and ``error_q``) is reset by the raw pin,
+so that a slave in reset answers as AHB-Lite expects, and its recovery is a
+timed path. The Liberty views carry it as a setup arc of ``fabric_rst_n``
+against ``fabric_clk``, about 0.14 ns at the slow corner and 0.04 ns at the
+fast corner for 0.1 ns slews, and the top must time its reset release
+against that arc. Neither reset pin has a hold (removal) arc in the views,
+because the block's constraints do not time removal at the pins. A release
+from a register on ``fabric_clk`` has a full cycle for it, but the top must
+check it itself.
 
 In the functional mode ``scan_en`` and ``test_mode`` must be 0. In the scan
-shift mode both are 1, and each reset comes straight from its pin. Chains 0
-to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``.
+shift mode both are 1, and each reset acts straight from its pin.
 
 
 Power
 -----
 
-The block has one supply net, VDD, and one ground net, VSS. Its supply pins
-are vertical TopMetal1 stripes over the whole core, the keep-out included,
-2.2 um wide at a pitch of 75.6 um for each net. The macros' array supply is
-joined to VDD inside the block. The block uses no TopMetal2, which belongs to
-the top.
+The block has one supply net, VDD, and one ground net, VSS. The macros'
+array supply is joined to VDD inside the block. Its supply pins are the
+vertical TopMetal1 stripes of the grid, 2.2 um wide, 104 for each net at a
+pitch of 25.2 um, with each VSS stripe 12.6 um from its VDD neighbours. The
+VDD stripes lie at die x = 40.2 + 25.2 n and the VSS stripes at
+x = 27.6 + 25.2 n (n = 0 to 103), and all run from die y 22.46 to 1,659.64,
+over the keep-out too. The block draws nothing on TopMetal2.
 
-The top joins the block by landing its TopMetal2 straps on those stripes,
-with vias at each crossing of the same net. The block was signed off with
-straps 200 um apart for each net, VDD at die y = 120 + 200 n um and VSS at
-die y = 220 + 200 n um (n = 0 to 8). Straps that are denser, or as dense at
-other positions, serve as well. Straps further apart than 200 um should be
-checked with the block's drop analysis first.
+The top joins the block by running its TopMetal2 straps east to west across
+the stripes, with TopVia2 at each crossing of a strap with a stripe of the
+same net. The static IR drop of the block was signed off with straps
+200 um apart for each net:
 
-The block's static IR drop is held to 3% of the supply on each rail, counted
-from those feed points, at the slow and typical corners. The drop of the
-top's grid up to the feed points adds to it, and the top must keep its own
-share within the chip's budget.
+====  ===============================  ======  =================
+Net   Strap centre lines (die y, um)   Straps  Landing points
+====  ===============================  ======  =================
+VDD   120 + 200 n, n = 0 to 7          8       832 (104 a strap)
+VSS   220 + 200 n, n = 0 to 7          8       832 (104 a strap)
+====  ===============================  ======  =================
 
-
-Keep-out
---------
-
-The northeast corner of the core, 400 x 300 um (die x 2,520 to 2,920 um, y
-1,530 to 1,830 um), is kept free for the chip's process and temperature
-monitor. It holds no cells of the block and no routing below TopMetal1. Only
-the block's TopMetal1 supply stripes cross it. The LEF shows no obstruction
-below TopMetal1 there, nor in the die margin between it and the north and
-east edges, so the top can place the monitor and reach it from outside the
-block.
-
-
-Timing views and budgets
-------------------------
-
-Each corner's Liberty view is written in a session with that corner alone,
-from a constraint file without the input driving cells, so that the fast view
-carries fast clock-to-output times.
-
-===========  ==================================  ===============================
-Corner       Cells                               Macros
-===========  ==================================  ===============================
-slow         1.08 V, 125 C                       1.08 V, 125 C
-typical      1.20 V, 25 C                        1.20 V, 25 C
-fast         1.32 V, -40 C                       1.32 V, -55 C (the kit's only
-                                                 fast macro view)
-===========  ==================================  ===============================
-
-The port budgets in the table above are the block's side of each
-interface. The probe output has the least margin inside the block (about
-2 ns at the slow corner, an estimate before layout) and runs across the die to the DAC block, so its
-outside share of 3.4 ns is the tightest for the top.
+The landing points are listed in ``signoff/bulawayo_wdf.power.toml``,
+written from the final DEF by ``scripts/power_sources.py`` (``make
+power-sources`` fails when the file no longer matches the layout). With
+them the drop was 0.05% on VDD and 0.04% on VSS at the typical corner
+(release run of commit ``9518abe``) and 0.04% on each at the slow corner
+(``signoff/bulawayo_wdf_slow.toml`` on the same layout), against the
+specification's 3%. Straps at the same positions or denser serve as well.
+Straps further apart must be checked with the block's own drop analysis
+first. The drop of the top's grid up to the landing points adds to the
+block's, and the top must keep the sum within the chip's budget.
 
 
-Base and drop revisions
------------------------
+Keep-out and TopMetal2
+----------------------
 
-Two revisions are delivered. The base revision sends the incident and
-reflected wave of each tapped port on the probe output. The drop revision
-adds probe taps of port voltages and currents, formed in the down sweep and
-sent on the same probe port, with about 8% more logic and a multiply per
-engine. Both are signed off from the same floorplan. The outline, pins,
-keep-out and power grid are identical, and the hand-off includes a pin
-comparison that shows it. Placement and clock tree may differ. The drop's
-utilization is expected near 65%, against 60% for the base.
+The northeast corner of the core, 400 x 300 um at die x 2,240 to 2,640 and
+y 1,359.42 to 1,659.42, is kept free for the chip's process and temperature
+monitor. The block has no cells and no wires below TopMetal1 there, which
+the floorplan check holds on the final DEF. Only its TopMetal1 supply
+stripes cross it.
 
-The probe word format of the drop revision is not yet in the interface
-document. The DAC block's team should expect it there before that revision.
+The LEF has no obstruction on Metal1 to Metal5 over the keep-out and over
+the die margin between it and the north and east edges (die x 2,240 to
+2,660.16, y 1,359.42 to 1,682.10), so the top can place the monitor there
+and route to it from outside the block. Everywhere else Metal1 to Metal5
+are obstructed over the whole die, and TopMetal1 is obstructed over the
+whole die apart from the supply pins. TopMetal2 and TopVia2 belong to the
+top, and the LEF has nothing on them.
 
 
-Hand-off contents
------------------
+Metal fill and density
+----------------------
 
-The Makefile builds the views from a checkout of the repository, for each
-revision.
+Metal fill and the density rules are left to the top. The block's GDS holds
+no metal fill, and its density was not checked: the sign-off runs left the
+density rules out. The TopMetal1 grid alone covers less than the layer's
+minimum density (25% in each 200 um window), so the top's fill must cover
+TopMetal1 over the block as well as the lower layers.
 
-=========================  ===================================================
-View                       Contents
-=========================  ===================================================
-GDS                        the merged layout, with the kit's macros
-LEF                        outline, pins by side, obstructions, and the
-                           TopMetal1 supply stripes as pins
-Liberty                    one view for each corner above
-netlist                    the final Verilog netlist, with scan stitched
-SPEF                       parasitics extracted at each corner (slow with
-                           maximum RC, fast with minimum RC, typical)
-SDC                        the constraints of the functional and the scan
-                           shift mode
-pin comparison             base against drop, showing no change
-sign-off notes             the drop's utilization and worst slack against the
-                           base, and any miss with its figure and cause
-=========================  ===================================================
+
+Scan and test
+-------------
+
+The block has full scan in 16 chains, stitched in the layout. Chains 0 to
+14 are on ``core_clk`` and hold 1,029 to 1,037 flops each, and chain 15 is
+on ``fabric_clk`` with 92 flops (floorplan check on the final layout).
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In the shift
+mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz, with
+10 ns each way at every port. In the functional mode ``scan_out`` follows
+the last flop of its chain and is undefined, and the top must not use it
+outside test. The macros' BIST pins are tied inactive inside the block, and
+the memories are tested by AHB writes and reads.
+
+
+Probe words
+-----------
+
+In the base revision each enabled tap of a context sends one 64-bit word
+per step on ``probe_data``, after the context's down sweep:
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+63:60    context
+59:58    tap
+57:48    bits 9:0 of the step number
+47:24    wave into the tapped port, from the up sweep
+23:0     wave out of the tapped port, from the down sweep
+=======  ==============================================================
+
+A word moves in a cycle in which ``probe_valid`` and ``probe_ready`` are
+both 1. The DAC block must take the context from bits 63:60 of each word,
+because only each context's own words keep their order (by step, then by
+tap), and words of different contexts can come in any order. The output
+holds 16 words, and a word that finds it full is dropped and counted in
+``PROBE_DROPS``, so the DAC block must take words at least as fast as the
+taps produce them (up to 12 words in 80 ``core_clk`` cycles at three
+engines). ``probe_data`` is undefined while ``probe_valid`` is 0.
+
+**To be filled in: the drop revision's probe word.** The drop revision
+sends port voltages and currents on the same port. Its word format is to be
+specified in the interface document, and this paragraph will then give its
+fields and what the DAC block must do with them. Until then the DAC block
+must not assume that the drop's words follow the base format above.
+
+
+What was checked
+----------------
+
+``make handoff-check`` ran on the base revision's views:
+
+==============================  =================================================
+Check                           Result
+==============================  =================================================
+LEF pins against the final DEF  278 pins alike in name, direction, layer and
+                                shape (484 shapes on Metal2, Metal3 and
+                                TopMetal1)
+LEF obstructions                Metal1 to Metal5 cover the core less the
+                                keep-out, nothing on them over the keep-out,
+                                nothing on TopVia2 or TopMetal2
+Liberty against the layout      every port but the two resets, at both
+                                corners: setup and hold slack with a port
+                                delay of 0 and clock-to-output, 702 figures
+                                a corner, all within 0.014 ns
+Fast against slow               clock-to-output at the fast corner 0.39 to
+                                0.42 of the slow one, over 116 outputs
+Manifest                        every view equal to the committed one and to
+                                the manifest, also after a second build
+SDC for the top                 read once in a timer on the base layout at the
+                                slow corner: worst port slacks of each
+                                interface within 0.11 ns of the block's own
+                                constraints (see below)
+==============================  =================================================
+
+The comparison times the layout flat on the SPEF of each corner and the
+Liberty view as the only cell of a wrapper, under the same constraints and
+0.1 ns input slews. The reset pins are left out of it, because the block
+bounds them by ``set_max_delay`` without clock latency, which a timing view
+can't hold.
+
+The SDC for the top and the block's own constraints differ a little,
+because the block's constraints count each budget from the clock arrival at
+one register near the mean, early or late as the check needs, while the SDC
+uses the mean of the late arrivals of all registers. On the base layout at
+the slow corner the SDC gave up to 0.07 ns more setup slack and up to
+0.11 ns more hold slack on the inputs than the block's constraints, and
+within 0.05 ns either way on the outputs. The top should keep that much
+margin on the block's inputs when it times with this file.
+
+Not checked: the drop revision's views, which wait for its final layout,
+the SDC at the fast corner, and the shift mode, which has no view of its
+own.
