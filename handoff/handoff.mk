@@ -1,7 +1,9 @@
 # Hand-off views of one revision, from its final layout, run from the project's root.
 # REVISION=drop (or PNR_VARIANT=e3_drop) builds the drop revision's.
 
-REVISION ?= $(if $(filter %_drop,$(PNR_VARIANT)),drop,base)
+ifeq ($(origin REVISION),undefined)
+REVISION := $(if $(filter command line,$(origin PNR_VARIANT)),$(if $(filter %_drop,$(PNR_VARIANT)),drop,base),base)
+endif
 HANDOFF_VARIANT ?= $(if $(filter command line,$(origin PNR_VARIANT)),$(PNR_VARIANT),e$(ENGINES)$(if $(filter drop,$(REVISION)),_drop))
 HANDOFF_RESULTS = $(PNR_HOME)/results/ihp-sg13g2/bulawayo_wdf/$(HANDOFF_VARIANT)
 HANDOFF_REPORTS = $(PNR_HOME)/reports/ihp-sg13g2/bulawayo_wdf/$(HANDOFF_VARIANT)
