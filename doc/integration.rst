@@ -328,7 +328,25 @@ SDC for the top                 read once in a timer on the base layout at the
 
 The comparison times the layout flat on the SPEF of each corner and the
 Liberty view as the only cell of a wrapper, under the same constraints and
-0.1 ns input slews. The reset pins are left out of it, because the block
+0.1 ns input slews. Some of the figures it compared, in ns:
+
+=================  ===============  ==========  ==========  ==========  ==========
+Port               Figure           Slow view   Slow        Fast view   Fast
+                                                layout                  layout
+=================  ===============  ==========  ==========  ==========  ==========
+``src_ready``      clock-to-output  3.484       3.484       1.349       1.348
+``probe_data[0]``  clock-to-output  2.957       2.957       1.165       1.165
+``ahb_hrdata[0]``  clock-to-output  1.424       1.423       0.580       0.580
+``sw_state[0]``    setup slack      7.115       7.102       6.482       6.471
+``sw_state[0]``    hold slack       -1.406      -1.406      -0.593      -0.593
+``ahb_hsel``       setup slack      17.187      17.187      18.574      18.574
+=================  ===============  ==========  ==========  ==========  ==========
+
+Times count from the clock edge at the block's clock pin, so they include
+the insertion delay. The hold slack of ``sw_state[0]`` at a port delay of 0
+means that the bit must stay 1.41 ns after that edge at the slow corner,
+which the budget's earliest change (0 ns after the mean arrival, that is
+1.741 ns after the edge) covers. The reset pins are left out of it, because the block
 bounds them by ``set_max_delay`` without clock latency, which a timing view
 can't hold.
 
