@@ -11,8 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Routed stages are extracted, earlier ones estimated
-if {$::env(LAYOUT_PARASITICS) eq "extract"} {
+# Routed stages are extracted, earlier ones estimated, and a SPEF of a
+# corner's RC is read as it is
+if {$::env(LAYOUT_PARASITICS) eq "spef"} {
+  read_spef $::env(LAYOUT_SPEF)
+} elseif {$::env(LAYOUT_PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef [file rootname $::env(LAYOUT_REPORT)].spef
   write_spef $spef
@@ -65,15 +68,17 @@ proc tree_levels {port} {
   return $levels
 }
 
-# Register latency and skew, late arrivals with OCV
-puts $out [format "%-12s %9s %8s %8s %8s %8s" clock registers min mean max skew]
+# Register latency and skew, late arrivals with OCV, and the mean early arrival
+puts $out [format "%-12s %9s %8s %8s %8s %8s %8s" clock registers min mean max skew early]
 foreach clock {core_clk fabric_clk} {
   set late {}
+  set early 0.0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[string match "RM_IHPSG13_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     lappend late [get_property $pin arrival_max_rise]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
   }
   set sum 0.0
   foreach value $late {
@@ -81,8 +86,8 @@ foreach clock {core_clk fabric_clk} {
   }
   set low [tcl::mathfunc::min {*}$late]
   set high [tcl::mathfunc::max {*}$late]
-  puts $out [format "%-12s %9d %8.3f %8.3f %8.3f %8.3f" $clock [llength $late] $low \
-               [expr {$sum / [llength $late]}] $high [expr {$high - $low}]]
+  puts $out [format "%-12s %9d %8.3f %8.3f %8.3f %8.3f %8.3f" $clock [llength $late] $low \
+               [expr {$sum / [llength $late]}] $high [expr {$high - $low}] [expr {$early / [llength $late]}]]
 }
 puts $out ""
 

@@ -8,18 +8,18 @@ from pathlib import Path
 
 OUTSIDE = re.compile(r"^set (\w+)_outside \[at_mean_arrival (\w+)\]\s*$")
 DELAY = re.compile(r"^set_(input|output)_delay \{\*\}\$(\w+)_outside -(max|min) (\S+) (.*)$")
-REPORT_ROW = re.compile(r"^(\w+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$")
+REPORT_ROW = re.compile(r"^(\w+)\s+(\d+)" + r"\s+(-?[\d.]+)" * 5 + r"\s*$")
 
 
 def insertion(report):
-    """Mean register clock arrival of each clock in a clock report."""
+    """Mean late and early register clock arrival of each clock in a clock report."""
     means = {}
     for line in Path(report).read_text().splitlines():
         row = REPORT_ROW.match(line)
         if row:
-            means[row.group(1)] = float(row.group(4))
+            means[row.group(1)] = {"late": float(row.group(4)), "early": float(row.group(7))}
     if not means:
-        raise ValueError(f"{report}: no clock rows")
+        raise ValueError(f"{report}: no clock rows with a mean early arrival")
     return means
 
 
@@ -35,16 +35,18 @@ def convert(sdc, corners, sources):
         delay = DELAY.match(line)
         if line.startswith("source "):
             out += [
-                "# Insertion delay of the block's clock trees, as the mean clock arrival at",
-                "# its registers in the final layout. Set bulawayo_wdf_corner to fast before",
-                "# reading this file to take the fast corner's figures.",
+                "# Insertion delay of the block's clock trees: the mean late and early clock",
+                "# arrival at its registers in the final layout, with 5% OCV and each",
+                "# corner's RC. Set bulawayo_wdf_corner to fast before reading this file to",
+                "# take the fast corner's figures.",
                 "set insertion {",
             ]
             for corner, means in corners.items():
                 missing = [clock for clock in names if clock not in means]
                 if missing:
                     raise ValueError(f"no {', '.join(missing)} at the {corner} corner")
-                out.append(f"  {corner} {{{' '.join(f'{clock} {means[clock]:.3f}' for clock in names)}}}")
+                figures = " ".join(f"{clock}_{side} {means[clock][side]:.3f}" for clock in names for side in ("late", "early"))
+                out.append(f"  {corner} {{{figures}}}")
             out += [
                 "}",
                 "if {![info exists bulawayo_wdf_corner]} {",
@@ -52,14 +54,21 @@ def convert(sdc, corners, sources):
                 "}",
             ]
         elif outside:
-            clocks[outside.group(1)] = outside.group(2)
-            out.append(f"set {outside.group(1)}_insertion [dict get $insertion $bulawayo_wdf_corner {outside.group(2)}]")
+            prefix, clock = outside.groups()
+            clocks[prefix] = clock
+            for side in ("late", "early"):
+                out.append(f"set {prefix}_{side} [dict get $insertion $bulawayo_wdf_corner {clock}_{side}]")
         elif delay:
             kind, prefix, side, budget, rest = delay.groups()
             if prefix not in clocks:
                 raise ValueError(f"delay on ${prefix}_outside before it is set: {line}")
-            sign = "+" if kind == "input" else "-"
-            out.append(f"set_{kind}_delay -clock {clocks[prefix]} -{side} [expr {{{budget} {sign} ${prefix}_insertion}}] {rest}")
+            # An input's latest change counts from the late arrival and its earliest
+            # from the early one. An output is captured early for setup and late for hold.
+            if kind == "input":
+                term = f"+ ${prefix}_{'late' if side == 'max' else 'early'}"
+            else:
+                term = f"- ${prefix}_{'early' if side == 'max' else 'late'}"
+            out.append(f"set_{kind}_delay -clock {clocks[prefix]} -{side} [expr {{{budget} {term}}}] {rest}")
         elif not line.startswith("#") and re.search(r"at_mean_arrival|_outside|\b(source|read_\w+|open)\b", line):
             raise ValueError(f"line not converted: {line}")
         else:
@@ -78,14 +87,15 @@ def main():
     args = parser.parse_args()
     try:
         corners = {corner: insertion(report) for corner, report in args.clock_report}
-        sources = ", ".join([args.sdc] + [f"6_final clock report at the {corner} corner" for corner in corners])
+        sources = f"{args.sdc} and the final layout's clock reports at the {' and '.join(corners)} corners"
         text = convert(args.sdc, corners, sources)
     except (OSError, ValueError) as error:
         print(f"FAIL handoff_sdc: {error}")
         return 1
     Path(args.out).write_text(text)
-    print(f"{args.out}: insertion " + "; ".join(
-        f"{corner} " + ", ".join(f"{clock} {value:.3f} ns" for clock, value in sorted(means.items()))
+    print(f"{args.out}: insertion, late and early, " + "; ".join(
+        f"{corner} " + ", ".join(f"{clock} {value['late']:.3f} and {value['early']:.3f} ns"
+                                 for clock, value in sorted(means.items()))
         for corner, means in corners.items()))
     return 0
 
