@@ -121,12 +121,14 @@ scan, functional   ``scan_in[15]``, ``scan_out[15]``          fabric_clk  5.0   
 scan shift mode    every port                                 both        10.0       10.0
 =================  =========================================  ==========  =========  ========
 
-``bulawayo_wdf.sdc`` states these budgets with the insertion delay added,
-so that it reads no file outside itself. An input's maximum delay there is
-the budget plus the insertion delay below, and an output's is the budget
-less it. For example, ``sw_state`` gets ``-max [expr {2.5 + 1.741}]`` at
-the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast`` before reading
-the file takes the fast corner's insertion delays.
+``bulawayo_wdf.sdc`` states these budgets with the block's insertion delay
+added, so that it reads no file outside itself. An input's maximum delay is
+the budget plus the late insertion delay below, and its minimum delay the
+earliest change plus the early one. An output's maximum delay is the budget
+less the early insertion delay, and its minimum delay 0 less the late one.
+For example, ``sw_state`` gets ``-max [expr {2.5 + $core_late}]``, which is
+4.307 ns at the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast``
+before reading the file takes the fast corner's insertion delays.
 
 
 Clocks
@@ -138,28 +140,33 @@ and is bounded there, so the top needs no relation between the two at this
 block. In the scan shift mode both run at 25 MHz (40 ns). The block was
 signed off with these uncertainties and 5% on-chip variation:
 
-============  ========  ============  =============  ============  ============
-Clock         Period    Setup         Hold           Insertion,    Insertion,
-              (ns)      uncertainty   uncertainty    slow (ns)     fast (ns)
-============  ========  ============  =============  ============  ============
-core_clk      6.25      0.19          0.05           1.741         0.765
-fabric_clk    20        0.6           0.05           0.519         0.223
-============  ========  ============  =============  ============  ============
+============  ======  ===========  ===========  ==========================  ==========================
+Clock         Period  Setup        Hold         Insertion, slow (ns),       Insertion, fast (ns),
+              (ns)    uncertainty  uncertainty  late and early              late and early
+============  ======  ===========  ===========  ==========================  ==========================
+core_clk      6.25    0.19         0.05         1.807, 1.635                0.732, 0.662
+fabric_clk    20      0.6          0.05         0.537, 0.485                0.215, 0.195
+============  ======  ===========  ===========  ==========================  ==========================
 
 The insertion delay is the mean clock arrival at the block's 15,547
-``core_clk`` and 92 ``fabric_clk`` registers, from the final layout's clock
-report (``6_final_clocks_slow.rpt`` and ``_fast.rpt``). At the slow corner
-the ``core_clk`` registers lie between 1.675 and 1.930 ns (0.255 ns of skew)
-and the ``fabric_clk`` registers between 0.516 and 0.523 ns. The Liberty
-views carry the same trees as clock tree path delays, so a top timed with
-them sees the latency, and its own tree must balance its registers to the
-block's registers, because the port budgets count from their mean arrival.
+``core_clk`` and 92 ``fabric_clk`` registers, late and early with the 5%
+derates, from the clock reports that ``make handoff`` writes on the final
+layout with the SPEF of each corner (``work/clocks_slow.rpt`` and
+``work/clocks_fast.rpt``). The clock pin is driven by sg13g2_buf_4, as in
+the block's constraints. At the slow corner the ``core_clk`` registers lie
+between 1.736 and 2.027 ns late (0.291 ns of skew) and the ``fabric_clk``
+registers between 0.534 and 0.541 ns. The flow's own clock report, on
+nominal RC, gives a mean of 1.741 ns for ``core_clk`` at the slow corner.
+The Liberty views carry the same trees as clock tree path delays, so a top
+timed with them sees the latency, and its own tree must balance its
+registers to the block's registers, because the port budgets count from
+their mean arrival.
 
 Each SRAM macro is clocked ahead of its capture registers, so that its read
 data has time to reach them within the period. The lead in the final layout
-is 0.395 to 0.649 ns at the slow corner (at least 0.3 ns is needed) and
-0.177 to 0.247 ns at the fast corner. It lies inside the block and asks
-nothing of the top.
+is 0.397 to 0.660 ns at the slow corner (at least 0.3 ns is needed) and
+0.174 to 0.249 ns at the fast corner, from the same clock reports. It lies
+inside the block and asks nothing of the top.
 
 
 Resets
@@ -320,10 +327,11 @@ Fast against slow               clock-to-output at the fast corner 0.39 to
                                 0.42 of the slow one, over 116 outputs
 Manifest                        every view equal to the committed one and to
                                 the manifest, also after a second build
-SDC for the top                 read once in a timer on the base layout at the
-                                slow corner: worst port slacks of each
-                                interface within 0.11 ns of the block's own
-                                constraints (see below)
+SDC for the top                 every port's setup and hold slack of the
+                                layout under this file and under the block's
+                                own constraints, at both corners: inputs
+                                within 0.006 ns, outputs up to 0.12 ns
+                                short of the block's own (see below)
 ==============================  =================================================
 
 The comparison times the layout flat on the SPEF of each corner and the
@@ -350,15 +358,12 @@ which the budget's earliest change (0 ns after the mean arrival, that is
 bounds them by ``set_max_delay`` without clock latency, which a timing view
 can't hold.
 
-The SDC for the top and the block's own constraints differ a little,
-because the block's constraints count each budget from the clock arrival at
-one register near the mean, early or late as the check needs, while the SDC
-uses the mean of the late arrivals of all registers. On the base layout at
-the slow corner the SDC gave up to 0.07 ns more setup slack and up to
-0.11 ns more hold slack on the inputs than the block's constraints, and
-within 0.05 ns either way on the outputs. The top should keep that much
-margin on the block's inputs when it times with this file.
+The block's own constraints count each budget from the clock arrival at
+one register near the mean, and for an output the timer then credits the
+part of the clock tree that the launching register shares with that
+register. A number can't carry that credit, so the SDC leaves the outputs
+up to 0.12 ns short at the slow corner and 0.05 ns at the fast corner,
+which errs on the safe side.
 
 Not checked: the drop revision's views, which wait for its final layout,
-the SDC at the fast corner, and the shift mode, which has no view of its
-own.
+and the shift mode, which has no view of its own.
