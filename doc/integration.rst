@@ -54,7 +54,8 @@ The LEF, both Liberty views and the SDC of each revision are committed in
 SHA-256 of the larger views. ``make handoff-check`` fails when a view just
 built differs from the committed one or from the manifest, and the sign-off
 configuration compares the committed views with a fresh build
-(``[[rebuilt]]``). The netlists leave out fill cells, which have no signal
+(``[[rebuilt]]``). ``make handoff-update`` copies the views just built into
+``handoff/REVISION/`` when they are meant to change. The netlists leave out fill cells, which have no signal
 pin, and keep the antenna diodes.
 
 Each Liberty view is written in a session that has only its own corner
@@ -63,11 +64,12 @@ With both corners loaded, the fast view would carry the slow corner's
 clock-to-output times and hide hold problems at the top. The views are for
 the functional mode, with ``scan_en`` and ``test_mode`` at 0.
 
-The kit has one correlated rule set for the extractor. Its minimum and
-maximum rule sets give this layout 0.885 and 1.115 times the nominal wire
-capacitance and 0.896 and 1.104 times the resistance, so the slow and fast
-SPEF are the nominal extraction scaled by those factors. The Liberty views
-are timed on the SPEF of their corner.
+The extraction rules that the flow uses, the kit's correlated set, hold a
+single model, which gives the typical SPEF. The kit also ships minimum,
+nominal and maximum rule sets. On this layout they give 0.885 and 1.115
+times the nominal set's wire capacitance and 0.896 and 1.104 times its
+resistance, so the slow and fast SPEF are the correlated extraction scaled
+by those ratios. The Liberty views are timed on the SPEF of their corner.
 
 
 Outline and pins
@@ -188,9 +190,8 @@ timed path. The Liberty views carry it as a setup arc of ``fabric_rst_n``
 against ``fabric_clk``, about 0.14 ns at the slow corner and 0.04 ns at the
 fast corner for 0.1 ns slews, and the top must time its reset release
 against that arc. Neither reset pin has a hold (removal) arc in the views,
-because the block's constraints do not time removal at the pins. A release
-from a register on ``fabric_clk`` has a full cycle for it, but the top must
-check it itself.
+because the block's constraints do not time removal at the pins, so the
+top must check the removal of its own release path.
 
 In the functional mode ``scan_en`` and ``test_mode`` must be 0. In the scan
 shift mode both are 1, and each reset acts straight from its pin.
@@ -336,7 +337,9 @@ SDC for the top                 every port's setup and hold slack of the
 
 The comparison times the layout flat on the SPEF of each corner and the
 Liberty view as the only cell of a wrapper, under the same constraints and
-0.1 ns input slews. Some of the figures it compared, in ns:
+0.1 ns input slews. The reset pins are left out of it, because the block
+bounds them by ``set_max_delay`` without clock latency, which a timing view
+can't hold. Some of the figures it compared, in ns:
 
 =================  ===============  ==========  ==========  ==========  ==========
 Port               Figure           Slow view   Slow        Fast view   Fast
@@ -353,10 +356,8 @@ Port               Figure           Slow view   Slow        Fast view   Fast
 Times count from the clock edge at the block's clock pin, so they include
 the insertion delay. The hold slack of ``sw_state[0]`` at a port delay of 0
 means that the bit must stay 1.41 ns after that edge at the slow corner,
-which the budget's earliest change (0 ns after the mean arrival, that is
-1.741 ns after the edge) covers. The reset pins are left out of it, because the block
-bounds them by ``set_max_delay`` without clock latency, which a timing view
-can't hold.
+which the budget's earliest change covers (0 ns after the early mean
+arrival, that is 1.635 ns after the edge).
 
 The block's own constraints count each budget from the clock arrival at
 one register near the mean, and for an output the timer then credits the
