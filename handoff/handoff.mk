@@ -14,10 +14,11 @@ HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# Corner RC. The kit's correlated rules for the extractor have one model. Its
-# minimum and maximum rule sets put this layout's total wire capacitance at
-# 0.885 and 1.115 times their nominal set, and its resistance at 0.896 and 1.104,
-# so the slow and fast SPEF scale the correlated extraction by those factors.
+# Corner RC. The flow's extraction rules, the kit's correlated set, hold one
+# model. The kit's minimum and maximum rule sets put this layout's total wire
+# capacitance at 0.885 and 1.115 times their nominal set, and its resistance
+# at 0.896 and 1.104, so the slow and fast SPEF scale the correlated
+# extraction by those ratios.
 HANDOFF_SLOW_RC = --res 1.104 --cap 1.115
 HANDOFF_FAST_RC = --res 0.896 --cap 0.885
 
@@ -60,7 +61,7 @@ handoff_port_timing = LAYOUT_CORNER=$(1) LAYOUT_LIBS="$(2)" LAYOUT_ODB=$(HANDOFF
 .PHONY: handoff handoff-check handoff-manifest handoff-update
 
 handoff:
-	test -f $(HANDOFF_ODB) && test -f $(HANDOFF_RESULTS)/6_final.gds && test -f $(HANDOFF_FLOORPLAN)
+	test -n "$(REVISION)" && test -f $(HANDOFF_ODB) && test -f $(HANDOFF_RESULTS)/6_final.gds && test -f $(HANDOFF_FLOORPLAN)
 	rm -rf $(HANDOFF_BUILD)
 	mkdir -p $(HANDOFF_WORK)
 
