@@ -64,12 +64,11 @@ With both corners loaded, the fast view would carry the slow corner's
 clock-to-output times and hide hold problems at the top. The views are for
 the functional mode, with ``scan_en`` and ``test_mode`` at 0.
 
-The extraction rules that the flow uses, the kit's correlated set, hold a
-single model, which gives the typical SPEF. The kit also ships minimum,
-nominal and maximum rule sets. On this layout they give 0.885 and 1.115
-times the nominal set's wire capacitance and 0.896 and 1.104 times its
-resistance, so the slow and fast SPEF are the correlated extraction scaled
-by those ratios. The Liberty views are timed on the SPEF of their corner.
+The SPEF files come from one extraction of the final layout with the kit's
+rules, by the same extractor that makes the sign-off parasitics. The typical
+file is that extraction, and the slow and fast files scale its capacitance by
+1.12 and 0.88, the maximum and minimum RC corners at which sign-off times
+the block. The Liberty views are timed on the SPEF of their corner.
 
 
 Outline and pins

@@ -12,15 +12,11 @@ HANDOFF_WORK = $(HANDOFF_BUILD)/work
 HANDOFF_COMMITTED = handoff/$(REVISION)
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-HANDOFF_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# Corner RC. The flow's extraction rules, the kit's correlated set, hold one
-# model. The kit's minimum and maximum rule sets put this layout's total wire
-# capacitance at 0.885 and 1.115 times their nominal set, and its resistance
-# at 0.896 and 1.104, so the slow and fast SPEF scale the correlated
-# extraction by those ratios.
-HANDOFF_SLOW_RC = --res 1.104 --cap 1.115
-HANDOFF_FAST_RC = --res 0.896 --cap 0.885
+# Corner RC: the final stage's extraction by sign-off's extractor, nominal
+# for the typical corner and with its capacitance scaled for the slow and fast
+# corners (flow/extract_corners.tcl)
+HANDOFF_SPEF = $(HANDOFF_RESULTS)/6_final_timing
 
 # views that are committed, and the larger ones that the manifest lists
 HANDOFF_COMMITTED_VIEWS = bulawayo_wdf.lef bulawayo_wdf_slow.lib bulawayo_wdf_fast.lib bulawayo_wdf.sdc
@@ -77,13 +73,10 @@ handoff:
 	  --out $(HANDOFF_BUILD)/bulawayo_wdf.lef
 
 	# parasitics at each corner
-	LAYOUT_ODB=$(HANDOFF_ODB) LAYOUT_CORNER=typ LAYOUT_RULES=$(HANDOFF_RULES) \
-	  LAYOUT_SPEF=$(HANDOFF_BUILD)/bulawayo_wdf_typ.spef \
-	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log
-	$(PYTHON) scripts/spef_corner.py $(HANDOFF_BUILD)/bulawayo_wdf_typ.spef $(HANDOFF_SLOW_RC) \
-	  --out $(HANDOFF_BUILD)/bulawayo_wdf_slow.spef
-	$(PYTHON) scripts/spef_corner.py $(HANDOFF_BUILD)/bulawayo_wdf_typ.spef $(HANDOFF_FAST_RC) \
-	  --out $(HANDOFF_BUILD)/bulawayo_wdf_fast.spef
+	test -f $(HANDOFF_SPEF)_slow.spef && test -f $(HANDOFF_SPEF)_fast.spef
+	cp $(HANDOFF_SPEF).spef $(HANDOFF_BUILD)/bulawayo_wdf_typ.spef
+	cp $(HANDOFF_SPEF)_slow.spef $(HANDOFF_BUILD)/bulawayo_wdf_slow.spef
+	cp $(HANDOFF_SPEF)_fast.spef $(HANDOFF_BUILD)/bulawayo_wdf_fast.spef
 
 	# timing views, one session a corner
 	$(call handoff_timing_view,slow,$(PNR_SLOW_LIBS))
