@@ -56,6 +56,25 @@ dict for {inst iterms} $macro_pins {
   dict set levels $inst 0
 }
 
+# Each macro's clock pins hang on a buffer of their own, which stands beside
+# the driver of the branch that it joins. Joined straight to a branch, the
+# pins and the long wire to them made that branch and the capture registers
+# on it up to 0.45 ns late at the slow corner (runs/clock_tree.rst).
+set macro_clock_master [[ord::get_db] findMaster sg13g2_buf_8]
+set macro_buffers [dict create]
+dict for {inst iterms} $macro_pins {
+  set name [string map {. _ / _ [ _ ] _ \\ {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block $macro_clock_master ${name}_clock_buffer]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set macro_buffers $inst [$buffer findITerm A]
+}
+
 # Macros that share a net slow each other down, so every lead is measured
 # again once all are joined, until none moves.
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -70,10 +89,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     while {$offset < $macro_clock_lead && $level < [llength $branch] - 1} {
       incr level
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect [lindex $branch $level]
+      set buffer_input [dict get $macro_buffers $inst]
+      set branch_net [lindex $branch $level]
+      $buffer_input disconnect
+      $buffer_input connect $branch_net
+      set driver [$branch_net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+      } else {
+        lassign [[lindex [$branch_net getBTerms] 0] getFirstPinLocation] found x y
       }
+      [$buffer_input getInst] setLocation $x $y
       estimate_parasitics -placement
       lassign [read_path_clocks $macro -corner slow] launch capture credit offset slack
       set moved 1
