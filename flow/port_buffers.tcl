@@ -26,19 +26,20 @@ foreach port [$block getBTerms] {
     expr {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
   }]
 
-  # Missing buffer: the port's cells move to a new net behind one. A port
-  # that reaches a kept cell, such as scan_en at the clock gates, stays as
-  # it is.
-  set fixed [lmap iterm [$net getITerms] {
-    expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}
-  }]
-  if {[llength $buffers] == 0 && [llength $fixed] == 0} {
+  # Missing buffer, or logic beside the buffers: the port's cells move to a
+  # new net behind one. Kept cells, such as the clock gates on scan_en, move
+  # too.
+  if {[llength $buffers] < [llength [$net getITerms]]} {
     set name [$port getName]
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
     set inner [odb::dbNet_create $block "port_buffer_net_$added"]
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set kept_cell [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $inner
+      $inst setDoNotTouch $kept_cell
     }
     if {[$port getIoType] eq "INPUT"} {
       [$buffer findITerm A] connect $net
