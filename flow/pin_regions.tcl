@@ -3,6 +3,13 @@
 
 source $::env(FLOORPLAN_GEOMETRY)
 
+# Once frozen, every pin is placed from flow/pins.tcl, and the placer has
+# none left to place.
+if {[info exists ::env(PIN_PLACEMENT_FILE)] && $::env(PIN_PLACEMENT_FILE) ne ""} {
+  source $::env(PIN_PLACEMENT_FILE)
+  return
+}
+
 foreach region $floorplan_pins {
   lassign $region side begin end patterns
   set names {}

@@ -78,7 +78,7 @@ Layout                                 Insertion    Mean        Skew    SRAM lea
 =====================================  ===========  ==========  ======  =========
 Signed off, SRAMs joined to branches   1.803-2.110  1.869       0.306   0.395-0.649
 (sign-off's SPEF)
-First correlated layout, 8x tap        1.786-2.028  1.889       0.242   0.409-0.664
+First correlated layout, 8x tap        1.786-2.028  1.889       0.242   0.467-0.664
 Final base layout, 8x tap, frozen      1.794-1.972  1.884       0.178   0.437-0.697
 pins and scan_en tree
 =====================================  ===========  ==========  ======  =========
