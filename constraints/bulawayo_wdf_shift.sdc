@@ -10,9 +10,13 @@ create_clock -name fabric_clk -period 40.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 
-# Resets come straight from their pins, so a shifted pattern cannot clear the
-# engines. scan_en is left free, so that its buffer tree to every scan flop
-# and clock gate is timed as an input.
+# Every flop takes its scan input and every clock gate is open while shifting.
+# scan_en is held here because it reaches flops of both clocks, and sign-off
+# bounds every path between the unrelated clocks by one core period, which
+# its 10 ns input budget alone exceeds. Its tree is timed as an input by the
+# scan-enable report (constraints/bulawayo_wdf_shift_scan_enable.sdc).
+set_case_analysis 1 [get_ports scan_en]
+# Resets come straight from their pins, so a shifted pattern cannot clear the engines.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -33,7 +37,7 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # core clock ports
 # Chains 0 to 14 are on the core clock and chain 15 on the fabric clock.
 set core_inputs [get_ports {
-    sw_state* src_valid src_data* probe_ready core_rst_n test_mode
+    sw_state* src_valid src_data* probe_ready core_rst_n scan_en test_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
 }]
@@ -57,17 +61,6 @@ set_input_delay {*}$fabric_outside -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
-
-# scan enable
-# scan_en reaches the flops and clock gates of both clocks, so it has its
-# budget against each. A flop takes it against its own clock alone: the other
-# clock's arrival is cut below.
-set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_outside -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # core and fabric crossings
 # No chain crosses between the clocks, and the functional crossings land on

@@ -5,8 +5,10 @@
 ENGINES ?= 3
 PDK_ROOT ?= /opt/pdk
 PNR_DIR ?= build/pnr
-PNR_VARIANT ?= e$(ENGINES)
-PNR_NETLIST ?= build/synth/bulawayo_wdf.v
+# REVISION=drop lays out the drop revision from the same floorplan and pins
+REVISION ?= base
+PNR_VARIANT ?= e$(ENGINES)$(if $(filter drop,$(REVISION)),_drop)
+PNR_NETLIST ?= $(SYNTH_DIR)/bulawayo_wdf.v
 PNR_SDC ?= constraints/bulawayo_wdf_func.sdc
 LAYOUT_EXE ?= $(shell command -v openroad)
 VIEWER_EXE ?= $(shell command -v openroad)
@@ -186,6 +188,7 @@ TIMING_LIBS_slow = $(PNR_SLOW_LIBS)
 TIMING_LIBS_fast = $(PNR_FAST_LIBS)
 TIMING_SDC_func = constraints/bulawayo_wdf_func.sdc
 TIMING_SDC_shift = constraints/bulawayo_wdf_shift.sdc
+TIMING_SDC_shift_scan_enable = constraints/bulawayo_wdf_shift_scan_enable.sdc
 
 .PHONY: timing-compare
 timing-compare:
@@ -214,7 +217,7 @@ timing-compare:
 .PHONY: scan-enable-report
 scan-enable-report:
 	$(PNR_RC_ENV) LAYOUT_NOMINAL_SPEF=$(PNR_RESULTS)/6_final_timing.spef LAYOUT_CORNER=slow \
-	  LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SDC=$(abspath $(TIMING_SDC_shift)) LAYOUT_LIBS="$(PNR_SLOW_LIBS)" \
+	  LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SDC=$(abspath $(TIMING_SDC_shift_scan_enable)) LAYOUT_LIBS="$(PNR_SLOW_LIBS)" \
 	  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_scan_enable.rpt \
 	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/scan_enable_report.tcl > $(PNR_REPORTS)/6_final_scan_enable.log 2>&1 \
 	  || { tail -5 $(PNR_REPORTS)/6_final_scan_enable.log; exit 1; }

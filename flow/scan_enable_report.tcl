@@ -62,3 +62,15 @@ set out [open $::env(LAYOUT_REPORT) a]
 puts $out $setup
 puts $out $hold
 close $out
+
+# A missed check fails the report
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -path_delay $delay -from [get_ports scan_en] -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "No $delay path from scan_en."
+  }
+  set slack [get_property $path slack]
+  if {$slack < 0} {
+    error [format "scan_en misses its %s check by %.3f ns." $delay [expr {-$slack}]]
+  }
+}
