@@ -24,7 +24,12 @@ TB_MODELS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 TB_CELLS := -v $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
             -v $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-TB_SOURCES := tb/bench_pkg.sv $(TB_RTL) $(TB_MODELS) tb/ahb_monitor.sv tb/probe_sink.sv tb/bulawayo_wdf_tb.sv
+# Checks bound inside the design. Sign-off's bench may not reach inside the
+# design, so only the project's own runs compile these.
+TB_BOUND := tb/bridge_abort_check.sv
+
+TB_SOURCES := tb/bench_pkg.sv $(TB_RTL) $(TB_MODELS) tb/ahb_monitor.sv tb/probe_sink.sv tb/bulawayo_wdf_tb.sv \
+              $(TB_BOUND)
 TB_PROGRAM := $(TB_BUILD)/verilator/bench
 
 # reset_both starts from random register and memory contents
@@ -53,7 +58,8 @@ bench: $(TB_PROGRAM)
 	  if [ $$run = reset_both ]; then extra="$(TB_RANDOM_verilator)"; fi; \
 	  log=$(TB_BUILD)/run.$$run.log; \
 	  $(TB_PROGRAM) +test=$$run +seed=$(TB_SEED) $$extra +period_ns=6.25 > $$log 2>&1; \
-	  if $(call TB_VERDICT,$$log); then echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; failed="$$failed $$run"; fi; \
+	  if $(call TB_VERDICT,$$log); then echo "PASS $$run"; \
+	  else echo "FAIL $$run (see $$log)"; grep -m 3 -e 'ERROR' -e '%Error' $$log; failed="$$failed $$run"; fi; \
 	done; \
 	grep -h '^FIGURE ' $(TB_BUILD)/run.*.log; \
 	test -z "$$failed"
