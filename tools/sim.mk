@@ -29,16 +29,16 @@ RESET_X_NETLIST ?= build/synth/bulawayo_wdf.v
 RESET_X_TIMEOUT ?= 600
 RESET_X_THREADS ?= 4
 
-# $(1) run name, $(2) design files and options
+# $(1) run name, $(2) design files and options, $(3) checks bound into the design
 define RESET_X_RUN
 	@mkdir -p $(RESET_X_BUILD)/$(1)
 	@log=$(RESET_X_BUILD)/$(1)/run.log; \
 	missing=""; \
-	for file in $(filter-out -%,$(2) $(TB_MODELS) $(TB_CELLS)) tb/reset_x_tb.sv; do \
+	for file in $(filter-out -%,$(2) $(TB_MODELS) $(TB_CELLS)) tb/reset_x_tb.sv $(3); do \
 	  test -f $$file || missing="$$missing $$file"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "FAIL reset-x $(1): missing$$missing"; exit 1; fi; \
-	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(2) $(TB_MODELS) $(TB_CELLS) tb/reset_x_tb.sv \
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(2) $(TB_MODELS) $(TB_CELLS) tb/reset_x_tb.sv $(3) \
 	  > $(RESET_X_BUILD)/$(1)/files.f; \
 	timeout $(RESET_X_TIMEOUT) $(POPPY) sim -f $(RESET_X_BUILD)/$(1)/files.f --top reset_x_tb \
 	  --seed $(RESET_X_SEED) --threads $(RESET_X_THREADS) --build-threads $(RESET_X_THREADS) \
@@ -47,14 +47,14 @@ define RESET_X_RUN
 	if [ $$status -eq 0 ] && grep -qx 'RESET-X PASS' $$log; then \
 	  echo "PASS reset-x $(1)"; \
 	else \
-	  echo "FAIL reset-x $(1): exit $$status (see $$log)"; grep -m 5 '^ERROR' $$log; exit 1; \
+	  echo "FAIL reset-x $(1): exit $$status (see $$log)"; grep -m 5 -e '^ERROR' -e 'abort flop' $$log; exit 1; \
 	fi
 endef
 
 .PHONY: reset-x reset-x-netlist
 
 reset-x:
-	$(call RESET_X_RUN,rtl,$(RESET_X_RTL))
+	$(call RESET_X_RUN,rtl,$(RESET_X_RTL),$(TB_BOUND))
 
 reset-x-netlist:
 	$(call RESET_X_RUN,netlist,-nospecify $(RESET_X_NETLIST))
