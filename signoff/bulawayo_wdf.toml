@@ -134,3 +134,46 @@ built = "build/handoff/base/bulawayo_wdf_*.lib"
 [[rebuilt]]
 committed = "handoff/base/bulawayo_wdf.sdc"
 built = "build/handoff/base/bulawayo_wdf.sdc"
+# Faults of the project's own checks. Each is planted in a copy of the
+# project and its build, and its check must fail on it and pass without it.
+# The layout faults damage the final DEF or netlist of that copy in place.
+
+[[fault]]
+name = "keepout_cell"
+build = "python3 tests/faults/damage_layout.py keepout-cell"
+command = "make --eval='check-final-layout: ; $(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def' check-final-layout"
+says = "FAIL keepout_cells"
+needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def", "build/pnr/e3/floorplan/floorplan.json"]
+
+[[fault]]
+name = "keepout_wire"
+build = "python3 tests/faults/damage_layout.py keepout-wire"
+command = "make --eval='check-final-layout: ; $(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def' check-final-layout"
+says = "FAIL keepout_routing"
+needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def", "build/pnr/e3/floorplan/floorplan.json"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/damage_layout.py scan-cut"
+command = "make scan-shift"
+says = "FAIL scan-shift"
+needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.v"]
+
+[[fault]]
+name = "probe_valid_unreset"
+patch = "tests/faults/probe_valid_unreset.patch"
+command = "make reset-x"
+says = "probe_valid is x"
+
+[[fault]]
+name = "power_point_moved"
+patch = "tests/faults/power_point_moved.patch"
+command = "make power-sources"
+says = "differs from the final layout's stripes"
+needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def"]
+
+[[fault]]
+name = "abort_flop_set"
+patch = "tests/faults/abort_flop_set.patch"
+command = "make bench TB_RUNS=reset_core"
+says = "abort flop: D 0, Q 1"
