@@ -137,6 +137,20 @@ class Circuit:
         node.index = len(self.adaptors)
         self.adaptors.append(node)
 
+    def renumber(self, order):
+        """Numbers the adaptors in the given order, every child before its parent
+        and the root last."""
+        placed = set()
+        for adaptor in order:
+            if any(isinstance(c, Adaptor) and id(c) not in placed for c in adaptor.ports):
+                raise ValueError("%s: a child is numbered after its parent" % self.name)
+            placed.add(id(adaptor))
+        if len(order) != self.count or order[-1] is not self.root:
+            raise ValueError("%s: the order must hold every adaptor, root last" % self.name)
+        self.adaptors = list(order)
+        for index, adaptor in enumerate(self.adaptors):
+            adaptor.index = index
+
     def records(self):
         records = []
         for adaptor in self.adaptors:
@@ -321,6 +335,41 @@ def chopper_ladder():
     root = Adaptor(wdf.SERIES, node, Resistor(4.0))
     return Circuit("chopper", root, diode_table(),
                    "switched source, LC ladder of six levels, diode into a resistor")
+
+
+def capture_tree():
+    """The worst tree's levels (1, 1, 1, 2, 4, 7), numbered so that in engine 1
+    the last two down operations wait behind the write buffer while the second
+    context's root goes, and then take pool entries 0 and 6. The operation in
+    entry 0 is captured in the first cycle in which the second context (the
+    high-impedance root) holds its own entry 0."""
+    node = {}
+
+    def adaptor(index, kind, first, second):
+        node[index] = Adaptor(kind, first, second)
+        return node[index]
+
+    S, P = wdf.SERIES, wdf.PARALLEL
+    adaptor(0, S, Inductor(2e-6), Capacitor(0.47e-6))
+    adaptor(1, S, Capacitor(0.47e-6), Inductor(2e-6))
+    adaptor(2, S, node[1], Inductor(2e-6))
+    adaptor(3, S, Capacitor(0.47e-6), Source(1.0))
+    adaptor(4, P, Inductor(2e-6), Capacitor(0.47e-6))
+    adaptor(5, P, node[3], node[4])
+    adaptor(6, P, Inductor(2e-6), Capacitor(0.47e-6))
+    adaptor(7, S, Inductor(2e-6), Capacitor(0.47e-6))
+    adaptor(8, S, Inductor(2e-6), Capacitor(0.47e-6))
+    adaptor(9, S, node[0], node[6])
+    adaptor(10, P, node[7], node[8])
+    adaptor(11, P, node[10], node[2])
+    adaptor(12, S, node[5], node[9])
+    adaptor(13, P, node[12], node[11])
+    adaptor(14, S, node[13], Capacitor(0.47e-6))
+    adaptor(15, P, node[14], Inductor(2e-6))
+    circuit = Circuit("A-capture", node[15], diode_table(),
+                      "LC network of 16 adaptors on levels 1,1,1,2,4,7, rectifier diode at the root")
+    circuit.renumber([node[j] for j in range(16)])
+    return circuit
 
 
 # Trees of the test cases

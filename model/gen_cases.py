@@ -583,13 +583,14 @@ def mixed(engines):
     """The worst trees on the last engine. In engine 0 the leaf states written at
     the end of the first context's down sweep meet the second context's up sweep,
     whose leaf adaptors read two states each, so the write buffer fills to six.
-    Engine 1 runs the high-impedance root beside a six-level tree. The ignored
+    Engine 1 runs the high-impedance root beside a six-level tree whose last
+    down operation takes its a3 from pool entry 0 in the cycle in which the
+    root's first child holds entry 0 of the other context. The ignored
     leaf bits of the wide tree's adaptor 11 point above it."""
     case = Case("mixed", 10, engines)
     engine = engines - 1
     first, second = circuits.mixed_pair()
-    longest = circuits.worst_tree(circuits.WORST_PROFILES[0], circuits.alternate_positions(wdf.SERIES),
-                                  61, "A-long", leaves=("C", "L"))
+    longest = circuits.capture_tree()
     filling = circuits.worst_tree((1, 1, 1, 2, 3, 2), circuits.alternate_positions(wdf.SERIES), 61,
                                   "A-fill", leaves=("C", "L"))
     wide = circuits.worst_tree((1, 2, 4, 8), circuits.alternate_positions(wdf.PARALLEL), 52, "B-wide",
