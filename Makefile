@@ -22,6 +22,7 @@ include tools/sim.mk
 include flow/flow.mk
 include handoff/handoff.mk
 include tools/scan.mk
+include tools/mutants.mk
 
 .PHONY: help ci signoff-lock signoff-function signoff-early signoff-timing signoff-layout signoff
 

@@ -1,0 +1,170 @@
+Surviving mutants: equivalence runs and a directed capture test
+===============================================================
+
+The release run of commit ``9518abe`` left five mutants alive (see
+``signoff_full.rst``). Four of them (29, 93, 97 and 100) had been argued to
+change nothing at the ports. We tried to prove each with the equivalence
+checker, and wrote a test for the fifth (107).
+
+Mutant 107
+----------
+
+Mutant 107 lets a capture of context 0 in engine 1 clear the same entry of
+context 1's a3 pool. It can only show when context 0 captures an a3 from
+pool entry ``e`` in a cycle in which context 1 holds entry ``e`` valid. Both
+contexts share one datapath and one Newton unit, and context 1 starts 80
+cycles after context 0, so this needs three things at once:
+
+* context 0's down sweep must still run when context 1's root has come out
+  of the Newton unit, 120 cycles or more into the step,
+* context 1's root down operation must find a free pick slot before context
+  0's last operations. Down operations of context 0 win every pick, but a
+  root with two adaptor children writes no leaf state and so can go while
+  context 0 waits on the write buffer,
+* context 0's late operation must hold a low pool entry. Entries are taken
+  lowest first, so the late operation's a3 must be written after the early
+  entries of the last level were freed, or belong to an operation that the
+  pick (highest adaptor first) leaves for last.
+
+The trees of the mixed run and about 1,070 earlier variants never met the
+first two together. A bound monitor of the sequencer (not committed) counted,
+for each candidate pair, the captures of context 0 made while context 1 held
+any entry. Shaped and random trees beside the high-impedance root gave none in
+about 3,000 runs. Changing the ports and leaves of the worst tree gave such
+captures, but always from entries 3 to 6 while context 1 held entries 0 and
+1. The answer came from numbering the same worst tree (levels 1, 1, 1, 2, 4,
+7) in another order, which the model's post-order numbering never produced.
+``circuits.capture_tree()`` holds the first tree found that way.
+
+In engine 1 of the mixed run this tree now replaces the former six-level tree
+beside the high-impedance root. Per step (cycles from context 0's first
+issue):
+
+======  ======================================================================
+Cycle   Event
+======  ======================================================================
+76      context 0 root down
+121     context 1 root down, while context 0's adaptors 1 and 0 wait on the
+        write buffer
+125     context 0 issues adaptor 1
+126     context 0 issues adaptor 0, whose a3 is in entry 0
+127     context 1's root result writes its children's a3 to entries 0 and 1
+128     context 0 captures entry 0 while context 1 holds entry 0
+======  ======================================================================
+
+The monitor saw this in 11 steps of the mixed run at seeds 1, 2 and 3. With
+the mutant the a3 of context 1's adaptor 0 is lost, so its down operation
+reads zero (or never becomes ready).
+
+===================================  ============  ============
+Run                                  Frozen RTL    Mutant 107
+===================================  ============  ============
+``make bench`` (12 runs)             12 pass       mixed fails
+===================================  ============  ============
+
+The mixed run with the mutant ended with ``BENCH FAIL test=mixed seed=1: 32
+errors (bench 1, bus 0, probe 31)``, from step 58 on::
+
+    ERROR 60415.6 ns probe: context 3 word 4: got 343affe3f50000e9 (context 3 tap 1 step 58 ...),
+      expected 303afd8722fd872b (context 3 tap 0 step 58 ...)
+
+The other 11 runs passed.
+
+The mutant was applied by hand with ``tests/mutants/mutant_107.patch`` to a
+copy of the RTL, in engine 1 alone. The figures of the bench did not move
+(step cycles of the mixed run 138, worst 141). Coverage and the mutants check
+of sign-off were not run again after this change.
+
+Equivalence runs
+----------------
+
+``make mutant-proofs`` (``tools/mutants.mk``) applies each patch of
+``tests/mutants/`` to a copy of ``rtl/``, synthesizes the copy with the
+project's synthesis script, and checks the netlist against a reference
+written from the frozen RTL. The job (``tools/eqcheck_mutant.yaml``) lists
+both clocks, holds both resets for 4 cycles and ``scan_en`` at 0, and
+compares the designs from the state that the reset leaves (mode ``reset``).
+Only exit code 0 counts as a proof. The SRAMs are black boxes, so their
+input pins are compared as outputs.
+
+The patches of mutants 29, 93 and 100 add a parameter that switches the
+change on in one engine only, as in the sign-off draw. Mutant 93 changes
+``granted`` only as the condition of the ``table_addr_q`` load, so the patch
+copies the load of the next branch under that condition.
+
+=======  =====================================  =======  =======  ==================================
+Mutant   Change                                 Mode     Time     Verdict
+=======  =====================================  =======  =======  ==================================
+29       engine 1 ``set_q`` never reset         reset    236 s    not equivalent (exit 1)
+93       engine 0 ``granted`` stuck at 0 for    reset    1,559 s  no answer (exit 2)
+         ``table_addr_q``
+97       bridge ``error_q`` stuck at 0 in the   reset    1,592 s  no answer (exit 2)
+         answer
+97       the same                               replace  875 s    no answer (exit 2)
+100      engine 0 ``pick_down_q`` stuck at 1    reset    853 s    no answer (exit 2)
+         in ``coef_read``
+=======  =====================================  =======  =======  ==================================
+
+Mutants 29, 93 and 97 (mode reset) ran with a wall budget of 1,800 s, and
+mutant 100 and the second run of 97 with 900 s, each with 4 threads beside
+other jobs on this machine.
+
+Mutant 29 differs at ``gen_engine[1].u_engine.u_coef_store.u_sram.u_macro
+.A_ADDR[6]`` in frame 2. The unreset ``set_q`` drives the coefficient
+address while no step runs, which the memory ignores, so this is a difference
+at an idle macro pin and not at a port. A proof at the ports would need the
+memory's own model in place of the box. The three runs without an answer all
+ended with "no relation between the registers was found". As a control of the settings, the frozen RTL with only a
+blank line added was synthesized and checked with the same job. It was proved
+in 30 s: ``EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+mode reset, with registers free``. So the job itself can prove this design,
+and the four mutants are simply harder than the checker's search within its
+budget.
+
+None of the four is proved, and none is caught, since each changes nothing
+that the ports show by the argument in ``signoff_full.rst``. They stay listed
+as survivors that are neither proved nor caught:
+
+=======  ====================================================================
+Mutant   Reason
+=======  ====================================================================
+29       the checker shows a difference at an idle SRAM address pin, which no
+         port shows
+93       no answer in 1,559 s, the proof needs the Newton unit's phase
+         invariant
+97       no answer in 1,592 s (mode reset) and 875 s (mode replace), the proof
+         needs the engines' answers to the bridge
+100      no answer in 853 s, the extra reads show only at the SRAM pins
+=======  ====================================================================
+
+Commands, from the project root::
+
+    make -k mutant-proofs                   # all four, 1,800 s each
+    make mutant-proof-97 MUTANT_MODE=replace MUTANT_WALL=900
+
+Each run leaves ``build/mutants/N/proof/eqcheck.log`` and its report. A
+target fails unless the checker exits with 0, so today every one of them
+fails. ``tests/mutants/mutant_107.patch`` is not a proof job: it is the copy
+of mutant 107 that the bench was run on.
+
+Diffs
+-----
+
+The patches are in ``tests/mutants/``. Their changes, without the parameter
+plumbing through ``engine.sv`` and ``bulawayo_wdf.sv``::
+
+    29   context_control.sv: set_q leaves the reset block; with MUTANT it is
+         loaded at step_begin in an always_ff @(posedge clk) with no reset
+    93   root_newton.sv, in the granted branch:
+         +        if (MUTANT & last_phase & ~second_q) begin
+         +          table_addr_q <= {ctx_q, segment_of(next_voltage[23:17])};
+         +        end
+    97   cfg_bridge_core.sv:
+         -      answer_error_q <= !request && (error_q || cfg_error);
+         +      answer_error_q <= !request && (1'b0 || cfg_error);
+    100  tree_sequencer.sv:
+         -  assign coef_read = pick_valid_q & (pick_down_q | parallel);
+         +  assign coef_read = pick_valid_q & ((pick_down_q | MUTANT) | parallel);
+    107  tree_sequencer.sv:
+         -      if (capture_ctx == k[0]) begin
+         +      if ((capture_ctx == k[0]) | (MUTANT & k[0])) begin
