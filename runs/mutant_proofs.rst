@@ -81,10 +81,11 @@ Equivalence runs
 ``make mutant-proofs`` (``tools/mutants.mk``) applies each patch of
 ``tests/mutants/`` to a copy of ``rtl/``, synthesizes the copy with the
 project's synthesis script, and checks the netlist against a reference
-written from the frozen RTL. The job (``tools/eqcheck_mutant.yaml``) lists
+written from the frozen RTL. The job (in ``tools/``) lists
 both clocks, holds both resets for 4 cycles and ``scan_en`` at 0, and
-compares the designs from the state that the reset leaves (mode ``reset``).
-Only exit code 0 counts as a proof. The SRAMs are black boxes, so their
+compares the two designs in both directions from the state that the reset
+leaves, with their registers free to differ. Only exit code 0 counts as a
+proof. The SRAMs are black boxes, so their
 input pins are compared as outputs.
 
 The patches of mutants 29, 93 and 100 add a parameter that switches the
@@ -92,20 +93,23 @@ change on in one engine only, as in the sign-off draw. Mutant 93 changes
 ``granted`` only as the condition of the ``table_addr_q`` load, so the patch
 copies the load of the next branch under that condition.
 
-=======  =====================================  =======  =======  ==================================
-Mutant   Change                                 Mode     Time     Verdict
-=======  =====================================  =======  =======  ==================================
-29       engine 1 ``set_q`` never reset         reset    236 s    not equivalent (exit 1)
-93       engine 0 ``granted`` stuck at 0 for    reset    1,559 s  no answer (exit 2)
+=======  =====================================  =========  =======  ==================================
+Mutant   Change                                 Claim      Time     Verdict
+=======  =====================================  =========  =======  ==================================
+29       engine 1 ``set_q`` never reset         two-way    236 s    not equivalent (exit 1)
+93       engine 0 ``granted`` stuck at 0 for    two-way    1,559 s  no answer (exit 2)
          ``table_addr_q``
-97       bridge ``error_q`` stuck at 0 in the   reset    1,592 s  no answer (exit 2)
+97       bridge ``error_q`` stuck at 0 in the   two-way    1,592 s  no answer (exit 2)
          answer
-97       the same                               replace  875 s    no answer (exit 2)
-100      engine 0 ``pick_down_q`` stuck at 1    reset    853 s    no answer (exit 2)
+97       the same                               one-way    875 s    no answer (exit 2)
+100      engine 0 ``pick_down_q`` stuck at 1    two-way    853 s    no answer (exit 2)
          in ``coef_read``
-=======  =====================================  =======  =======  ==================================
+=======  =====================================  =========  =======  ==================================
 
-Mutants 29, 93 and 97 (mode reset) ran with a wall budget of 1,800 s, and
+The one-way claim is the one of the synthesis check: every run of the
+mutant from reset is a run of the frozen RTL.
+
+Mutants 29, 93 and 97 (two-way) ran with a wall budget of 1,800 s, and
 mutant 100 and the second run of 97 with 900 s, each with 4 threads beside
 other jobs on this machine.
 
@@ -113,11 +117,11 @@ Mutant 29 differs at ``gen_engine[1].u_engine.u_coef_store.u_sram.u_macro
 .A_ADDR[6]`` in frame 2. The unreset ``set_q`` drives the coefficient
 address while no step runs, which the memory ignores, so this is a difference
 at an idle macro pin and not at a port. A proof at the ports would need the
-memory's own model in place of the box. The three runs without an answer all
-ended with "no relation between the registers was found". As a control of the settings, the frozen RTL with only a
+memory's own model in place of the box. The runs without an answer all
+stopped at the budget without a relation between the registers of the two
+designs. As a control of the settings, the frozen RTL with only a
 blank line added was synthesized and checked with the same job. It was proved
-in 30 s: ``EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-mode reset, with registers free``. So the job itself can prove this design,
+in 30 s (exit 0, two-way, registers free). So the job itself can prove this design,
 and the four mutants are simply harder than the checker's search within its
 budget.
 
@@ -132,7 +136,7 @@ Mutant   Reason
          port shows
 93       no answer in 1,559 s, the proof needs the Newton unit's phase
          invariant
-97       no answer in 1,592 s (mode reset) and 875 s (mode replace), the proof
+97       no answer in 1,592 s (two-way) and 875 s (one-way), the proof
          needs the engines' answers to the bridge
 100      no answer in 853 s, the extra reads show only at the SRAM pins
 =======  ====================================================================
@@ -140,9 +144,10 @@ Mutant   Reason
 Commands, from the project root::
 
     make -k mutant-proofs                   # all four, 1,800 s each
-    make mutant-proof-97 MUTANT_MODE=replace MUTANT_WALL=900
+    make -k mutant-proofs MUTANT_WALL=900   # a shorter budget
 
-Each run leaves ``build/mutants/N/proof/eqcheck.log`` and its report. A
+Each run leaves its log and report in ``build/mutants/N/proof/``, and
+``tools/README.rst`` gives the one-way command and the verdict lines. A
 target fails unless the checker exits with 0, so today every one of them
 fails. ``tests/mutants/mutant_107.patch`` is not a proof job: it is the copy
 of mutant 107 that the bench was run on.
