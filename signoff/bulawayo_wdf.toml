@@ -134,6 +134,7 @@ built = "build/handoff/base/bulawayo_wdf_*.lib"
 [[rebuilt]]
 committed = "handoff/base/bulawayo_wdf.sdc"
 built = "build/handoff/base/bulawayo_wdf.sdc"
+
 # Faults of the project's own checks. Each is planted in a copy of the
 # project and its build, and its check must fail on it and pass without it.
 # The layout faults damage the final DEF or netlist of that copy in place.
