@@ -27,14 +27,16 @@ cycles after context 0, so this needs three things at once:
   pick (highest adaptor first) leaves for last.
 
 The trees of the mixed run and about 1,070 earlier variants never met the
-first two together. A bound monitor of the sequencer (not committed) counted,
-for each candidate pair, the captures of context 0 made while context 1 held
-any entry. Shaped and random trees beside the high-impedance root gave none in
-about 3,000 runs. Changing the ports and leaves of the worst tree gave such
-captures, but always from entries 3 to 6 while context 1 held entries 0 and
-1. The answer came from numbering the same worst tree (levels 1, 1, 1, 2, 4,
-7) in another order, which the model's post-order numbering never produced.
-``circuits.capture_tree()`` holds the first tree found that way.
+first two together. We searched with a monitor bound into the sequencer (not
+committed), which flagged the hazard and also every capture of context 0 made
+while context 1 held any entry. About 5,800 runs of shaped and random trees
+in engine 1 gave no hazard, and the 1,600 of them run with the wider monitor
+gave no such capture either. Changing the ports and leaves of the worst tree
+(about 2,300 runs) gave such captures, but always from entries 3 to 6 while
+context 1 held entries 0 and 1. The answer came from numbering the same
+worst tree (levels 1, 1, 1, 2, 4, 7) in another order, which the model's
+post-order numbering never produced. ``circuits.capture_tree()`` holds the
+first tree found that way.
 
 In engine 1 of the mixed run this tree now replaces the former six-level tree
 beside the high-impedance root. Per step (cycles from context 0's first
