@@ -236,3 +236,8 @@ pins:
 	$(if $(UPDATE),cp $(PNR_REPORTS)/pins.tcl $(PINS_FILE))
 	@cmp -s $(PNR_REPORTS)/pins.tcl $(PINS_FILE) \
 	  || (echo "FAIL pins: $(PINS_FILE) differs from the final layout's pins"; exit 1)
+
+# The floorplan and keep-out check on the final layout alone
+.PHONY: check-final-layout
+check-final-layout:
+	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def

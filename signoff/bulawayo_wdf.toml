@@ -33,14 +33,14 @@ built = "build/handoff/base/bulawayo_wdf.sdc"
 [[fault]]
 name = "keepout_cell"
 build = "python3 tests/faults/damage_layout.py keepout-cell"
-command = "make --eval='check-final-layout: ; $(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def' check-final-layout"
+command = "make check-final-layout"
 says = "FAIL keepout_cells"
 needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def", "build/pnr/e3/floorplan/floorplan.json"]
 
 [[fault]]
 name = "keepout_wire"
 build = "python3 tests/faults/damage_layout.py keepout-wire"
-command = "make --eval='check-final-layout: ; $(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def' check-final-layout"
+command = "make check-final-layout"
 says = "FAIL keepout_routing"
 needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def", "build/pnr/e3/floorplan/floorplan.json"]
 
