@@ -77,23 +77,25 @@ Fix
 Result
 ------
 
-The first layout with the correlated flow (``make place cts route eco
-final`` on the frozen netlist, with the clock and scan changes of that run,
-see runs/clock_tree.rst) against sign-off's slack run on it
-(``build/signoff/slack1``):
+The first layout with the correlated flow (run 1) and the final base
+layout (run 2, with the SRAM clock buffers, the frozen pins and the scan_en
+tree of runs/clock_tree.rst), each against sign-off's slack run on it
+(``build/signoff/slack1`` and ``build/signoff/slack2``):
 
-==================  ==========  ==========  ==========
-Check               Flow        Sign-off    Difference
-==================  ==========  ==========  ==========
-func slow setup     +0.491      +0.492      -0.001
-func slow hold      +0.394      +0.380      +0.013
-func fast setup     +1.811      +1.803      +0.009
-func fast hold      +0.101      +0.109      -0.008
-shift slow setup    +1.623      +1.623      -0.000
-shift fast hold     +0.101      +0.109      -0.008
-==================  ==========  ==========  ==========
+==================  =================  =================
+Check               Run 1: flow,       Run 2: flow,
+                    sign-off           sign-off
+==================  =================  =================
+func slow setup     +0.491, +0.492     +0.525, +0.525
+func slow hold      +0.394, +0.380     +0.402, +0.401
+func fast setup     +1.811, +1.803     +1.802, +1.800
+func fast hold      +0.101, +0.109     +0.130, +0.133
+shift slow setup    +1.623, +1.623     +1.658, +1.658
+shift fast hold     +0.101, +0.109     +0.130, +0.133
+==================  =================  =================
 
-Every check lies within 14 ps, and 94 to 100 of the 100 worst endpoints are
-the same on both sides. The ECO stage on that layout found nothing under its
-targets. Runs: ``make timing-compare TIMING_SIGNOFF_DIR=build/signoff/slack0``
-on the old layout, and with ``build/signoff/slack1`` on the new one.
+Every check of run 1 lies within 14 ps and of run 2 within 3 ps, and 94 to
+100 of the 100 worst endpoints are the same on both sides. The ECO stage
+found nothing under its targets on either layout. Runs: ``make
+timing-compare TIMING_SIGNOFF_DIR=build/signoff/slack0`` on the old layout,
+and with ``slack1`` and ``slack2`` on the new ones.

@@ -1,0 +1,32 @@
+The kit's whole DRC deck
+========================
+
+A release run leaves out the kit's extra DRC rules for a block of this size,
+so the whole deck was run once on its own, without ``--release``::
+
+    signoff run signoff/bulawayo_wdf.toml --only drc --out build/signoff_drc_full
+
+with ``patience = 10``, started at 12:29 on the GDS of the layout signed off
+at commit ``9518abe`` (the layout of commit ``4182b38``), which was the final
+layout when it started. The layout was rebuilt later in the session with the
+correlated flow (runs/timing_correlation.rst), and the final base layout's
+DRC comes from its release run, with the main rules only.
+
+Each deck runs as its own KLayout job, the extra ones on one core each. Run
+times are those that the decks printed.
+
+==========  ======================================  ========  ==========
+Deck        Rules                                   Result    Time (s)
+==========  ======================================  ========  ==========
+front       main rules, front end                   clean     1,488
+wells       main rules, wells                       clean     1,808
+back        main rules, metal and vias              clean     1,166
+extra 1     LU.a                                    clean     2,132
+extra 2     LU.d                                    clean     2,998
+extra 3     LU.d1                                   clean     2,969
+extra 5     88 rules, M1.c to the top metals        clean     1,810
+extra 0     179 rules, NW.a onwards                 not ended
+extra 4     LU.c, LU.c1                             not ended
+==========  ======================================  ========  ==========
+
+No deck that ended found a marker.
