@@ -4,7 +4,10 @@ Layout runs
 Each row is one run of the layout flow that decided something. Setup WNS and
 TNS are at the slow corner, hold WNS at the fast corner, all in ns, from the
 flow's own timing. Clocks are ideal at placement, and the final stage is
-timed on the flow's extraction. Overflow counts gcell edges over their real
+timed on the flow's extraction. From the rows of the correlated flow on,
+estimates are scaled to each corner's RC and the final stage is extracted
+as sign-off extracts (timing_correlation.rst); earlier rows read one nominal
+extraction at both corners. Overflow counts gcell edges over their real
 capacity after global routing, with the edges over the adjusted capacity in
 brackets. DRC is the router's violation count. Area is the design area that
 the flow reports, macros included.
@@ -46,9 +49,14 @@ Freeze netlist, fixed outline      place  +0.005  0.000                         
 Freeze netlist, fixed outline      final  +0.416  0.000   +0.136  0 (333)   0    2.619  README.md
 N-well gap at the pin edges        place  +0.087  0.000                                 signoff_full.rst
 N-well gap at the pin edges        final  +0.214  0.000   +0.129  0 (351)   0    2.615  signoff_full.rst
+Correlated flow, 8x SRAM taps      place  -0.032  -0.032                                timing_correlation.rst
+Correlated flow, 8x SRAM taps      final  +0.491  0.000   +0.101  0 (394)   0    2.641  timing_correlation.rst
+4x tap and 16x buffer (fails)      cts    +0.221  0.000   +0.166                        clock_tree.rst
+Frozen pins, scan_en tree          place  -0.033  -0.033                                setup_margin.rst
+Frozen pins, scan_en tree          final  +0.525  0.000   +0.123  0 (329)   0    2.620  setup_margin.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
-Sign-off's slack and electrical groups ran on four of the final layouts:
+Sign-off's slack and electrical groups ran on six of the final layouts:
 
 =================================  =============  ============  ===========================
 Run                                Setup slack    Hold slack    Electrical
@@ -57,6 +65,8 @@ Lead 0.4 ns, hold margin 0.2       +0.278         +0.081        7 scan inputs un
 Scan inputs buffered               +0.053         +0.100        src_valid unbuffered
 Port buffers kept, leads again     +0.090         +0.083        src_valid unbuffered
 Every port buffered                +0.290         +0.118        all ports buffered, passed
+Correlated flow, 8x SRAM taps      +0.492         +0.109        passed
+Frozen pins, scan_en tree          +0.525         +0.133        passed
 =================================  =============  ============  ===========================
 
 Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
