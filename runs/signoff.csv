@@ -1,16 +1,16 @@
 name,figure,value
 bulawayo_wdf,bench_loop_cycles,8
 bulawayo_wdf,bench_step_cycles,140
-bulawayo_wdf,cell_area_um2,1.96533e+06
+bulawayo_wdf,cell_area_um2,1.9706e+06
 bulawayo_wdf,core_area_um2,4.288e+06
 bulawayo_wdf,die_area_um2,4.47466e+06
 bulawayo_wdf,excepted_endpoints,710
 bulawayo_wdf,exceptions,14
-bulawayo_wdf,hold_slack_ns,0.105151
+bulawayo_wdf,hold_slack_ns,0.132907
 bulawayo_wdf,max_delays_ns,6.25
 bulawayo_wdf,period_ns,6.25
-bulawayo_wdf,power_mw,103.697
-bulawayo_wdf,setup_slack_ns,0.064445
+bulawayo_wdf,power_mw,105.216
+bulawayo_wdf,setup_slack_ns,0.525322
 bulawayo_wdf,synth_cells,102021
 bulawayo_wdf,timed_endpoints,72434
-bulawayo_wdf,wire_length_um,6.89121e+06
+bulawayo_wdf,wire_length_um,6.9302e+06
