@@ -2,7 +2,8 @@
 #
 #   make model        reference model checks, cycle model, test cases
 #   make bench        testbench runs on the RTL
-#   make synth        synthesis (build/synth)
+#   make synth        synthesis (build/synth, REVISION=drop: build/synth_drop)
+#   make drop-rtl     drop revision RTL in build/drop/rtl
 #   make place        floorplan and placement (build/pnr)
 #   make ci           what continuous integration runs
 #   make signoff      the whole sign-off run
@@ -15,6 +16,7 @@ SIGNOFF_CONFIG = signoff/bulawayo_wdf.toml
 
 .DEFAULT_GOAL := help
 
+include eco/drop.mk
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
@@ -27,7 +29,7 @@ include tools/mutants.mk
 .PHONY: help ci signoff-lock signoff-function signoff-early signoff-timing signoff-layout signoff
 
 help:
-	@sed -n '3,9p' Makefile
+	@sed -n '3,10p' Makefile
 
 # sign-off groups
 

@@ -1,0 +1,58 @@
+Drop revision RTL
+=================
+
+The drop revision sends the port voltage and current of each probe tap in
+place of the two waves of the base. Its RTL is the frozen base in ``rtl/``
+with one patch, ``probe_vi.patch``, which ``make drop-rtl`` applies
+(``patch -p1``, no fuzz, no reject) to a copy in ``build/drop/rtl``. The copy
+is rebuilt only when the patch or a file of ``rtl/`` changes in content.
+``design_drop.json`` lists the drop's files, and ``make synth REVISION=drop``
+and ``make equiv REVISION=drop`` run synthesis and the equivalence check on
+them, into ``build/synth_drop`` and ``build/eqcheck_drop``.
+
+The patch is written by hand in a scratch copy of ``rtl/`` and taken with
+``diff -ruN a/rtl b/rtl``.
+
+What the patch changes
+----------------------
+
+==========================  ===================================================
+File                        Change
+==========================  ===================================================
+``wave_store.sv``           reports the ports that are idle in a cycle (no
+                            issue read, no host slot, no buffered write) and
+                            takes side reads on them
+``conductance_reader.sv``   new: reads the four conductances of a context's
+                            switch set (slots 48 + 4s + t) after each step
+                            start, in idle port cycles only
+``probe_multiplier.sv``     new: signed 25 x 24 multiply, a register stage for
+                            the operands, multiply 1 to carry-save form,
+                            multiply 2 with the rounding half at bit 16
+``probe_tap.sv``            forms ``a - b`` and starts one product a cycle once
+                            the wave out and the conductance of a tap are in,
+                            saturates the current, and writes ``v`` and ``i``
+                            into the FIFO in place of ``a`` and ``b``
+``engine.sv``               connects the above
+``ahb_slave.sv``            ID reads ``0x5744_0100 + E``
+==========================  ===================================================
+
+Conductance reads
+-----------------
+
+A read takes only a port cycle that the base would leave unused, so the issue
+order, the writes, the step lengths and the host accesses stay exactly those
+of the base. Because an idle port cycle cannot be shown to exist before the
+first down-sweep result of a tapped port in every case, the current of a tap
+is formed when both its wave out and its conductance are in, whichever comes
+last. If a conductance came late, its word would wait in the tap registers,
+and the words keep the tap order. The value used is always the one read after
+the step start edge, so a write that ended before the edge is always seen.
+This is where the drop departs from its probe contract: the reads are not
+bound to end before the first down-sweep result, only to end before the word
+goes out.
+
+The base netlist check
+----------------------
+
+``make base-netlist-check`` synthesizes the base from ``rtl/`` into its own
+folder and compares the netlist's sha1 with ``base_netlist.sha1``.

@@ -1,0 +1,627 @@
+diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
+--- a/rtl/ahb_slave.sv
++++ b/rtl/ahb_slave.sv
+@@ -41,7 +41,7 @@
+   input  logic [31:0] answer_rdata
+ );
+ 
+-  localparam logic [31:0] ID = 32'h5744_0000 + 32'(ENGINES);
++  localparam logic [31:0] ID = 32'h5744_0100 + 32'(ENGINES);
+   localparam logic [3:0]  ENGINE_LIMIT = 4'(ENGINES);
+ 
+   // address decode
+diff -ruN a/rtl/conductance_reader.sv b/rtl/conductance_reader.sv
+--- a/rtl/conductance_reader.sv
++++ b/rtl/conductance_reader.sv
+@@ -0,0 +1,137 @@
++// Conductance reads of the probe taps. When a step of a context begins, the
++// four conductances of its switch set (wave-store slots 48 + 4s + t) are
++// read in port cycles that neither an issue read, the host nor a buffered
++// write takes, so the sweeps run exactly as without them. Port A takes the
++// first read still wanted, port B the next one, and the data comes back two
++// cycles later.
++
++module conductance_reader (
++  input  logic                   clk,
++  input  logic                   rst_n,
++
++  input  logic [1:0]             step_begin,
++  input  logic [1:0][2:0]        switch_set,
++
++  // wave-store ports
++  input  logic [1:0]             port_idle,
++  output logic [1:0]             side_read,
++  output logic [1:0][7:0]        side_addr,
++  input  logic [1:0][23:0]       side_rdata,
++
++  output logic [1:0][3:0][23:0]  conductance,
++  output logic [1:0][3:0]        conductance_valid
++);
++
++  logic [7:0]            wanted_q;
++  logic [7:0]            loaded_q;
++  logic [1:0][3:0][23:0] conductance_q;
++
++  // Reads of this cycle, lowest {context, tap} first
++  logic [7:0] first_wanted;
++  logic [7:0] second_wanted;
++  logic       first_found;
++  logic       second_found;
++  logic [2:0] first_entry;
++  logic [2:0] second_entry;
++
++  always_comb begin
++    first_found = 1'b0;
++    second_found = 1'b0;
++    first_wanted = '0;
++    second_wanted = '0;
++    first_entry = 3'd0;
++    second_entry = 3'd0;
++    for (int i = 0; i < 8; i++) begin
++      if (wanted_q[i] & first_found & ~second_found) begin
++        second_wanted[i] = 1'b1;
++        second_found = 1'b1;
++        second_entry = 3'(i);
++      end
++      if (wanted_q[i] & ~first_found) begin
++        first_wanted[i] = 1'b1;
++        first_found = 1'b1;
++        first_entry = 3'(i);
++      end
++    end
++  end
++
++  logic [1:0][2:0] port_entry;
++  logic [7:0]      issued;
++
++  assign side_read[0] = port_idle[0] & first_found;
++  assign side_read[1] = port_idle[1] & (port_idle[0] ? second_found : first_found);
++  assign port_entry[0] = first_entry;
++  assign port_entry[1] = port_idle[0] ? second_entry : first_entry;
++  assign issued = (side_read[0] ? first_wanted : '0)
++                | (side_read[1] ? (port_idle[0] ? second_wanted : first_wanted) : '0);
++
++  always_comb begin
++    for (int p = 0; p < 2; p++) begin
++      side_addr[p] = {port_entry[p][2], 7'd48 + {2'b00, switch_set[port_entry[p][2]], port_entry[p][1:0]}};
++    end
++  end
++
++  // Reads in flight, two cycles to the capture registers. A read of a
++  // context whose next step begins meanwhile is dropped, because it may
++  // have taken the old switch set.
++  logic [1:0]      flight_valid_q [1:2];
++  logic [1:0][2:0] flight_entry_q [1:2];
++  logic [1:0]      flight_cancel  [1:2];
++
++  always_comb begin
++    for (int s = 1; s <= 2; s++) begin
++      for (int p = 0; p < 2; p++) begin
++        flight_cancel[s][p] = step_begin[flight_entry_q[s][p][2]];
++      end
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      wanted_q <= '0;
++      loaded_q <= '0;
++      flight_valid_q[1] <= 2'b00;
++      flight_valid_q[2] <= 2'b00;
++    end else begin
++      for (int p = 0; p < 2; p++) begin
++        flight_valid_q[1][p] <= side_read[p] & ~step_begin[port_entry[p][2]];
++      end
++      flight_valid_q[2] <= flight_valid_q[1] & ~flight_cancel[1];
++      for (int k = 0; k < 2; k++) begin
++        for (int t = 0; t < 4; t++) begin
++          if (step_begin[k]) begin
++            wanted_q[4 * k + t] <= 1'b1;
++            loaded_q[4 * k + t] <= 1'b0;
++          end else begin
++            if (issued[4 * k + t]) begin
++              wanted_q[4 * k + t] <= 1'b0;
++            end
++            for (int p = 0; p < 2; p++) begin
++              if (flight_valid_q[2][p] & ~flight_cancel[2][p] & (flight_entry_q[2][p] == 3'(4 * k + t))) begin
++                loaded_q[4 * k + t] <= 1'b1;
++              end
++            end
++          end
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    flight_entry_q[1] <= port_entry;
++    flight_entry_q[2] <= flight_entry_q[1];
++    for (int k = 0; k < 2; k++) begin
++      for (int t = 0; t < 4; t++) begin
++        for (int p = 0; p < 2; p++) begin
++          if (flight_valid_q[2][p] & (flight_entry_q[2][p] == 3'(4 * k + t))) begin
++            conductance_q[k][t] <= side_rdata[p];
++          end
++        end
++      end
++    end
++  end
++
++  assign conductance = conductance_q;
++  assign conductance_valid = {loaded_q[7:4], loaded_q[3:0]};
++
++endmodule
+diff -ruN a/rtl/engine.sv b/rtl/engine.sv
+--- a/rtl/engine.sv
++++ b/rtl/engine.sv
+@@ -371,6 +371,13 @@
+   );
+ 
+   // Memories
++  logic [1:0]            port_idle;
++  logic [1:0]            side_read;
++  logic [1:0][7:0]       side_addr;
++  logic [1:0][23:0]      side_rdata;
++  logic [1:0][3:0][23:0] conductance;
++  logic [1:0][3:0]       conductance_valid;
++
+   wave_store #(
+     .POOL_ENTRIES (POOL_ENTRIES)
+   ) u_wave_store (
+@@ -393,7 +400,24 @@
+     .host_addr    (mem_word_q[7:0]),
+     .host_wdata   (mem_wdata_q[23:0]),
+     .host_done    (wave_host_done),
+-    .host_rdata   (wave_host_rdata)
++    .host_rdata   (wave_host_rdata),
++    .port_idle    (port_idle),
++    .side_read    (side_read),
++    .side_addr    (side_addr),
++    .side_rdata   (side_rdata)
++  );
++
++  conductance_reader u_conductance (
++    .clk               (clk),
++    .rst_n             (rst_n),
++    .step_begin        (step_begin),
++    .switch_set        (switch_set),
++    .port_idle         (port_idle),
++    .side_read         (side_read),
++    .side_addr         (side_addr),
++    .side_rdata        (side_rdata),
++    .conductance       (conductance),
++    .conductance_valid (conductance_valid)
+   );
+ 
+   coef_store u_coef_store (
+@@ -471,7 +495,9 @@
+     .result_index    (result_index),
+     .result_down     (result_down),
+     .result_first    (result_first),
+-    .result_second   (result_second),
++    .result_second     (result_second),
++    .conductance       (conductance),
++    .conductance_valid (conductance_valid),
+     .probe_valid     (probe_valid),
+     .probe_data      (probe_data),
+     .probe_take      (probe_take),
+diff -ruN a/rtl/probe_multiplier.sv b/rtl/probe_multiplier.sv
+--- a/rtl/probe_multiplier.sv
++++ b/rtl/probe_multiplier.sv
+@@ -0,0 +1,132 @@
++// Signed 25 x 24 multiply of the probe current, rounded half up at bit 17.
++// The first stage registers the wave difference and the Booth digits of the
++// conductance. Multiply 1 forms the twelve radix-4 partial products and
++// reduces them, with the rounding constant, to carry-save form; multiply 2
++// adds the two rows and keeps bits 48:17 of the product.
++
++module probe_multiplier (
++  input  logic        clk,
++  input  logic [24:0] multiplicand,
++  input  logic [23:0] multiplier,
++  output logic [31:0] rounded
++);
++
++  function automatic logic [48:0] csa_sum(input logic [48:0] x, input logic [48:0] y,
++                                          input logic [48:0] z);
++    return x ^ y ^ z;
++  endfunction
++
++  function automatic logic [48:0] csa_carry(input logic [48:0] x, input logic [48:0] y,
++                                            input logic [48:0] z);
++    return ((x & y) | (x & z) | (y & z)) << 1;
++  endfunction
++
++  // Booth digits of the conductance, registered with the difference
++  logic [24:0] multiplier_bits;
++  logic [24:0] multiplicand_q;
++  logic [11:0] one_q;
++  logic [11:0] two_q;
++  logic [11:0] negative_q;
++
++  assign multiplier_bits = {multiplier, 1'b0};
++
++  always_ff @(posedge clk) begin
++    multiplicand_q <= multiplicand;
++    for (int k = 0; k < 12; k++) begin
++      logic [2:0] digit;
++      digit = multiplier_bits[2 * k +: 3];
++      one_q[k] <= digit[1] ^ digit[0];
++      two_q[k] <= (digit == 3'b100) | (digit == 3'b011);
++      negative_q[k] <= digit[2] & ~(digit[1] & digit[0]);
++    end
++  end
++
++  // Partial products; a negative digit takes the complement of the
++  // multiplicand, and its +1 goes into the constants row
++  logic [48:0] multiplicand_wide;
++  logic [48:0] partial [12];
++  logic [48:0] constants;
++
++  assign multiplicand_wide = 49'(signed'(multiplicand_q));
++
++  always_comb begin
++    constants = '0;
++    for (int k = 0; k < 12; k++) begin
++      logic [48:0] magnitude;
++      magnitude = ({49{one_q[k]}} & multiplicand_wide)
++                | ({49{two_q[k]}} & (multiplicand_wide << 1));
++      partial[k] = (magnitude ^ {49{negative_q[k]}}) << (2 * k);
++      constants[2 * k] = negative_q[k];
++    end
++  end
++
++  // The rounding half is a row of its own, because bit 16 of the
++  // constants row holds the +1 of digit 8
++  logic [48:0] rounding;
++
++  assign rounding = 49'd1 << 16;
++
++  // Carry-save tree, 14 rows to 2
++  logic [48:0] level1 [10];
++  logic [48:0] level2 [7];
++  logic [48:0] level3 [5];
++  logic [48:0] level4 [4];
++  logic [48:0] level5 [3];
++  logic [48:0] sum_row;
++  logic [48:0] carry_row;
++
++  always_comb begin
++    for (int g = 0; g < 4; g++) begin
++      level1[2 * g] = csa_sum(partial[3 * g], partial[3 * g + 1], partial[3 * g + 2]);
++      level1[2 * g + 1] = csa_carry(partial[3 * g], partial[3 * g + 1], partial[3 * g + 2]);
++    end
++    level1[8] = constants;
++    level1[9] = rounding;
++
++    for (int g = 0; g < 3; g++) begin
++      level2[2 * g] = csa_sum(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
++      level2[2 * g + 1] = csa_carry(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
++    end
++    level2[6] = level1[9];
++
++    for (int g = 0; g < 2; g++) begin
++      level3[2 * g] = csa_sum(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
++      level3[2 * g + 1] = csa_carry(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
++    end
++    level3[4] = level2[6];
++
++    level4[0] = csa_sum(level3[0], level3[1], level3[2]);
++    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
++    level4[2] = level3[3];
++    level4[3] = level3[4];
++
++    level5[0] = csa_sum(level4[0], level4[1], level4[2]);
++    level5[1] = csa_carry(level4[0], level4[1], level4[2]);
++    level5[2] = level4[3];
++
++    sum_row = csa_sum(level5[0], level5[1], level5[2]);
++    carry_row = csa_carry(level5[0], level5[1], level5[2]);
++  end
++
++  // Multiply 1 registers
++  logic [48:0] sum_q;
++  logic [48:0] carry_q;
++
++  always_ff @(posedge clk) begin
++    sum_q <= sum_row;
++    carry_q <= carry_row;
++  end
++
++  // Multiply 2: the product modulo 2^49, exact since it fits; the low 17
++  // bits only carry into the rounded part
++  /* verilator lint_off UNUSEDSIGNAL */
++  logic [48:0] product;
++  /* verilator lint_on UNUSEDSIGNAL */
++
++  assign product = sum_q + carry_q;
++
++  always_ff @(posedge clk) begin
++    rounded <= product[48:17];
++  end
++
++endmodule
+diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
+--- a/rtl/probe_tap.sv
++++ b/rtl/probe_tap.sv
+@@ -32,6 +32,10 @@
+   input  logic [23:0]           result_first,
+   input  logic [23:0]           result_second,
+ 
++  // conductances of the step's switch set
++  input  logic [1:0][3:0][23:0] conductance,
++  input  logic [1:0][3:0]       conductance_valid,
++
+   output logic                  probe_valid,
+   output logic [63:0]           probe_data,
+   input  logic                  probe_take,
+@@ -46,6 +50,8 @@
+   logic [1:0][3:0]       have_incident_q;
+   logic [1:0][3:0]       have_reflected_q;
+   logic [1:0][3:0]       to_push_q;
++  logic [1:0][3:0]       to_multiply_q;
++  logic [1:0][3:0]       have_current_q;
+   logic [1:0][3:0]       incident_hit;
+   logic [1:0][3:0]       reflected_hit;
+ 
+@@ -74,24 +80,116 @@
+     end
+   end
+ 
+-  // Word to push: context 0 first, lower tap first
++  // Product pipeline: one tap a cycle, once its wave out and its
++  // conductance are both in; lower context and tap first
++  logic [7:0]  multiplying;
++  logic        multiply;
++  logic        multiply_ctx;
++  logic [1:0]  multiply_tap;
++
++  always_comb begin
++    multiplying = '0;
++    multiply = 1'b0;
++    multiply_ctx = 1'b0;
++    multiply_tap = 2'd0;
++    for (int i = 0; i < 8; i++) begin
++      if (to_multiply_q[i / 4][i % 4] & conductance_valid[i / 4][i % 4] & ~multiply) begin
++        multiplying[i] = 1'b1;
++        multiply = 1'b1;
++        multiply_ctx = 1'(i / 4);
++        multiply_tap = 2'(i % 4);
++      end
++    end
++  end
++
++  // Difference a - b at 25 bits, the carry of a negated state included
++  logic [24:0] multiply_parts;
++  logic [24:0] difference;
++
++  assign multiply_parts = incident_q[multiply_ctx][multiply_tap];
++  assign difference = 25'(signed'(multiply_parts[23:0])) + ~25'(signed'(reflected_q[multiply_ctx][multiply_tap]))
++                    + 25'(multiply_parts[24]) + 25'd1;
++
++  logic [31:0] rounded;
++
++  probe_multiplier u_multiplier (
++    .clk          (clk),
++    .multiplicand (difference),
++    .multiplier   (conductance[multiply_ctx][multiply_tap]),
++    .rounded      (rounded)
++  );
++
++  // Taps in the multiplier, three stages to the rounded product
++  logic       product_valid_q [1:3];
++  logic [2:0] product_entry_q [1:3];
++  logic [1:0] product_cancel;
++  logic [23:0] current;
++  logic [1:0][3:0][23:0] current_q;
++
++  always_comb begin
++    for (int s = 1; s <= 2; s++) begin
++      product_cancel[s - 1] = step_begin[product_entry_q[s][2]];
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      for (int s = 1; s <= 3; s++) begin
++        product_valid_q[s] <= 1'b0;
++      end
++    end else begin
++      product_valid_q[1] <= multiply & ~step_begin[multiply_ctx];
++      for (int s = 2; s <= 3; s++) begin
++        product_valid_q[s] <= product_valid_q[s - 1] & ~product_cancel[s - 2];
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    product_entry_q[1] <= {multiply_ctx, multiply_tap};
++    for (int s = 2; s <= 3; s++) begin
++      product_entry_q[s] <= product_entry_q[s - 1];
++    end
++  end
++
++  // i = sat24 of the rounded product
++  assign current = (rounded[31:23] == {9{rounded[23]}}) ? rounded[23:0]
++                 : (rounded[31] ? 24'h800000 : 24'h7fffff);
++
++  always_ff @(posedge clk) begin
++    for (int k = 0; k < 2; k++) begin
++      for (int t = 0; t < 4; t++) begin
++        if (product_valid_q[3] & (product_entry_q[3] == 3'(4 * k + t))) begin
++          current_q[k][t] <= current;
++        end
++      end
++    end
++  end
++
++  // Word to push: context 0 first, lower tap first. The first waits for
++  // its current, so that the words keep the order of the taps.
+   logic [7:0] pushing;
+   logic       push;
+   logic       push_ctx;
+   logic [1:0] push_tap;
+   logic       full;
++  logic       found;
+ 
+   always_comb begin
+     pushing = '0;
+     push = 1'b0;
++    found = 1'b0;
+     push_ctx = 1'b0;
+     push_tap = 2'd0;
+     for (int i = 0; i < 8; i++) begin
+-      if (to_push_q[i / 4][i % 4] & ~push & ~full) begin
+-        pushing[i] = 1'b1;
+-        push = 1'b1;
++      if (to_push_q[i / 4][i % 4] & ~found) begin
++        found = 1'b1;
+         push_ctx = 1'(i / 4);
+         push_tap = 2'(i % 4);
++        if (have_current_q[i / 4][i % 4] & ~full) begin
++          pushing[i] = 1'b1;
++          push = 1'b1;
++        end
+       end
+     end
+   end
+@@ -101,18 +199,31 @@
+       have_incident_q <= '0;
+       have_reflected_q <= '0;
+       to_push_q <= '0;
++      to_multiply_q <= '0;
++      have_current_q <= '0;
+     end else begin
+       for (int k = 0; k < 2; k++) begin
+         for (int t = 0; t < 4; t++) begin
+           if (step_begin[k]) begin
+             have_incident_q[k][t] <= 1'b0;
+             have_reflected_q[k][t] <= 1'b0;
++            to_multiply_q[k][t] <= 1'b0;
++            have_current_q[k][t] <= 1'b0;
++          end else begin
++            if (multiplying[4 * k + t]) begin
++              to_multiply_q[k][t] <= 1'b0;
++            end
++            if (product_valid_q[3] & (product_entry_q[3] == 3'(4 * k + t))) begin
++              have_current_q[k][t] <= 1'b1;
++            end
+           end
+           if (incident_hit[k][t]) begin
+             have_incident_q[k][t] <= 1'b1;
+           end
+           if (reflected_hit[k][t]) begin
+             have_reflected_q[k][t] <= 1'b1;
++            to_multiply_q[k][t] <= 1'b1;
++            have_current_q[k][t] <= 1'b0;
+           end
+           if (step_end[k]) begin
+             to_push_q[k][t] <= have_incident_q[k][t] & have_reflected_q[k][t];
+@@ -124,7 +235,7 @@
+     end
+   end
+ 
+-  // FIFO of words {context, tap, step, a, b}
++  // FIFO of words {context, tap, step, v, i}
+   logic [DEPTH-1:0][60:0] fifo_q;
+   logic [2:0]             head_q;
+   logic [2:0]             tail_q;
+@@ -150,17 +261,20 @@
+     end
+   end
+ 
+-  // The carry of an inductor's negated state is added on the way in
++  // v = (a + b) / 2 at 25 bits, the carry of a negated state added in
+   logic [24:0] incident_parts;
+-  logic [23:0] incident_wave;
++  /* verilator lint_off UNUSEDSIGNAL */
++  logic [24:0] wave_sum;
++  /* verilator lint_on UNUSEDSIGNAL */
+ 
+   assign incident_parts = incident_q[push_ctx][push_tap];
+-  assign incident_wave = incident_parts[23:0] + 24'(incident_parts[24]);
++  assign wave_sum = 25'(signed'(incident_parts[23:0])) + 25'(signed'(reflected_q[push_ctx][push_tap]))
++                  + 25'(incident_parts[24]);
+ 
+   always_ff @(posedge clk) begin
+     if (push) begin
+-      fifo_q[tail_q] <= {push_ctx, push_tap, step_tag[push_ctx], incident_wave,
+-                         reflected_q[push_ctx][push_tap]};
++      fifo_q[tail_q] <= {push_ctx, push_tap, step_tag[push_ctx], wave_sum[24:1],
++                         current_q[push_ctx][push_tap]};
+     end
+   end
+ 
+diff -ruN a/rtl/wave_store.sv b/rtl/wave_store.sv
+--- a/rtl/wave_store.sv
++++ b/rtl/wave_store.sv
+@@ -36,7 +36,13 @@
+   input  logic [7:0]      host_addr,
+   input  logic [23:0]     host_wdata,
+   output logic            host_done,
+-  output logic [31:0]     host_rdata
++  output logic [31:0]     host_rdata,
++
++  // conductance reads in idle port cycles, data two cycles later
++  output logic [1:0]       port_idle,
++  input  logic [1:0]       side_read,
++  input  logic [1:0][7:0]  side_addr,
++  output logic [1:0][23:0] side_rdata
+ );
+ 
+   localparam int ENTRIES = POOL_ENTRIES + 2;
+@@ -135,7 +141,7 @@
+     end
+   end
+ 
+-  // Macro ports: host, else read, else the staged write
++  // Macro ports: host, else read, else the staged write, else a side read
+   logic [1:0] port_free;
+   // bits 31:24 hold copies of the sign and are not read
+   /* verilator lint_off UNUSEDSIGNAL */
+@@ -148,18 +154,23 @@
+   logic [31:0] a_wdata;
+   logic        b_enable;
+   logic        b_write;
++  logic [7:0]  a_spare_addr;
++  logic [7:0]  b_spare_addr;
+ 
+   assign port_free = ~read_q & {2{~host_own_q}};
+   assign written = stage_valid_q & port_free;
+   assign written_ctx = {stage_addr_q[1][7], stage_addr_q[0][7]};
++  assign port_idle = port_free & ~stage_valid_q;
+ 
+-  assign a_enable = host_own_q | read_q[0] | stage_valid_q[0];
+-  assign a_write = host_own_q ? host_write : ~read_q[0];
+-  assign a_addr = host_own_q ? host_addr : (read_q[0] ? read_addr_q[0] : stage_addr_q[0]);
++  assign a_enable = host_own_q | read_q[0] | stage_valid_q[0] | side_read[0];
++  assign a_write = host_own_q ? host_write : (~read_q[0] & stage_valid_q[0]);
++  assign a_addr = host_own_q ? host_addr : (read_q[0] ? read_addr_q[0] : a_spare_addr);
+   assign a_wdata = host_own_q ? {{8{host_wdata[23]}}, host_wdata}
+                               : {{8{stage_data_q[0][23]}}, stage_data_q[0]};
+-  assign b_enable = ~host_own_q & (read_q[1] | stage_valid_q[1]);
+-  assign b_write = ~read_q[1];
++  assign b_enable = ~host_own_q & (read_q[1] | stage_valid_q[1] | side_read[1]);
++  assign b_write = ~read_q[1] & stage_valid_q[1];
++  assign a_spare_addr = stage_valid_q[0] ? stage_addr_q[0] : side_addr[0];
++  assign b_spare_addr = stage_valid_q[1] ? stage_addr_q[1] : side_addr[1];
+ 
+   sram_2p_256x32 u_sram (
+     .clk      (clk),
+@@ -170,7 +181,7 @@
+     .a_rdata  (a_rdata),
+     .b_enable (b_enable),
+     .b_write  (b_write),
+-    .b_addr   (read_q[1] ? read_addr_q[1] : stage_addr_q[1]),
++    .b_addr   (read_q[1] ? read_addr_q[1] : b_spare_addr),
+     .b_wdata  ({{8{stage_data_q[1][23]}}, stage_data_q[1]}),
+     .b_rdata  (b_rdata)
+   );
+@@ -178,6 +189,7 @@
+   assign operand_x = forward_x_q[3] ? forward_x_data_q[3] : a_rdata[23:0];
+   assign operand_y = forward_y_q[3] ? forward_y_data_q[3] : b_rdata[23:0];
+   assign host_rdata = {{8{a_rdata[23]}}, a_rdata[23:0]};
++  assign side_rdata = {b_rdata[23:0], a_rdata[23:0]};
+ 
+   // Staging refill from the two lowest-numbered pool entries
+   logic [1:0]              refill;
