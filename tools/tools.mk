@@ -9,6 +9,14 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 ENGINES ?= 3
+
+# REVISION=drop takes the patched copy of the RTL (eco/drop.mk)
+REVISION ?= base
+ifeq ($(REVISION),drop)
+RTL_FILES ?= $(DROP_RTL_FILES)
+SYNTH_DIR ?= build/synth_drop
+EQ_DIR ?= build/eqcheck_drop
+endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/bulawayo_wdf_func.sdc
 SYNTH_DIR ?= build/synth
