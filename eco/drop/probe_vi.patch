@@ -364,7 +364,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [1:0][3:0]       incident_hit;
    logic [1:0][3:0]       reflected_hit;
  
-@@ -74,24 +80,116 @@
+@@ -74,24 +80,135 @@
      end
    end
  
@@ -391,12 +391,31 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +    end
 +  end
 +
++  // The pick is registered, so that the operand select and the
++  // difference have a cycle of their own
++  logic       operand_valid_q;
++  logic       operand_ctx_q;
++  logic [1:0] operand_tap_q;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      operand_valid_q <= 1'b0;
++    end else begin
++      operand_valid_q <= multiply & ~step_begin[multiply_ctx];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    operand_ctx_q <= multiply_ctx;
++    operand_tap_q <= multiply_tap;
++  end
++
 +  // Difference a - b at 25 bits, the carry of a negated state included
 +  logic [24:0] multiply_parts;
 +  logic [24:0] difference;
 +
-+  assign multiply_parts = incident_q[multiply_ctx][multiply_tap];
-+  assign difference = 25'(signed'(multiply_parts[23:0])) + ~25'(signed'(reflected_q[multiply_ctx][multiply_tap]))
++  assign multiply_parts = incident_q[operand_ctx_q][operand_tap_q];
++  assign difference = 25'(signed'(multiply_parts[23:0])) + ~25'(signed'(reflected_q[operand_ctx_q][operand_tap_q]))
 +                    + 25'(multiply_parts[24]) + 25'd1;
 +
 +  logic [31:0] rounded;
@@ -404,7 +423,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +  probe_multiplier u_multiplier (
 +    .clk          (clk),
 +    .multiplicand (difference),
-+    .multiplier   (conductance[multiply_ctx][multiply_tap]),
++    .multiplier   (conductance[operand_ctx_q][operand_tap_q]),
 +    .rounded      (rounded)
 +  );
 +
@@ -427,7 +446,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +        product_valid_q[s] <= 1'b0;
 +      end
 +    end else begin
-+      product_valid_q[1] <= multiply & ~step_begin[multiply_ctx];
++      product_valid_q[1] <= operand_valid_q & ~step_begin[operand_ctx_q];
 +      for (int s = 2; s <= 3; s++) begin
 +        product_valid_q[s] <= product_valid_q[s - 1] & ~product_cancel[s - 2];
 +      end
@@ -435,7 +454,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    product_entry_q[1] <= {multiply_ctx, multiply_tap};
++    product_entry_q[1] <= {operand_ctx_q, operand_tap_q};
 +    for (int s = 2; s <= 3; s++) begin
 +      product_entry_q[s] <= product_entry_q[s - 1];
 +    end
@@ -485,7 +504,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
        end
      end
    end
-@@ -101,18 +199,31 @@
+@@ -101,18 +218,31 @@
        have_incident_q <= '0;
        have_reflected_q <= '0;
        to_push_q <= '0;
@@ -517,7 +536,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
            end
            if (step_end[k]) begin
              to_push_q[k][t] <= have_incident_q[k][t] & have_reflected_q[k][t];
-@@ -124,7 +235,7 @@
+@@ -124,7 +254,7 @@
      end
    end
  
@@ -526,7 +545,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [DEPTH-1:0][60:0] fifo_q;
    logic [2:0]             head_q;
    logic [2:0]             tail_q;
-@@ -150,17 +261,20 @@
+@@ -150,17 +280,20 @@
      end
    end
  
