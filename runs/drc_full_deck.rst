@@ -25,8 +25,13 @@ extra 1     LU.a                                    clean     2,132
 extra 2     LU.d                                    clean     2,998
 extra 3     LU.d1                                   clean     2,969
 extra 5     88 rules, M1.c to the top metals        clean     1,810
-extra 0     179 rules, NW.a onwards                 not ended
-extra 4     LU.c, LU.c1                             not ended
+extra 0     179 rules, NW.a onwards                 stopped   (9,500)
+extra 4     LU.c, LU.c1                             stopped   (9,500)
 ==========  ======================================  ========  ==========
 
-No deck that ended found a marker.
+No deck that ended found a marker. Decks 0 and 4 had not ended after 2 hours
+and 38 minutes, and were stopped at 15:13 to free the memory for the release
+sign-off runs, so their rules are unchecked. In the previous session the same
+two decks, with deck 3, had not ended after two hours on the freeze layout.
+The extra decks were not run on the final base layout or on the drop
+revision's layout.
