@@ -20,6 +20,7 @@ include model/model.mk
 include tb/tb.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/compare.mk
 include handoff/handoff.mk
 include tools/scan.mk
 include tools/mutants.mk
