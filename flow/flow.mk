@@ -73,6 +73,103 @@ clock_report = $(PNR_RC_ENV) $(if $(5),LAYOUT_NOMINAL_SPEF=$(5)) LAYOUT_ODB=$(PN
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) \
   --floorplan $(FLOORPLAN_DIR)/floorplan.json $(foreach f,$(PNR_LEFS),--lef $(f))
 
+# Build by content
+#
+# Each stage runs only when the content of what it reads has changed since
+# its stamp, a digest of its inputs and results that it writes in the results
+# folder after it succeeds (scripts/stage_stamp.py). File dates are never
+# compared, so a restored build folder is reused. The stamp of the stage
+# before is an input too, so a stage that runs makes every later one run.
+# Flow scripts that no later stage claims count as the floorplan's, so a new
+# one reruns the whole layout until it is listed with its stage.
+PLATFORM_HOME = $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_TOOL_FILES = $(LAYOUT_EXE) $(VIEWER_EXE) $(FLOW_HOME)/Makefile \
+  $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk $(FLOW_HOME)/scripts/*.py $(FLOW_HOME)/scripts/*.sh)
+PNR_KIT_FILES = $(PNR_LEFS) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS) \
+  $(addprefix $(PLATFORM_HOME)/,config.mk setRC.tcl tapcell.tcl make_tracks.tcl rcx_patterns.rules) $(PNR_RCX_RULES)
+PNR_GDS_FILES = $(PLATFORM_HOME)/gds/sg13g2_stdcell.gds \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_*P_256x[34][28]_c2_bm_bist.gds) \
+  $(addprefix $(PLATFORM_HOME)/,sg13g2.lyt sg13g2.lyp sg13g2.map fill.json) $(wildcard $(FLOW_HOME)/util/*.py)
+
+STAGE_SCRIPTS.place = flow/global_place_hook.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+  flow/place_report.tcl flow/pin_regions.tcl flow/write_def.tcl flow/image.tcl scripts/check_floorplan.py
+STAGE_SCRIPTS.cts = flow/cts_macro_clocks.tcl flow/cts_hook.tcl flow/clock_trunk.tcl flow/clock_offsets.tcl \
+  flow/stage_report.tcl flow/clock_report.tcl
+STAGE_SCRIPTS.route = flow/fastroute.tcl flow/grt_hook.tcl flow/stage_report.tcl flow/clock_report.tcl \
+  flow/clock_offsets.tcl flow/extract_corners.tcl flow/extract_def.tcl
+STAGE_SCRIPTS.eco = flow/eco.tcl flow/stage_report.tcl flow/extract_corners.tcl flow/extract_def.tcl
+STAGE_SCRIPTS.final = flow/final_report.tcl flow/stage_report.tcl flow/clock_report.tcl flow/clock_offsets.tcl \
+  flow/extract_corners.tcl flow/extract_def.tcl flow/write_def.tcl flow/image.tcl scripts/check_floorplan.py
+# read by other targets only
+STAGE_SCRIPTS.none = flow/write_pins.tcl flow/endpoint_slacks.tcl flow/scan_enable_report.tcl \
+  $(wildcard flow/handoff_*.tcl)
+STAGE_SCRIPTS.floorplan = $(sort flow/floorplan.py flow/floorplan_hook.tcl flow/scan_swap.tcl flow/keepout.tcl \
+  flow/macro_place.tcl flow/macro_hook.tcl flow/pin_regions.tcl flow/capture_regions.tcl flow/pdn.tcl \
+  flow/tracks.tcl flow/fastroute.tcl flow/write_def.tcl flow/image.tcl scripts/check_floorplan.py \
+  $(filter-out $(foreach stage,place cts route eco final none,$(STAGE_SCRIPTS.$(stage))),$(wildcard flow/*.tcl flow/*.py)))
+
+STAGE_INPUTS.floorplan = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk $(STAGE_SCRIPTS.floorplan) \
+  $(addprefix $(FLOORPLAN_DIR)/,floorplan.json floorplan.mk floorplan.tcl) $(PNR_KIT_FILES) $(PNR_TOOL_FILES)
+STAGE_INPUTS.place = $(PNR_SDC) flow/config.mk $(STAGE_SCRIPTS.place) $(PNR_REPORT_HOOK) \
+  $(PNR_KIT_FILES) $(PNR_TOOL_FILES) $(addprefix $(PNR_RESULTS)/,2_floorplan.odb 2_floorplan.sdc)
+STAGE_INPUTS.cts = $(PNR_SDC) flow/config.mk $(STAGE_SCRIPTS.cts) $(PNR_KIT_FILES) $(PNR_TOOL_FILES) \
+  $(addprefix $(PNR_RESULTS)/,3_place.odb 3_place.sdc)
+STAGE_INPUTS.route = $(PNR_SDC) flow/config.mk $(STAGE_SCRIPTS.route) $(PNR_KIT_FILES) $(PNR_TOOL_FILES) \
+  $(addprefix $(PNR_RESULTS)/,4_cts.odb 4_cts.sdc)
+STAGE_INPUTS.eco = $(PNR_SDC) flow/config.mk $(STAGE_SCRIPTS.eco) $(PNR_KIT_FILES) $(PNR_TOOL_FILES) \
+  $(PNR_RESULTS)/5_3_fillcell.odb
+STAGE_INPUTS.final = $(PNR_SDC) flow/config.mk $(STAGE_SCRIPTS.final) $(PNR_KIT_FILES) $(PNR_GDS_FILES) \
+  $(PNR_TOOL_FILES) $(addprefix $(PNR_RESULTS)/,5_route.odb 5_route.sdc)
+
+STAGE_RESULTS.floorplan = 2_floorplan.odb 2_floorplan.sdc 2_floorplan.def
+STAGE_RESULTS.place = 3_place.odb 3_place.sdc 3_place.def
+STAGE_RESULTS.cts = 4_cts.odb 4_cts.sdc
+STAGE_RESULTS.route = 5_3_fillcell.odb 5_route.sdc
+STAGE_RESULTS.eco = 5_route.odb
+STAGE_RESULTS.final = 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef 6_final_timing.spef 6_final.gds
+
+STAGE_PREVIOUS.place = floorplan
+STAGE_PREVIOUS.cts = place
+STAGE_PREVIOUS.route = cts
+STAGE_PREVIOUS.eco = route
+STAGE_PREVIOUS.final = eco
+
+# Settings that change a stage's result. Any other variable set on the make
+# command line counts for every stage, except those that only pick reports,
+# because the flow takes it too.
+STAGE_VARIABLES.floorplan = ENGINES FLOORPLAN_OUTLINE FLOORPLAN_CELL_AREA FLOORPLAN_CHECK_ARGS
+STAGE_VARIABLES.route = RC_CORNER_CAPACITANCE
+STAGE_VARIABLES.eco = ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_ROUNDS
+STAGE_NEUTRAL = PNR_DIR PNR_VARIANT PNR_STAGE PNR_PARASITICS PICTURE_DEF UPDATE UTILIZATION_STAGE COMPARE_% \
+  $(STAGE_VARIABLES.floorplan) $(STAGE_VARIABLES.route) $(STAGE_VARIABLES.eco)
+STAGE_OVERRIDES = $(filter-out $(STAGE_NEUTRAL),$(foreach v,$(MAKEOVERRIDES),$(firstword $(subst =, ,$(subst :=,=,$(v))))))
+
+# The stage's own steps count too, as written here with the macros they use,
+# unexpanded so that the build folder's path does not enter them.
+STAGE_MACROS = ORFS orfs_after clock_report CHECK_FLOORPLAN PNR_RC_ENV
+stage_text = $(value stage_steps.$(1))$(foreach m,$(STAGE_MACROS), [$(m)] $(value $(m)))
+
+stage_stamp = $(PNR_RESULTS)/$(1).stamp
+stage_stamp_args = $(call stage_stamp,$(1)) --stage $(1) --results-dir $(PNR_RESULTS) --build-dir $(PNR_HOME) \
+  --inputs $(STAGE_INPUTS.$(1)) $(PNR_RESULTS)/$(1).steps \
+  --variables $(foreach v,$(sort $(STAGE_VARIABLES.$(1)) $(STAGE_OVERRIDES)),'$(v)=$($(v))') \
+  $(if $(STAGE_PREVIOUS.$(1)),--previous $(call stage_stamp,$(STAGE_PREVIOUS.$(1)))) \
+  --results $(addprefix $(PNR_RESULTS)/,$(STAGE_RESULTS.$(1)))
+
+# The check runs when make expands the recipe, after the stages before it ran.
+stage_state = $(shell mkdir -p $(PNR_RESULTS))$(file >$(PNR_RESULTS)/$(1).steps,$(call stage_text,$(1)))$(strip \
+  $(shell $(PYTHON) scripts/stage_stamp.py check $(call stage_stamp_args,$(1))))
+
+# $(call stage,NAME) in a recipe: the stage's steps and then its stamp, unless
+# the stamp matches. A check that cannot run stops make.
+stage = $(call stage_pick,$(1),$(call stage_state,$(1)))
+
+define stage_pick
+$(if $(filter current,$(2)),@true,$(if $(filter stale,$(2)),rm -f $(call stage_stamp,$(1))
+$(stage_steps.$(1))
+@$(PYTHON) scripts/stage_stamp.py write $(call stage_stamp_args,$(1)) > /dev/null,$(error stage check of $(1) failed)))
+endef
+
 .PHONY: floorplan place cts route final clock-report route-trial pnr-inputs
 
 # Outline, macro sites and pin regions, then the netlist and constraints as
@@ -83,46 +180,91 @@ pnr-inputs:
 	cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc || cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 
-# The flow's own dependencies miss the hooks, so every stage is built afresh.
-# The netlist's database goes too: make is told never to remake the netlist,
-# which also keeps it from remaking what is built from it.
+# Each stage's steps. The flow is told never to remake the results of the
+# stage before, or file dates in a restored build folder could make it redo
+# them. The floorplan drops the netlist's database, so that it is rebuilt from
+# the netlist that make is told never to remake.
+orfs_after = $(foreach f,$(1),-o $(PNR_RESULTS)/$(f))
+
+define stage_steps.floorplan
+rm -f $(PNR_RESULTS)/1_synth.odb $(PNR_RESULTS)/1_synth.sdc
+$(ORFS) clean_floorplan
+$(ORFS) floorplan
+LAYOUT_ODB=$(PNR_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def \
+  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/2_floorplan_def.log
+LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def LAYOUT_IMAGE=$(PNR_REPORTS)/2_floorplan.png LAYOUT_VIEW=grid \
+  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
+  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/2_floorplan_image.log 2>&1
+$(CHECK_FLOORPLAN) --stage floorplan $(PNR_RESULTS)/2_floorplan.def
+endef
+
+define stage_steps.place
+$(ORFS) clean_place
+$(ORFS) $(call orfs_after,2_floorplan.odb 2_floorplan.sdc) place
+LAYOUT_ODB=$(PNR_RESULTS)/3_place.odb LAYOUT_DEF=$(PNR_RESULTS)/3_place.def \
+  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/3_place_def.log
+LAYOUT_DEF=$(PNR_RESULTS)/3_place.def LAYOUT_IMAGE=$(PNR_REPORTS)/3_place.png LAYOUT_VIEW=cells \
+  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
+  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/3_place_image.log 2>&1
+$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/3_place.def
+endef
+
+define stage_steps.cts
+$(ORFS) clean_cts
+$(ORFS) $(call orfs_after,3_place.odb 3_place.sdc) cts
+$(call clock_report,4_cts,slow,$(PNR_SLOW_LIBS),placement)
+$(call clock_report,4_cts,fast,$(PNR_FAST_LIBS),placement)
+endef
+
+define stage_steps.route
+$(ORFS) clean_route
+$(ORFS) $(call orfs_after,4_cts.odb 4_cts.sdc) grt
+$(ORFS) $(call orfs_after,4_cts.odb 4_cts.sdc) route
+$(call clock_report,5_route,slow,$(PNR_SLOW_LIBS),extract)
+$(call clock_report,5_route,fast,$(PNR_FAST_LIBS),extract)
+endef
+
+define stage_steps.eco
+ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_ROUNDS=$(ECO_ROUNDS) \
+  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+if test -f $(PNR_RESULTS)/5_4_eco.odb; then \
+  cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
+else \
+  cmp -s $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_route.odb || \
+    cp $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_route.odb; \
+fi
+endef
+
+define stage_steps.final
+$(ORFS) clean_finish
+$(ORFS) $(call orfs_after,5_route.odb 5_route.sdc) finish
+$(PNR_RC_ENV) LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SPEF=$(PNR_RESULTS)/6_final_timing.spef \
+  LAYOUT_SDC=$(abspath $(PNR_SDC)) LAYOUT_SLOW_LIBS="$(PNR_SLOW_LIBS)" LAYOUT_FAST_LIBS="$(PNR_FAST_LIBS)" \
+  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_paths.rpt \
+  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/final_report.tcl > $(PNR_REPORTS)/6_final_paths.log
+$(call clock_report,6_final,slow,$(PNR_SLOW_LIBS),extract,$(PNR_RESULTS)/6_final_timing.spef)
+$(call clock_report,6_final,fast,$(PNR_FAST_LIBS),extract,$(PNR_RESULTS)/6_final_timing.spef)
+LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
+  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/6_final_def.log
+LAYOUT_DEF=$(PNR_RESULTS)/6_final.def LAYOUT_IMAGE=$(PNR_REPORTS)/6_final.png LAYOUT_VIEW=cells \
+  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
+  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/6_final_image.log 2>&1
+$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def
+endef
+
 floorplan: pnr-inputs
-	rm -f $(PNR_RESULTS)/1_synth.odb $(PNR_RESULTS)/1_synth.sdc
-	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
-	LAYOUT_ODB=$(PNR_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def \
-	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/2_floorplan_def.log
-	LAYOUT_DEF=$(PNR_RESULTS)/2_floorplan.def LAYOUT_IMAGE=$(PNR_REPORTS)/2_floorplan.png LAYOUT_VIEW=grid \
-	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/2_floorplan_image.log 2>&1
-	$(CHECK_FLOORPLAN) --stage floorplan $(PNR_RESULTS)/2_floorplan.def
+	$(call stage,floorplan)
 
 place: floorplan
-	$(ORFS) clean_place
-	$(ORFS) place
-	LAYOUT_ODB=$(PNR_RESULTS)/3_place.odb LAYOUT_DEF=$(PNR_RESULTS)/3_place.def \
-	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/3_place_def.log
-	LAYOUT_DEF=$(PNR_RESULTS)/3_place.def LAYOUT_IMAGE=$(PNR_REPORTS)/3_place.png LAYOUT_VIEW=cells \
-	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/3_place_image.log 2>&1
-	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/3_place.def
+	$(call stage,place)
 
 # Later stages start from the saved result of the one before.
 cts:
-	test -f $(PNR_RESULTS)/3_place.odb
-	$(ORFS) clean_cts
-	$(ORFS) cts
-	$(call clock_report,4_cts,slow,$(PNR_SLOW_LIBS),placement)
-	$(call clock_report,4_cts,fast,$(PNR_FAST_LIBS),placement)
+	$(call stage,cts)
 
 # Global route with its timing, then detailed route, antennas and fill
 route:
-	test -f $(PNR_RESULTS)/4_cts.odb
-	$(ORFS) clean_route
-	$(ORFS) grt
-	$(ORFS) route
-	$(call clock_report,5_route,slow,$(PNR_SLOW_LIBS),extract)
-	$(call clock_report,5_route,fast,$(PNR_FAST_LIBS),extract)
+	$(call stage,route)
 
 # ECO on the routed database, run between route and final. Setup and hold
 # ends count as violations at or below these slacks (ns). Repair aims at the
@@ -136,33 +278,11 @@ ECO_ROUNDS ?= 3
 
 .PHONY: eco
 eco:
-	test -f $(PNR_RESULTS)/5_3_fillcell.odb
-	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	if test -f $(PNR_RESULTS)/5_4_eco.odb; then \
-	  cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
-	else \
-	  cmp -s $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_route.odb || \
-	    cp $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_route.odb; \
-	fi
+	$(call stage,eco)
 
 # Final database, DEF, GDS and picture
 final:
-	test -f $(PNR_RESULTS)/5_route.odb
-	$(ORFS) clean_finish
-	$(ORFS) finish
-	$(PNR_RC_ENV) LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SPEF=$(PNR_RESULTS)/6_final_timing.spef \
-	  LAYOUT_SDC=$(abspath $(PNR_SDC)) LAYOUT_SLOW_LIBS="$(PNR_SLOW_LIBS)" LAYOUT_FAST_LIBS="$(PNR_FAST_LIBS)" \
-	  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_paths.rpt \
-	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/final_report.tcl > $(PNR_REPORTS)/6_final_paths.log
-	$(call clock_report,6_final,slow,$(PNR_SLOW_LIBS),extract,$(PNR_RESULTS)/6_final_timing.spef)
-	$(call clock_report,6_final,fast,$(PNR_FAST_LIBS),extract,$(PNR_RESULTS)/6_final_timing.spef)
-	LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
-	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/write_def.tcl > $(PNR_REPORTS)/6_final_def.log
-	LAYOUT_DEF=$(PNR_RESULTS)/6_final.def LAYOUT_IMAGE=$(PNR_REPORTS)/6_final.png LAYOUT_VIEW=cells \
-	  LAYOUT_LEFS="$(PNR_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER_EXE) -exit -no_init -threads 4 flow/image.tcl > $(PNR_REPORTS)/6_final_image.log 2>&1
-	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def
+	$(call stage,final)
 
 # Clock report of any saved stage, such as PNR_STAGE=5_route PNR_PARASITICS=extract
 PNR_STAGE ?= 4_cts
