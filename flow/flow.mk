@@ -135,12 +135,13 @@ STAGE_PREVIOUS.eco = route
 STAGE_PREVIOUS.final = eco
 
 # Settings that change a stage's result. Any other variable set on the make
-# command line counts for every stage, except those that only pick reports,
-# because the flow takes it too.
+# command line reaches the flow too, so it counts for every stage, unless it
+# only picks a report or a revision's hand-off.
 STAGE_VARIABLES.floorplan = ENGINES FLOORPLAN_OUTLINE FLOORPLAN_CELL_AREA FLOORPLAN_CHECK_ARGS
 STAGE_VARIABLES.route = RC_CORNER_CAPACITANCE
 STAGE_VARIABLES.eco = ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_ROUNDS
 STAGE_NEUTRAL = PNR_DIR PNR_VARIANT PNR_STAGE PNR_PARASITICS PICTURE_DEF UPDATE UTILIZATION_STAGE COMPARE_% \
+  REVISION HANDOFF_% TIMING_% \
   $(STAGE_VARIABLES.floorplan) $(STAGE_VARIABLES.route) $(STAGE_VARIABLES.eco)
 STAGE_OVERRIDES = $(filter-out $(STAGE_NEUTRAL),$(foreach v,$(MAKEOVERRIDES),$(firstword $(subst =, ,$(subst :=,=,$(v))))))
 
