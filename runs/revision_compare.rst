@@ -70,10 +70,24 @@ placed by the flow's pin placer after the first global placement, inside the
 regions that ``flow/pin_regions.tcl`` gives each group, so they follow the
 placement and are written as PLACED, not FIXED. The drop revision's
 placement will differ from the base's, so its pins will move unless the
-drop's flow places them from the base's DEF. We did not find which change
-made the later layout differ. A rebuild of the base from commit ``d59133d``
-in a separate build folder gave a final DEF identical to the base
-(sha1 ``f50810fa9919``).
+drop's flow places them from the base's DEF. A rebuild of the base from
+commit ``d59133d`` in a separate build folder gave a final DEF identical to
+the base (sha1 ``f50810fa9919``), so the later layout differs by a change in
+the flow, which we did not look for.
+
+Since commit ``352e9b0`` the pins are placed from ``flow/pins.tcl``. The
+layout of commit ``0444cb5`` (sha1 ``ebd13afbd345``, the same in the main
+build folder and in ours) has the later layout's pins, and still differs
+from the base's layout above in the same 194 pins. The frozen pins therefore
+come from the later layout, not from the layout that the sign-off run of
+commit ``9518abe`` passed.
+
+=================================================  ===========================  ====
+Layouts compared                                   Pins                         Grid
+=================================================  ===========================  ====
+``0444cb5`` against the main build folder's        pass                         pass
+``0444cb5`` against the base (``f50810fa9919``)    383 differences in 194 pins  pass
+=================================================  ===========================  ====
 
 Utilization
 -----------
@@ -99,7 +113,7 @@ Utilization            60.2%                     62.7%
 =====================  ===========  ===========  ===========  ===========
 
 The core is 2,619.84 x 1,636.74 um (4.2880 mm2), 4.1680 mm2 without the
-keep-out. The 2.5 points between placement and the final layout are the
+keep-out. The final layout of commit ``0444cb5`` measures 62.9%. The 2.5 points between placement and the final layout are the
 clock tree (1.0) and hold buffers (1.6). The flow's own design area report
 divides by the whole core, so it gives 58.5% and 61.0% for the same areas.
 
