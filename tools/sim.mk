@@ -22,10 +22,10 @@ bench-four-state: $(TB_SOURCES)
 # Four-state reset check in the project simulator, on the RTL and on the
 # synthesized netlist. Registers start unknown, and the run passes only when
 # the simulator exits 0 and the bench prints its PASS line.
-RESET_X_BUILD ?= build/reset_x
+RESET_X_BUILD ?= build/reset_x$(if $(filter drop,$(REVISION)),_drop)
 RESET_X_SEED ?= $(TB_SEED)
 RESET_X_RTL ?= $(TB_RTL)
-RESET_X_NETLIST ?= build/synth/bulawayo_wdf.v
+RESET_X_NETLIST ?= $(SYNTH_DIR)/bulawayo_wdf.v
 RESET_X_TIMEOUT ?= 600
 RESET_X_THREADS ?= 4
 
