@@ -12,7 +12,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 ENGINES ?= 3
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/bulawayo_wdf.toml
+# REVISION=drop takes the drop revision's configuration and output folders
+SIGNOFF_CONFIG = signoff/bulawayo_wdf$(if $(filter drop,$(REVISION)),_drop).toml
+SIGNOFF_OUT = build/signoff$(if $(filter drop,$(REVISION)),/drop)
 
 .DEFAULT_GOAL := help
 
@@ -38,22 +40,22 @@ signoff-lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # on the placed design of the last layout run
 signoff-early:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # slack and electrical checks on the final layout
 signoff-timing:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,slack,electrical --out build/signoff/timing
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,slack,electrical --out $(SIGNOFF_OUT)/timing
 
 # what CI holds the final layout to: every endpoint constrained, every
 # exception matching, legal macros, supplies connected, every net routed with
 # no rule broken, and no slack or electrical miss that is not pending
 signoff-layout:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,constrained,exceptions,macros,grid,routing,slack,electrical \
-	  --out build/signoff/layout
+	  --out $(SIGNOFF_OUT)/layout
 
 # Feed points of the IR check, from the final DEF's TopMetal1 stripes. The
 # committed file must equal the one written from the layout just built;
@@ -68,15 +70,25 @@ power-sources:
 	@cmp -s build/signoff/power.toml $(POWER_SOURCES) \
 	  || (echo "FAIL power-sources: $(POWER_SOURCES) differs from the final layout's stripes"; exit 1)
 
-# every level from the sources to GDS, then the whole sign-off run
-# and the project's own checks: four-state reset, scan shift and the
-# equivalence of the layout's netlist
+# Release: both revisions from the sources to GDS, their hand-off views, the
+# project's own checks (four-state reset, scan shift, equivalence of the
+# layout's netlist, IR feed points, frozen pins, the base netlist, and the
+# comparison of the two layouts), then both sign-off runs with --release
+OWN_CHECKS = reset-x reset-x-netlist scan-shift equiv-final power-sources check-final-layout
+
 signoff:
 	$(MAKE) synth place cts route eco final ENGINES=$(ENGINES)
-	$(MAKE) power-sources
+	$(MAKE) drop-rtl
+	$(MAKE) synth place cts route eco final ENGINES=$(ENGINES) REVISION=drop
 	$(MAKE) handoff
-	$(MAKE) -k reset-x reset-x-netlist scan-shift equiv-final ENGINES=$(ENGINES); own=$$?; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; \
+	$(MAKE) handoff REVISION=drop
+	own=0; \
+	$(MAKE) -k $(OWN_CHECKS) pins base-netlist-check handoff-check ENGINES=$(ENGINES) || own=1; \
+	$(MAKE) -k $(OWN_CHECKS) handoff-check ENGINES=$(ENGINES) REVISION=drop || own=1; \
+	$(MAKE) compare-revisions || own=1; \
+	status=0; \
+	$(SIGNOFF) run signoff/bulawayo_wdf.toml --release --out build/signoff/release_base || status=1; \
+	$(SIGNOFF) run signoff/bulawayo_wdf_drop.toml --release --out build/signoff/release_drop || status=1; \
 	test $$own -eq 0 && test $$status -eq 0
 
 ci:

@@ -28,7 +28,9 @@ FLOORPLAN_CELL_AREA ?=
 # (doc/specification.rst, Floorplan). FLOORPLAN_OUTLINE= sizes it from the
 # netlist again, as it does at any other engine count.
 FLOORPLAN_OUTLINE ?= $(if $(filter 3,$(ENGINES)),2619.84x1636.74)
-FLOORPLAN_CHECK_ARGS ?=
+# The drop revision fills the same outline to about 65% (the specification's
+# final RTL drop), the base to 60%
+FLOORPLAN_CHECK_ARGS ?= $(if $(filter drop,$(REVISION)),--utilization 65)
 
 PNR_HOME = $(abspath $(PNR_DIR))
 FLOORPLAN_DIR = $(PNR_HOME)/$(PNR_VARIANT)/floorplan

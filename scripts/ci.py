@@ -15,14 +15,22 @@ STEPS = [
     ("signoff-function", "make signoff-function", []),
     ("reset-x", "make reset-x", []),
     ("synthesis", f"make synth ENGINES={ENGINES}", []),
+    ("base-netlist", "make base-netlist-check", []),
     ("reset-x-netlist", "make reset-x-netlist", ["synthesis"]),
     ("layout", f"make place cts route eco final ENGINES={ENGINES}", ["synthesis"]),
     ("scan-shift", f"make scan-shift ENGINES={ENGINES}", ["layout"]),
     ("signoff-early", f"make signoff-early ENGINES={ENGINES}", ["layout"]),
     ("signoff-layout", f"make signoff-layout ENGINES={ENGINES}", ["layout"]),
     ("equiv-final", f"make equiv-final ENGINES={ENGINES}", ["layout"]),
+    # the drop revision, laid out from the base's floorplan and pins
+    ("drop-rtl", "make drop-rtl", []),
+    ("drop-function", "make signoff-function REVISION=drop", ["drop-rtl"]),
+    ("drop-synthesis", f"make synth ENGINES={ENGINES} REVISION=drop", ["drop-rtl"]),
+    ("drop-layout", f"make place cts route eco final ENGINES={ENGINES} REVISION=drop", ["drop-synthesis"]),
+    ("compare-revisions", "make compare-revisions", ["layout", "drop-layout"]),
+    ("drop-signoff-early", f"make signoff-early ENGINES={ENGINES} REVISION=drop", ["drop-layout"]),
+    ("drop-signoff-layout", f"make signoff-layout ENGINES={ENGINES} REVISION=drop", ["drop-layout"]),
 ]
-
 
 def main():
     os.makedirs("build/ci", exist_ok=True)
