@@ -6,6 +6,7 @@ ENGINES = 3
 MIN_ENGINES = 3
 MAX_ENGINES = 8
 ID_BASE = 0x57440000
+ID_DROP = 0x100
 PERIOD = 160
 OFFSET = 80
 
@@ -137,10 +138,14 @@ class Engine:
 
 
 class Chip:
-    def __init__(self, engines=ENGINES):
+    """drop selects the drop revision: its ID and its probe words of port
+    voltage and current."""
+
+    def __init__(self, engines=ENGINES, drop=False):
         if not MIN_ENGINES <= engines <= MAX_ENGINES:
             raise ValueError("ENGINES must lie from %d to %d" % (MIN_ENGINES, MAX_ENGINES))
         self.engines = [Engine(e) for e in range(engines)]
+        self.drop = drop
         self.broadcast = False
         self.probe_drops = 0
 
@@ -164,7 +169,8 @@ class Chip:
     def read(self, address, time):
         kind, offset, engine = self.decode(address)
         if kind == "top":
-            return {0x0000: ID_BASE + len(self.engines), STEP: None,
+            identity = ID_BASE + (ID_DROP if self.drop else 0) + len(self.engines)
+            return {0x0000: identity, STEP: None,
                     PROBE_DROPS: self.probe_drops, CONTROL: int(self.broadcast)}[offset]
         if kind == "register":
             k = (offset >> 2) & 1
@@ -299,9 +305,18 @@ class Chip:
                 continue
             if adaptor >= count:
                 raise CaseError("tap on an adaptor outside the tree")
-            words.append(wdf.probe_word(context, t, step, result.incident[(adaptor, port)],
-                                        result.reflected[(adaptor, port)]))
+            a = result.incident[(adaptor, port)]
+            b = result.reflected[(adaptor, port)]
             used.append(("tap", (k, t)))
+            if not self.drop:
+                words.append(wdf.probe_word(context, t, step, a, b))
+                continue
+            word = (k << 7) | wdf.conductance_slot(switch_set, t)
+            if engine.wave[word] is None:
+                raise CaseError("engine %d context %d set %d tap %d has no conductance"
+                                % (engine.index, k, switch_set, t))
+            words.append(wdf.drop_probe_word(context, t, step, a, b, wdf.signed24(engine.wave[word])))
+            used.append(("wave", word))
         return words, used, result, table.read
 
 

@@ -192,6 +192,14 @@ class Circuit:
             values.append(min(wdf.ONE, max(0, round(g * wdf.ONE))))
         return values
 
+    def port_conductance(self, switch_set, adaptor, port):
+        """Conductance word of a tapped port, 16 fraction bits."""
+        r = self.port_resistances(switch_set)[adaptor][port - 1]
+        value = round(wdf.ONE / r)
+        if not 0 < value <= wdf.WAVE_MAX:
+            raise ValueError("%s: conductance of adaptor %d port %d out of range" % (self.name, adaptor, port))
+        return value
+
     def root_conductance(self, switch_set):
         r3 = self.port_resistances(switch_set)[-1][2]
         value = round(wdf.ONE / r3)

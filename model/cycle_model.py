@@ -17,6 +17,11 @@ BUDGET = 150
 STEPS = 4
 HOST_PORTS = 2
 
+# drop revision: conductance reads and the probe multiply
+CONDUCTANCE_READS = 4
+READ_CAPTURE = 2    # port cycle to data in the capture register
+PROBE_STAGES = 4    # sum and difference, multiply 1, multiply 2, rounding and limit
+
 
 class Operation:
     def __init__(self, context, step, sweep, adaptor, start):
@@ -113,9 +118,10 @@ def build(tree, context, step, start):
 class Schedule:
     """Runs STEPS periods of one engine, cycle by cycle."""
 
-    def __init__(self, trees, phase=0, steps=STEPS):
+    def __init__(self, trees, phase=0, steps=STEPS, drop=False):
         self.trees = trees
         self.phase = phase
+        self.drop = drop
         self.operations = []
         self.starts = {}
         for step in range(steps):
@@ -126,6 +132,8 @@ class Schedule:
                 self.starts[(context, step)] = start
                 self.operations += build(tree, context, step, start)
         self.down_children = [o for o in self.operations if o.sweep == "down" and len(o.after) > 1]
+        self.conductance_left = {key: CONDUCTANCE_READS for key in self.starts} if drop else {}
+        self.conductance_done = {}
         self.trace = {}
         self.buffer_peak = 0
         self.forward_peak = 0
@@ -142,7 +150,7 @@ class Schedule:
         self.last_write = {}
         self.newton = {}
         cycle = 0
-        while pending or buffer:
+        while pending or buffer or any(self.conductance_left.values()):
             host = self.host_slot(cycle)
             ports = 2 - (HOST_PORTS if host else 0)
             coefficient_free = not host
@@ -189,6 +197,16 @@ class Schedule:
                     record["ports"].append("W k%d:%d" % entry[1])
                     key = (entry[2], entry[3])
                     self.last_write[key] = max(self.last_write.get(key, 0), cycle)
+
+            # The drop's conductance reads take only the port slots that the issue,
+            # the host and the write buffer leave, so they cannot move the schedule.
+            for key in sorted(self.conductance_left):
+                while ports and self.conductance_left[key] and cycle > self.starts[key]:
+                    ports -= 1
+                    self.conductance_left[key] -= 1
+                    record["ports"].append("G k%d" % key[0])
+                    if self.conductance_left[key] == 0:
+                        self.conductance_done[key] = cycle
             occupancy = sum(1 for entry in buffer if entry[0] <= cycle)
             record["buffer"] = occupancy
             self.buffer_peak = max(self.buffer_peak, occupancy)
@@ -232,6 +250,20 @@ class Schedule:
     def lengths(self):
         return {key: self.length(*key) for key in self.starts}
 
+    def probe_timing(self, context, step):
+        """Drop revision, from the start edge: the four conductances captured, the
+        first down-sweep result (the root's, the earliest a tap can take), and the
+        last probe word queued if all four taps sat on the last down operation."""
+        start = self.starts[(context, step)]
+        issues = [o.issue for o in self.operations if (o.context, o.step) == (context, step) and o.sweep == "down"]
+        ready = self.conductance_done[(context, step)] + READ_CAPTURE
+        first = min(issues) + WRITE_STAGE
+        last = max(issues) + WRITE_STAGE + PROBE_STAGES + CONDUCTANCE_READS - 1
+        return ready - start, first - start, last + 1 - start
+
+    def issues(self):
+        return [(o.name(), o.step, o.issue) for o in self.operations]
+
     def phases(self, context, step):
         start = self.starts[(context, step)]
         operations = [o for o in self.operations if (o.context, o.step) == (context, step)]
@@ -256,6 +288,8 @@ class Schedule:
             for port in record["ports"]:
                 if port == "H":
                     counts["host"] += 1
+                elif port[0] == "G":
+                    counts["conductance"] = counts.get("conductance", 0) + 1
                 elif tag is None or tag + ":" in port:
                     counts["reads" if port[0] == "R" else "writes"] += 1
             if record["coefficient"] and record["coefficient"] != "H" and \
@@ -360,11 +394,127 @@ def cycle_listing(schedule, begin, end, out):
             record["newton"] or "-", record["buffer"]))
 
 
+# Drop revision
+
+def drop_pair(first, second, phases):
+    """The base and the drop schedule of a pair at every phase given. Returns
+    whether they issue and write alike, the worst step, the smallest margin of
+    the conductances to the first down-sweep result, and the latest probe word."""
+    same = True
+    longest = 0
+    margin = None
+    latest = 0
+    for phase in phases:
+        base = Schedule([first, second], phase)
+        drop = Schedule([first, second], phase, drop=True)
+        same &= base.issues() == drop.issues() and base.lengths() == drop.lengths()
+        longest = max(longest, worst_length(drop))
+        for key in drop.starts:
+            ready, result, last = drop.probe_timing(*key)
+            margin = result - ready if margin is None else min(margin, result - ready)
+            latest = max(latest, last)
+    return same, longest, margin, latest
+
+
+def drop_main(arguments):
+    out = []
+    failures = 0
+    out.append("Generated by: python3 model/cycle_model.py --drop --report model/schedule_report_drop.txt")
+    out.append("")
+    out.append("Drop revision. Each step of a context reads its %d conductance words in wave-store port slots "
+               "that the issue, the host slot and the write buffer leave free, after its start edge; the data "
+               "is in the capture register %d cycles after the port slot. The probe path takes each down-sweep "
+               "result of a tapped port from the write stage through %d stages (sum and difference, multiply 1, "
+               "multiply 2, rounding and limit) and queues one word a cycle. It is off the operand loop, which "
+               "stays at %d cycles. Budget %d cycles for the step, and the conductances must be captured by the "
+               "first down-sweep result of the step (the root's)."
+               % (CONDUCTANCE_READS, READ_CAPTURE, PROBE_STAGES, LOOP, BUDGET))
+    out.append("Columns: same = every issue cycle and step length equal to the base schedule's; step = longest "
+               "step; margin = first down-sweep result less the cycle the conductances are captured; probe = "
+               "latest last probe word, all four taps on the last down operation, from the start edge.")
+    out.append("")
+
+    out.append("Test-case tree pairs, all 16 host-slot phases")
+    for name, first, second in named_pairs():
+        same, longest, margin, latest = drop_pair(first, second, range(HOST_PERIOD))
+        ok = same and longest <= BUDGET and margin >= 0 and latest <= PERIOD
+        failures += not ok
+        out.append("  %-8s same %-3s step %3d, margin %3d, probe %3d  %s"
+                   % (name, "yes" if same else "NO", longest, margin, latest, "ok" if ok else "FAIL"))
+    out.append("")
+
+    out.append("Chain trees, one context alone, all host phases")
+    chain_ok = True
+    for phase in range(HOST_PERIOD):
+        six = Schedule([chain_tree(6), None], phase, drop=True)
+        five = Schedule([chain_tree(5), None], phase, drop=True)
+        base_six = Schedule([chain_tree(6), None], phase)
+        chain_ok &= worst_length(six) - worst_length(five) == 2 * LOOP
+        chain_ok &= six.issues() == base_six.issues() and six.lengths() == base_six.lengths()
+        chain_ok &= all(six.probe_timing(*key)[1] >= six.probe_timing(*key)[0] for key in six.starts)
+    out.append("  six levels %d cycles, five levels %d cycles, difference %d (loop %d), same as the base and "
+               "conductances in time at every host phase: %s"
+               % (worst_length(six), worst_length(five), worst_length(six) - worst_length(five),
+                  (worst_length(six) - worst_length(five)) // 2, "yes" if chain_ok else "NO"))
+    failures += not chain_ok
+    out.append("")
+
+    if not arguments.quick:
+        out.append("Search over legal 16-adaptor six-level trees, both contexts the same tree, host phases 0 and 8, "
+                   "three periods")
+        rows = []
+        for tree in search_trees():
+            same = True
+            longest = 0
+            margin = None
+            latest = 0
+            for phase in (0, 8):
+                base = Schedule([tree, tree], phase, steps=3)
+                drop = Schedule([tree, tree], phase, steps=3, drop=True)
+                same &= base.issues() == drop.issues() and base.lengths() == drop.lengths()
+                longest = max(longest, worst_length(drop))
+                for key in drop.starts:
+                    ready, result, last = drop.probe_timing(*key)
+                    margin = result - ready if margin is None else min(margin, result - ready)
+                    latest = max(latest, last)
+            rows.append((same, longest, margin, latest, tree))
+        differing = sum(1 for row in rows if not row[0])
+        out.append("  %d trees over %d level profiles: %d schedules differ from the base, worst step %d cycles, "
+                   "smallest margin %d cycles, latest probe word %d cycles"
+                   % (len(rows), len(profiles()), differing, max(r[1] for r in rows), min(r[2] for r in rows),
+                      max(r[3] for r in rows)))
+        for same, longest, margin, latest, tree in sorted(rows, key=lambda r: (r[2], -r[1]))[:4]:
+            out.append("    margin %3d, step %3d, probe %3d  %s" % (margin, longest, latest, tree.describe()))
+        failures += differing > 0 or max(r[1] for r in rows) > BUDGET or min(r[2] for r in rows) < 0 \
+            or max(r[3] for r in rows) > PERIOD
+        out.append("")
+
+    name, first, second = named_pairs()[0]
+    schedule = Schedule([first, second], worst_phase(first, second).phase, drop=True)
+    out.append("Cycle listing of one period in steady state, pair '%s', host phase %d, with the conductance "
+               "reads (G)" % (name, schedule.phase))
+    cycle_listing(schedule, PERIOD, 2 * PERIOD, out)
+    out.append("")
+    out.append("Drop schedule: %s" % ("same as the base, budget met" if failures == 0 else "NOT MET"))
+
+    text = "\n".join(out) + "\n"
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write(text)
+        print("\n".join(line for line in out if not line.startswith("    ")))
+    else:
+        print(text)
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", help="write the schedule report to this file")
     parser.add_argument("--quick", action="store_true", help="test-case trees and chains only")
+    parser.add_argument("--drop", action="store_true", help="the drop revision's conductance reads and probe path")
     arguments = parser.parse_args()
+    if arguments.drop:
+        return drop_main(arguments)
     out = []
     failures = 0
 

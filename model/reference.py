@@ -95,6 +95,8 @@ class FloatWdf:
         v = solve_pwl(circuit.table, a_root, 1 / r3)
         down = {root.index: 2 * v - a_root}
         voltages = {}
+        self.waves = {}
+        self.currents = {}
         for adaptor in reversed(circuit.adaptors):
             j = adaptor.index
             g = gammas(adaptor, resistances[j])
@@ -106,6 +108,8 @@ class FloatWdf:
                 b = [total - x for x in a]
             for port, child in enumerate(adaptor.ports, 1):
                 voltages[(j, port)] = (a[port - 1] + b[port - 1]) / 2
+                self.waves[(j, port)] = (a[port - 1], b[port - 1])
+                self.currents[(j, port)] = (a[port - 1] - b[port - 1]) / (2 * resistances[j][port - 1])
                 if isinstance(child, Adaptor):
                     down[child.index] = b[port - 1]
                 else:

@@ -281,3 +281,28 @@ class ContextState:
         self.v = result.v
         self.fresh = False
         return result
+
+
+# Probe words of the drop revision
+
+CONDUCTANCE_SLOT = 48
+CURRENT_ROUND = 1 << 16
+CURRENT_SHIFT = 17
+
+
+def conductance_slot(switch_set, tap):
+    return CONDUCTANCE_SLOT + 4 * switch_set + tap
+
+
+def port_voltage(a, b):
+    """Half sum of the port's waves, formed at 25 bits, so it never saturates."""
+    return (a + b) >> 1
+
+
+def port_current(G, a, b):
+    """G (a - b) / 2, with G at 16 fraction bits, rounded half up at bit 17."""
+    return sat24((G * (a - b) + CURRENT_ROUND) >> CURRENT_SHIFT)
+
+
+def drop_probe_word(context, tap, step, a, b, G):
+    return probe_word(context, tap, step, port_voltage(a, b), port_current(G, a, b))
