@@ -29,8 +29,12 @@ def program_word(g, record):
 
 
 class Case:
+    # main sets drop for the drop revision's cases
+    drop = False
+
     def __init__(self, name, steps, engines):
         self.name = name
+        self.wave_limit = WAVE_LIMIT
         self.steps = steps
         self.engines = engines
         self.ops = []
@@ -96,6 +100,11 @@ class Case:
         self.write(chip.tree(engine, k), circuit.count)
         for t, (adaptor, port) in enumerate(taps):
             self.write(chip.tap(engine, k, t), wdf.tap_register(adaptor, port))
+        if self.drop:
+            for switch_set in sets:
+                for t, (adaptor, port) in enumerate(taps):
+                    self.write(chip.wave_address(engine, k, wdf.conductance_slot(switch_set, t)),
+                               circuit.port_conductance(switch_set, adaptor, port))
 
     # switch states and samples
 
@@ -276,7 +285,7 @@ def simulate(case, segments=None):
     """Runs the case in the model. segments limits the table loads to those read."""
     ops = expand(case, segments)
     windows = op_windows(ops)
-    model = chip.Chip(case.engines)
+    model = chip.Chip(case.engines, case.drop)
     result = Result()
     lines = case.sw_lines()
 
@@ -342,7 +351,7 @@ def simulate(case, segments=None):
 
     check_disables(ops, windows, running)
     check_timing(result)
-    if result.largest > WAVE_LIMIT:
+    if case.wave_limit and result.largest > case.wave_limit:
         raise CaseError("%s: a wave reaches %.1f V" % (case.name, result.largest / VOLT))
     return ops, result
 
@@ -439,7 +448,8 @@ def check_timing(result):
                 slot = key[1]
                 if slot >> 7 == k and (slot & 0x7F) < 48:
                     raise CaseError("host write to a wave-store slot of running context %d" % context)
-                continue
+                if key not in used:
+                    continue
             if key in used and start + chip.PERIOD > early and start < late:
                 raise CaseError("host write of %s may land in step at %d of context %d"
                                 % (key, start, context))
@@ -729,6 +739,10 @@ def host(engines):
         altered = wdf.Record(record.kind ^ 1, record.port2, record.port1)
         case.write(chip.program_address(engine, 0, 7, j), program_word(g, altered))
     case.write(chip.root_g(engine, 0, 7), first.root_conductance(7))
+    if case.drop:
+        for t, (adaptor, port) in enumerate(taps[0]):
+            case.write(chip.wave_address(engine, 0, wdf.conductance_slot(7, t)),
+                       first.port_conductance(7, adaptor, port))
     for j in (0, 7, 15):
         case.read(chip.program_address(engine, 0, 7, j))
     for k in (0, 1):
@@ -767,13 +781,18 @@ def host(engines):
         for j in range(k, 16, 2):
             case.read(chip.program_address(engine, k, 0, j))
 
-    # running: wave store, unused slots and live ones
+    # running: wave store, conductances, unused slots and live ones
+    if case.drop:
+        for switch_set in (0, 7):
+            for t in range(4):
+                case.read(chip.wave_address(engine, 0, wdf.conductance_slot(switch_set, t)))
     patterns = (0x00000001, 0x007FFFFF, 0x00800000, 0xAB123456, 0x12FEDCBA)
+    unused = 80 if case.drop else 48
     for n, pattern in enumerate(patterns):
-        case.write(chip.wave_address(engine, 0, 48 + n), pattern)
+        case.write(chip.wave_address(engine, 0, unused + n), pattern)
         case.write(chip.wave_address(engine, 1, 120 + n), pattern ^ 0x00FFFFFF)
     for n in range(len(patterns)):
-        case.read(chip.wave_address(engine, 0, 48 + n))
+        case.read(chip.wave_address(engine, 0, unused + n))
         case.read(chip.wave_address(engine, 1, 120 + n))
     case.read(chip.wave_address(engine, 0, 0), 0)
     case.read(chip.wave_address(engine, 1, 16), 0)
@@ -875,7 +894,106 @@ def overflow(engines):
     return case
 
 
+def switch_all_sets(engines):
+    """Drop revision: every context goes through all eight switch sets, and the
+    taps sit on ports whose conductance changes with the set, so a change one
+    cycle before or after a start edge shows in the current field."""
+    case = Case("switch", 10, engines)
+    circuit = circuits.chopper_ladder()
+    sets = tuple(range(8))
+    taps = ((0, 2), (1, 2), (3, 1), (5, 1))
+    users = ((0, 0), (0, 1), (engines - 1, 1))
+    last = 2 * engines - 1
+    case.write(chip.CONTROL, 1)
+    for k in (0, 1):
+        for switch_set in sets:
+            for j, (g, record) in enumerate(zip(circuit.coefficients(switch_set), circuit.records())):
+                case.write(chip.program_address(0, k, switch_set, j), program_word(g, record))
+        case.load_table(None, k, circuit.table)
+    case.write(chip.CONTROL, 0)
+    for engine, k in users:
+        case.configure(engine, k, circuit, sets, taps)
+    for engine, k in users:
+        case.enable(engine, k)
+    case.initial_sets = {0: 0, 1: 7, last: 4}
+    case.fill_unused = True
+    schedule = {0: [(0, 159, 1), (1, 1, 2), (2, 159, 3), (3, 1, 4), (4, 159, 5), (5, 1, 6), (6, 159, 7),
+                    (7, 1, 0)],
+                1: [(0, 81, 6), (2, 79, 5), (2, 81, 4), (4, 79, 3), (4, 81, 2), (6, 79, 1), (6, 81, 0)],
+                last: [(1, 79, 5), (1, 81, 6), (3, 79, 7), (3, 81, 0), (5, 79, 1), (5, 81, 2), (7, 79, 3)]}
+    for context, changes in schedule.items():
+        for step, offset, switch_set in changes:
+            case.switch(context, step, switch_set, offset)
+    case.sine_samples([0, 1, last], case.steps + 1, [5.0, 4.0, 4.5], [10, 10, 10], phase=0.3)
+    expected = {0: [0, 1, 2, 3, 4, 5, 6, 7, 0, 0],
+                1: [7, 6, 5, 4, 3, 2, 1, 0, 0, 0],
+                last: [4, 5, 6, 7, 0, 1, 2, 3, 3, 3]}
+    for context, order in expected.items():
+        for before, after in zip(order, order[1:]):
+            if before == after:
+                continue
+            same = [t for t, (j, port) in enumerate(taps)
+                    if circuit.port_conductance(before, j, port) == circuit.port_conductance(after, j, port)]
+            if same:
+                raise CaseError("switch: sets %d and %d share the conductance of taps %s" % (before, after, same))
+    case.flags = FLAG_RUN_ON
+    case.expected_sets = expected
+    return case
+
+
+def full_scale_tree():
+    """Four adaptors under a series root, fed by three sources. With samples at
+    full scale the waves saturate: the root's source port sees a = b at either
+    end of the range, and the parallel adaptors' source ports a = -b with a
+    current beyond the range in both directions."""
+    shorted = circuits.Adaptor(wdf.PARALLEL, circuits.Source(0.01), circuits.Capacitor(10e-6))
+    loaded = circuits.Adaptor(wdf.PARALLEL, circuits.Source(0.5), circuits.Capacitor(1e-6))
+    inner = circuits.Adaptor(wdf.SERIES, shorted, loaded)
+    root = circuits.Adaptor(wdf.SERIES, circuits.Source(1.0), inner)
+    return circuits.Circuit("full-scale", root, circuits.diode_table(),
+                            "three sources at full scale, two of them shorted by capacitors")
+
+
+# conductance words of set 7 in the full-scale run, the ends of the format
+EXTREME_CONDUCTANCES = (1, wdf.WAVE_MAX, wdf.ONE, wdf.ONE + 1)
+
+
+def full_scale(engines):
+    """Drop revision: samples at both ends of the range, so the port voltage
+    reaches both ends and the current saturates both ways. Set 7 carries the
+    smallest and largest conductance words."""
+    case = Case("fullscale", 8, engines)
+    case.wave_limit = None
+    circuit = full_scale_tree()
+    taps = ((0, 1), (0, 2), (1, 1), (3, 1))
+    users = ((0, 0), (engines - 1, 1))
+    for engine, k in users:
+        case.load_context(engine, k, circuit, (0, 7), taps)
+        case.load_table(engine, k, circuit.table)
+        for t, value in enumerate(EXTREME_CONDUCTANCES):
+            case.write(chip.wave_address(engine, k, wdf.conductance_slot(7, t)), value)
+    for engine, k in users:
+        case.enable(engine, k)
+    contexts = [2 * engine + k for engine, k in users]
+    case.initial_sets = {contexts[0]: 0, contexts[1]: 7}
+    case.switch(contexts[0], 4, 7)
+    case.switch(contexts[1], 4, 0)
+    levels = (wdf.WAVE_MAX, wdf.WAVE_MIN, wdf.WAVE_MAX, wdf.WAVE_MAX, wdf.WAVE_MIN, wdf.WAVE_MIN, 0,
+              wdf.WAVE_MAX, wdf.WAVE_MIN)
+    opposite = {wdf.WAVE_MAX: wdf.WAVE_MIN, wdf.WAVE_MIN: wdf.WAVE_MAX, 0: 0}
+    for level in levels:
+        case.sample(contexts[0], level / VOLT)
+        case.sample(contexts[1], opposite[level] / VOLT)
+    case.wait(1)
+    for engine, k in users:
+        case.read(chip.status(engine, k), 0xF00)
+    case.flags = FLAG_RUN_ON
+    case.expected_sets = {contexts[0]: [0] * 4 + [7] * 4, contexts[1]: [7] * 4 + [0] * 4}
+    return case
+
+
 RUNS = (workload, loop, mixed, switch, host, sources, overflow)
+DROP_RUNS = (workload, loop, mixed, switch_all_sets, host, sources, overflow, full_scale)
 
 
 # Files
@@ -901,10 +1019,12 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--engines", type=int, default=chip.ENGINES,
                         choices=range(chip.MIN_ENGINES, chip.MAX_ENGINES + 1), metavar="N")
+    parser.add_argument("--revision", choices=("base", "drop"), default="base")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    Case.drop = arguments.revision == "drop"
     failures = 0
-    for run in RUNS:
+    for run in DROP_RUNS if Case.drop else RUNS:
         try:
             case = run(arguments.engines)
             ops, result = build(case)
