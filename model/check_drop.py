@@ -80,7 +80,7 @@ def check_widths():
     multiplier's 49, and v always fits 24 bits."""
     sums = [a + b for a in (N, M) for b in (N, M)]
     differences = [a - b for a in (N, M) for b in (N, M)]
-    products = [G * d + wdf.CURRENT_ROUND for G in (1, M) for d in differences]
+    products = [G * d + wdf.CURRENT_ROUND for G in (N, 1, M) for d in differences]
     fits = lambda values, bits: all(-(1 << (bits - 1)) <= x < 1 << (bits - 1) for x in values)
     check("sum and difference fit 25 bits", fits(sums, 25) and fits(differences, 25) and not fits(differences, 24))
     check("rounded product fits 48 bits", fits(products, 48), "largest %d, 2^47 = %d" % (max(map(abs, products)), 1 << 47))

@@ -274,7 +274,7 @@ module ahb_monitor
       if (data_cycles != 1) begin
         complain($sformatf("read ID: %0d wait states", data_cycles - 1));
       end
-      if (ahb_hrdata[31:16] !== ID_BASE[31:16] || (engines > 0 && ahb_hrdata !== ID_BASE + 32'(engines))) begin
+      if (ahb_hrdata[31:16] !== ID_BASE[31:16] || (engines > 0 && ahb_hrdata !== id_base() + 32'(engines))) begin
         complain($sformatf("read ID: 0x%08h", ahb_hrdata));
       end
     end

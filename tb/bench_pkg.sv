@@ -10,6 +10,7 @@ package bench_pkg;
   localparam logic [15:0] ADDR_PROBE_DROPS = 16'h0014;
   localparam logic [15:0] ADDR_CONTROL     = 16'h0018;
   localparam logic [31:0] ID_BASE          = 32'h5744_0000;
+  localparam logic [31:0] ID_DROP          = 32'h0000_0100;
 
   // timing of a step
   localparam int STEP_CYCLES = 160;
@@ -54,6 +55,21 @@ package bench_pkg;
     READY_ALWAYS,
     READY_SPARSE
   } ready_e;
+
+  // revision under test: +revision=drop for the drop, else the base
+  function automatic logic drop_revision();
+    string revision;
+    return $value$plusargs("revision=%s", revision) && revision == "drop";
+  endfunction
+
+  function automatic logic [31:0] id_base();
+    return drop_revision() ? ID_BASE + ID_DROP : ID_BASE;
+  endfunction
+
+  // conductance word of tap t in switch set s, wave-store slot 48 + 4s + t
+  function automatic int conductance_slot(int set, int tap);
+    return 48 + 4 * set + tap;
+  endfunction
 
   function automatic logic [15:0] engine_register(int engine, int offset);
     return 16'(32'h1000 + 32'h100 * engine + offset);

@@ -71,6 +71,7 @@ module bulawayo_wdf_tb;
 
   // run settings
   string       test_name = "";
+  string       case_folder = "tests/cases/";
   int          seed = 1;
   realtime     core_period = 6.25;
   realtime     fabric_half = 10.0;
@@ -732,10 +733,11 @@ module bulawayo_wdf_tb;
   task automatic learn_engines();
     logic [31:0] id_value;
     ahb_read_okay(ADDR_ID, id_value);
-    if (id_value[31:16] != ID_BASE[31:16] || id_value[15:0] < 3 || id_value[15:0] > 8) begin
-      stop_now($sformatf("ID reads 0x%08h", id_value));
+    id_value = id_value - id_base();
+    if (id_value < 3 || id_value > 8) begin
+      stop_now($sformatf("ID reads 0x%08h", id_value + id_base()));
     end
-    engines = int'(id_value[15:0]);
+    engines = int'(id_value);
     contexts = 2 * engines;
   endtask
 
@@ -766,7 +768,7 @@ module bulawayo_wdf_tb;
     int    param_count;
     kinds = '{"host", "sw", "src", "probe", "meta", "params"};
     foreach (kinds[i]) begin
-      path = {"tests/cases/", name, ".", kinds[i], ".hex"};
+      path = {case_folder, name, ".", kinds[i], ".hex"};
       if (!file_exists(path)) begin
         stop_now({"case file missing: ", path});
       end
@@ -779,12 +781,12 @@ module bulawayo_wdf_tb;
     for (int i = 0; i < META_LINES; i++) meta_lines[i] = '0;
     for (int i = 0; i < META_LINES; i++) param_lines[i] = '0;
 
-    $readmemh({"tests/cases/", name, ".host.hex"}, host_lines);
-    $readmemh({"tests/cases/", name, ".sw.hex"}, switch_lines);
-    $readmemh({"tests/cases/", name, ".src.hex"}, source_words);
-    $readmemh({"tests/cases/", name, ".probe.hex"}, probe_lines);
-    $readmemh({"tests/cases/", name, ".meta.hex"}, meta_lines);
-    $readmemh({"tests/cases/", name, ".params.hex"}, param_lines);
+    $readmemh({case_folder, name, ".host.hex"}, host_lines);
+    $readmemh({case_folder, name, ".sw.hex"}, switch_lines);
+    $readmemh({case_folder, name, ".src.hex"}, source_words);
+    $readmemh({case_folder, name, ".probe.hex"}, probe_lines);
+    $readmemh({case_folder, name, ".meta.hex"}, meta_lines);
+    $readmemh({case_folder, name, ".params.hex"}, param_lines);
 
     // end markers
     host_count = -1;
@@ -1434,6 +1436,11 @@ module bulawayo_wdf_tb;
     end
   endtask
 
+  // drop revision: a conductance of 1/4 to 2 S for each switch set and tap
+  function automatic logic [31:0] conductance(int set, int tap);
+    return 32'h0000_4000 + 32'h0000_4000 * ((3 * set + 5 * tap + variant) % 29) / 4;
+  endfunction
+
   // a diode: a slope of 1/256 below 0 V and of 2 above
   function automatic logic [23:0] table_slope(int segment);
     return (segment < 64) ? 24'h000100 : 24'h020000;
@@ -1455,6 +1462,13 @@ module bulawayo_wdf_tb;
       for (int i = TABLE_LOW; i <= TABLE_HIGH; i++) begin
         ahb_write(table_addr(i % engines, k, i, 0), {8'h00, table_slope(i)});
         ahb_write(table_addr((i + 1) % engines, k, i, 1), {8'h00, table_current(i)});
+      end
+      if (drop_revision()) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int tap = 0; tap < 4; tap++) begin
+            ahb_write(wave_addr((set + tap + k) % engines, k, conductance_slot(set, tap)), conductance(set, tap));
+          end
+        end
       end
     end
     ahb_write(ADDR_CONTROL, 32'h0);
@@ -1700,7 +1714,7 @@ module bulawayo_wdf_tb;
       case (random_below(state, 8))
         0: ahb_expect(wave_addr(e, 0, 127), marker(e, 2), '1, 1'b1);
         1: ahb_expect(table_addr(e, 0, 0, 0), marker(e, 4), '1, 1'b1);
-        2: ahb_expect(ADDR_ID, ID_BASE + 32'(engines));
+        2: ahb_expect(ADDR_ID, id_base() + 32'(engines));
         3: ahb_expect(program_addr(e, k, set, 1), parallel_word(set), '1, 1'b1);
         4: ahb_expect(table_addr(e, k, segment, 1), {8'h00, table_current(segment)}, '1, 1'b1);
         5: ahb_write(table_addr(e, k, segment, 1), {8'h00, table_current(segment)}, 1'b1);
@@ -1872,7 +1886,7 @@ module bulawayo_wdf_tb;
       t.check = CHECK_ERROR;
       release_fabric_with(t, pass + 1, id);
       bus_wait(id);
-      ahb_expect(ADDR_ID, ID_BASE + 32'(engines));
+      ahb_expect(ADDR_ID, id_base() + 32'(engines));
       wait_settled();
       bus_drain();
 
@@ -2165,6 +2179,7 @@ module bulawayo_wdf_tb;
   // main
 
   task automatic read_plusargs();
+    string       revision;
     real         period;
     logic [31:0] state;
     int          drift_ppm;
@@ -2173,6 +2188,12 @@ module bulawayo_wdf_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if ($value$plusargs("revision=%s", revision) && revision != "base") begin
+      if (revision != "drop") begin
+        complain({"unknown +revision=", revision});
+      end
+      case_folder = "tests/cases/drop/";
     end
     if ($value$plusargs("period_ns=%f", period)) begin
       if (period < 6.25 * 0.99 || period > 6.25 * 1.01) begin
@@ -2214,6 +2235,7 @@ module bulawayo_wdf_tb;
 
     case (test_name)
       "workload", "loop", "mixed", "switch", "host", "sources", "overflow": run_case(test_name);
+      "fullscale": run_case(test_name);
       "reset_core": begin
         variant = 0;
         run_reset_core();

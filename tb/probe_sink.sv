@@ -67,6 +67,10 @@ module probe_sink
   endfunction
 
   function automatic string describe(logic [63:0] word);
+    if (drop_revision()) begin
+      return $sformatf("%016h (context %0d tap %0d step %0d v %06h i %06h)", word, word[63:60], word[59:58],
+                       word[57:48], word[47:24], word[23:0]);
+    end
     return $sformatf("%016h (context %0d tap %0d step %0d a %06h b %06h)", word, word[63:60], word[59:58],
                      word[57:48], word[47:24], word[23:0]);
   endfunction

@@ -7,9 +7,23 @@ TB_JOBS ?= 4
 TB_TOP := bulawayo_wdf_tb
 TB_RUNS := workload loop mixed switch host sources overflow \
            reset_core reset_fabric reset_both bridge_core bridge_fabric
+TB_DESIGN := design.json
 
-# design files: the list in design.json, else every RTL file
-TB_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# REVISION=drop runs the drop's cases on the patched copy of the RTL in
+# build/drop/rtl, with its own build folder
+REVISION ?= base
+ifeq ($(REVISION),drop)
+TB_DESIGN := design_drop.json
+TB_BUILD := build/tb_drop
+TB_RUNS := workload loop mixed switch host sources overflow fullscale \
+           reset_core reset_fabric reset_both bridge_core
+TB_REVISION := +revision=drop
+else ifneq ($(REVISION),base)
+$(error REVISION is base or drop, not $(REVISION))
+endif
+
+# design files: the list in the design file, else every RTL file
+TB_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TB_DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(TB_RTL)),)
 TB_RTL := $(sort $(wildcard rtl/*.sv))
 endif
@@ -57,9 +71,15 @@ bench: $(TB_PROGRAM)
 	  extra=""; \
 	  if [ $$run = reset_both ]; then extra="$(TB_RANDOM_verilator)"; fi; \
 	  log=$(TB_BUILD)/run.$$run.log; \
-	  $(TB_PROGRAM) +test=$$run +seed=$(TB_SEED) $$extra +period_ns=6.25 > $$log 2>&1; \
+	  $(TB_PROGRAM) +test=$$run +seed=$(TB_SEED) $$extra $(TB_REVISION) +period_ns=6.25 > $$log 2>&1; \
 	  if $(call TB_VERDICT,$$log); then echo "PASS $$run"; \
 	  else echo "FAIL $$run (see $$log)"; grep -m 3 -e 'ERROR' -e '%Error' $$log; failed="$$failed $$run"; fi; \
 	done; \
 	grep -h '^FIGURE ' $(TB_BUILD)/run.*.log; \
 	test -z "$$failed"
+
+# the drop's RTL comes from the patch, applied by drop-rtl
+ifeq ($(REVISION),drop)
+$(filter build/drop/rtl/%,$(TB_RTL)) &: eco/drop/probe_vi.patch $(wildcard rtl/*.sv)
+	$(MAKE) drop-rtl
+endif
