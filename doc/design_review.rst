@@ -304,3 +304,124 @@ Later review
        reading holds, and how a refused context treats its samples.
      - ``sources`` run (run, passes), with a refused context that is sent three
        samples ahead of samples for a running context.
+
+
+Drop revision
+-------------
+
+The drop's probe word, conductance words and multiply (interface document,
+Drop revision, and the specification's section of that name) were worked
+through in the same way before its RTL. "Stand-in" below is a copy of the
+base RTL, kept out of the project, whose probe tap forms ``v`` and ``i`` by
+the interface's equations from conductances read straight out of the wave
+store's memory model and whose ``ID`` has bit 8 set. It served to run the
+drop's testbench before the drop's RTL existed. No run on the drop's RTL
+is recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Full-scale waves, worked through the word. ``a = b = +8388607``
+       gives ``s = 16777214``, which at 24 bits wraps to -2 and reads
+       ``v = -1`` instead of +8388607. ``a = +8388607, b = -8388608`` gives
+       ``d = 16777215``, which at 24 bits wraps to -1 and turns a full-scale
+       positive current into a small negative one. With ``d`` at 25 bits
+       and ``G`` of 1 S (65536), ``G d + 65536 = 2^40`` and the shift gives
+       8388608, one above the range, so the current must be limited to
+       8388607. With ``a = -8388608, b = +8388607`` and 1 S the result is
+       -8388607, inside the range, and it is limited (to -8388608) only
+       from ``G`` = 65537. With ``G`` = ``0x7FFFFF`` the shifted value is
+       +-1073741632 and both signs are limited. ``a = b = -8388608`` gives
+       ``v = -8388608`` and ``i = 0``.
+     - serious
+     - ``s`` and ``d`` are formed at 25 bits, ``v`` is ``s`` shifted by one
+       and cannot saturate, the product is kept at 48 of the multiplier's
+       49 bits (it stays below 2^47 for any conductance word), and the
+       limit comes after the rounding. The interface document gives these
+       cases as examples.
+     - ``check_drop.py`` (run, passes): the worked cases, exact rounding
+       over 70,343 cases, the widths and the limit threshold at 65536 and
+       65537. ``fullscale`` run with all four extreme wave pairs, limits of
+       both signs and the conductance words 1 and ``0x7FFFFF`` (run, passes
+       on the stand-in; a stand-in that rounds with 65535 fails it).
+   * - D2
+     - A switch set changes the tapped port's conductance at a start edge.
+       In the chopper ladder a change from set 3 to set 5 one cycle before
+       context 0's start edge changes the switch bank's port resistance and
+       with it the conductance of every tap on the path to the root. If the
+       conductances were read before the start edge, or from the set
+       register while it changes, that step's currents would use the old
+       set's ``G`` with the new set's waves.
+     - serious
+     - Each step reads the four words of the switch set that it latched at
+       its start edge, after that edge, and holds them in a register per
+       tap until its last probe word. A host write that ends during a step
+       may be seen or not (order free), and the cases keep such writes out
+       of the steps that use the word.
+     - Drop ``switch`` run (run, passes on the stand-in): three contexts
+       through all eight switch sets, taps whose conductance changes at
+       every event, changes one cycle before and after start edges. A
+       stand-in that reads set 0's words in every step fails it, and fails
+       ``workload``, ``mixed``, ``host``, ``sources`` and ``fullscale``.
+   * - D3
+     - Probe backpressure and overflow with the drop's words. The multiply
+       adds four cycles between a down-sweep result and the engine's FIFO.
+       A word still in the multiply when that FIFO is full would be lost
+       without being counted, which breaks "every word is delivered or
+       counted".
+     - minor
+     - The path must sit before the engine's FIFO and push as the base's tap
+       registers did, so backpressure never reaches it. The number of words
+       per 80 cycles is the base's (at most ``4E``), so nothing before the
+       output can overflow, and drops are counted at the output as before.
+     - Drop ``overflow`` run (run, passes on the stand-in): ``probe_ready``
+       held low over a window, 32 words delivered and 8 counted of 40
+       expected, order kept. Every other case run takes words with a
+       sparse ready pattern.
+   * - D4
+     - The extra multiply against the step and loop budgets. Placed in the
+       down operation (``i`` formed in the post-add), it makes every down
+       operation two cycles longer. A copy of the cycle model with that
+       change, run once and not kept, gives 163 cycles for the
+       ``workload`` pair against the 150-cycle budget and the 160-cycle
+       step, and a loop figure of 9. The conductance reads could also take
+       port slots from the issue and delay operations.
+     - serious
+     - The multiply sits on the probe path after the write stage, off the
+       loop, and the conductance reads take only slots that the issue, the
+       host and the write buffer leave. The probe path has 12 cycles to
+       spare before the next start edge of the same context.
+     - ``cycle_model.py --drop`` (run, passes): every issue cycle and step
+       length equal to the base's for the case pairs at all host phases,
+       the chains and all 408 legal trees, loop 8, conductances captured at
+       least 27 cycles before the first down-sweep result, last probe word
+       by cycle 148. Testbench ``loop`` and ``workload`` runs print
+       ``FIGURE loop_cycles 8`` and ``FIGURE step_cycles 140`` (stand-in
+       only, which has no conductance reads). A copy that reads ahead of
+       the issue fails the check.
+   * - D5
+     - Software cannot tell the revisions apart, and a probe word that reads
+       as waves on the drop gives wrong voltages.
+     - minor
+     - ``ID`` has bit 8 set in the drop.
+     - Every run reads ``ID`` and the bus monitor checks it. The drop's
+       cases on the base RTL stop at the first ``ID`` read.
+   * - D6
+     - A conductance word that was never written (after power-up) or is 0
+       or negative gives an undefined, zero or reversed current, and the
+       engine does not check it.
+     - minor
+     - None in the engine. The words are memory contents like the tables,
+       kept by a core reset, and loading them is the host's job, as for
+       ``ROOT_G``. The interface document says so.
+     - Drop reset runs (run, pass on the stand-in): the conductances are
+       loaded once and the words repeat after each reset. They compare
+       contexts with each other, so they would not see a wrong set or slot
+       (the stand-in that reads set 0 passes them).

@@ -413,6 +413,9 @@ Bits     Field
 23:0     ``b``: the wave out of the tapped port, from the down sweep
 =======  ==================================================================
 
+This is the base revision's word. The drop revision carries the port's
+voltage and current in bits 47:0 instead (see Drop revision below).
+
 Each context's words leave in step order, and within a step in tap order.
 The order between contexts is free. A word is transferred in a cycle in which
 ``probe_valid`` and ``probe_ready`` are both 1. ``probe_valid`` is 0 while
@@ -470,3 +473,111 @@ engines. Each flop takes the pin of its own clock's domain. The bridge's
 abort flop, which the core reset pin clears in the functional mode, takes
 ``fabric_rst_n`` in test mode, so that no reset crosses between the clocks
 while shifting.
+
+
+Drop revision
+-------------
+
+The drop revision sends the voltage and current of each tapped port in place
+of its two waves. The base revision keeps sending waves. Everything else in
+this document holds for the drop unchanged: ports, pins, the address map and
+every register but ``ID``, the memories, the timing of a step, the step
+schedule and the resets. Probe words are sent in the same order and in the
+same cases, through the same output with the same backpressure and drop
+counting.
+
+Probe word
+~~~~~~~~~~
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+63:60    context ``c``, as in the base
+59:58    tap ``t``, as in the base
+57:48    bits 9:0 of the step number, as in the base
+47:24    ``v``: the port voltage
+23:0     ``i``: the port current
+=======  ==================================================================
+
+``a`` and ``b`` are the two fields of the base's word: the wave into the
+tapped port as used in the up sweep, and the wave out of it from the down
+sweep. ``G`` is the conductance word of the tap for the step's switch set
+(below). The fields are computed as follows:
+
+==============  ============================================================
+Quantity        Definition
+==============  ============================================================
+sum             ``s = a + b``, formed at 25 bits
+difference      ``d = a - b``, formed at 25 bits, not limited
+voltage         ``v = floor(s / 2)``
+current         ``i = sat24(floor((G * d + 65536) / 131072))``
+==============  ============================================================
+
+So ``i`` is half the difference times ``G``, rounded half up at bit 17 of
+the product and then limited to 24 bits. ``v`` cannot saturate, because
+``s`` lies from -16777216 to 16777214. ``v`` is in the units of the waves
+and ``i`` in those units per ohm. On a port of 1 S, for example, ``a = x``
+and ``b = -x`` give ``v = 0`` and ``i = x``. The current is limited when the
+port carries more than full scale:
+
+==========  ==========  ============  ==========  ==========
+``a``       ``b``       ``G``         ``v``       ``i``
+==========  ==========  ============  ==========  ==========
+8388607     8388607     any           8388607     0
+-8388608    -8388608    any           -8388608    0
+8388607     -8388608    ``0x008000``  -1          4194304
+8388607     -8388608    ``0x010000``  -1          8388607 (limited)
+-8388608    8388607     ``0x010000``  -1          -8388607
+-8388608    8388607     ``0x010001``  -1          -8388608 (limited)
+-8388608    8388607     ``0x000001``  -1          -128
+==========  ==========  ============  ==========  ==========
+
+Conductance words
+~~~~~~~~~~~~~~~~~
+
+The conductance ``G`` of tap ``t`` of context ``k`` in switch set ``s`` is
+held in the wave store, word ``{k, slot 48 + 4s + t}``, bits 23:0. Its
+format is that of ``ROOT_G`` (24-bit two's complement with 16 fraction bits),
+and it must be above 0 for the current to mean anything. The engine reads
+bits 23:0 and ignores bits 31:24, which the host writes. In the drop the
+slots of each context are used as follows:
+
+==========  ===============================================================
+Slot        Contents
+==========  ===============================================================
+0 to 15     ``b3`` of adaptor ``slot``, as in the base
+16 to 47    leaf states, as in the base
+48 to 79    conductance of tap ``(slot - 48) mod 4`` in switch set
+            ``(slot - 48) / 4``, written by the host only
+80 to 127   unused
+==========  ===============================================================
+
+The host writes and reads the conductance words through the wave-store
+window like any other wave-store word, ``BROADCAST`` included, and a read
+returns bits 23:0 with bits 31:24 as copies of bit 23. Like the rest of the
+wave store they are kept by a core reset and unknown after power-up. A tap
+whose conductance word has not been written gives an undefined current.
+
+Each step of a context reads the four conductance words of the switch set
+that it took at its start edge. The reads come after the start edge and
+before the step's first down-sweep result of a tapped port, in wave-store
+port cycles that the sequencer leaves free, so they delay no operation and
+change no step length. A host write to a conductance word has this effect on
+a running context:
+
+=========================================  ================================
+Write                                      Effect
+=========================================  ================================
+ended (AHB transfer complete) before a     the step and every later one use
+step's start edge                          the new value
+ending during a step that uses the word    the step uses the old or the new
+                                           value (order free), every later
+                                           step the new value
+to a word of another switch set            none on the step
+=========================================  ================================
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` reads ``0x5744_0100 + E`` in the drop and ``0x5744_0000 + E`` in the
+base, so bit 8 tells the revisions apart.

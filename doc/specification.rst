@@ -722,3 +722,111 @@ outline at 60% utilization. Three engines serve six circuits at a 1 us step.
 
 The sign-off command fits about 150,000 synthesized cells at this node in one
 level. A netlist over that is a sizing fault, fixed by a lower ``ENGINES``.
+
+
+Drop revision
+-------------
+
+The drop revision changes only what a probe word carries. Each tapped port
+reports its voltage ``v = (a + b) / 2`` and its current ``i = G (a - b) / 2``
+instead of its two waves, where ``G`` is the port's conductance, loaded by
+the host into the wave store for every tap and switch set. The interface
+document (Drop revision) gives the word, the conductance words and the ID.
+The base revision is frozen, keeps sending waves and is delivered as well.
+Ports, pins, registers, memories, the step schedule, the resets, the outline
+and the power grid are the same in both.
+
+Probe path
+~~~~~~~~~~
+
+Each engine gets one signed 25 x 24 multiplier on the down-sweep path. It
+takes the down-sweep result of a tapped port from the write stage of the
+operand pipeline, beside the wave ``a`` that the tap register kept from the
+up sweep, so it sits off the operand loop. In the cycle model the path has
+four stages:
+
+=====  ===============  ======================================================
+Stage  Name             Work
+=====  ===============  ======================================================
+1      sum              ``s = a + b`` and ``d = a - b`` at 25 bits, ``v`` is
+                        ``s`` shifted right by one
+2      multiply 1       partial products of ``G * d`` and compression
+3      multiply 2       final add
+4      round and limit  add 65536, shift right by 17, limit to 24 bits, word
+                        into the engine's probe FIFO
+=====  ===============  ======================================================
+
+The multiplier has two pipeline stages like the base's coefficient and
+Newton multipliers, so each register path fits the 6.25 ns period. The RTL
+may add stages: the last probe word of a step is queued by cycle 148 after
+its start edge in the cycle model, and the next start edge of the same
+context is at cycle 160, so the path has 12 cycles to spare.
+
+Widths. ``a`` and ``b`` lie from -2^23 to 2^23 - 1, so ``s`` lies from
+-2^24 to 2^24 - 2 and ``d`` from -(2^24 - 1) to 2^24 - 1. Both need 25
+bits, and neither can be limited first: at 24 bits, ``a = b = 8388607``
+would give ``s = -2`` and ``v = -1``. ``v = floor(s / 2)`` lies from -2^23
+to 2^23 - 1, so ``v`` never saturates. A signed 25 x 24 product needs 49 bits
+in general, because (-2^24)(-2^23) = 2^47. Here ``d`` never reaches -2^24, so
+``|G d| <= 2^23 (2^24 - 1) = 2^47 - 2^23``, and with the rounding constant
+the sum stays below 2^47. It fits 48 bits for any conductance word, negative
+ones included. After the shift by 17 the value has 31 bits, and the limit
+to 24 bits looks at bits 47:40 of the product.
+
+Conductance reads
+~~~~~~~~~~~~~~~~~
+
+Each step of a context reads its four conductance words from the wave store
+after its start edge, in port slots that neither the issue, the host slot
+nor the write buffer takes. The words go into a register per tap, which the
+step holds until its last probe word. Reads that take only leftover slots
+cannot delay an issue, so the step length and the loop stay as in the base.
+What has to be shown is that four leftover slots always come before the
+first down-sweep result of a tapped port. The earliest such result is the
+root's, about 80 cycles after the start edge, and the up sweep and the root
+leave many slots idle.
+
+The cycle model's drop mode (``cycle_model.py --drop``, output in
+``model/schedule_report_drop.txt``) runs the base schedule with these reads
+added at the lowest priority and the probe path above, with every down
+operation taken as tapped. The figures below are from that report, which
+``make model`` writes:
+
+======================================================  =====  ======  =======  ===============
+Case (cycle model, drop mode)                           Step   Margin  Last     Schedule
+                                                                       probe
+                                                                       word
+======================================================  =====  ======  =======  ===============
+``workload`` pair, all 16 host phases                   142    78      149      same as base
+``mixed`` pair, all 16 host phases                      141    71      148      same as base
+all 408 legal trees of 16 adaptors, each with itself,   144    27      148      same as base
+host phases 0 and 8
+chains of six and five levels                           121,   --      --       same as base
+                                                        105
+======================================================  =====  ======  =======  ===============
+
+Step is the longest step in cycles, margin the cycles from the capture of
+the fourth conductance to the first down-sweep result, and last probe word
+the cycle, from the start edge, in which the step's fourth word is queued.
+"Same as base" means that every operation issues in the same cycle as in
+the base schedule. The loop stays at 8 cycles (the chains still differ by
+16), and every step ends within 150 cycles.
+
+Cost
+~~~~
+
+Per engine the drop adds the multiplier and its pipeline registers, and
+eight 24-bit conductance registers (four taps of each context, 192 flops).
+The requirements put the drop at about 8% more logic. That figure is not
+checked until the drop is synthesized, and the utilization estimate that
+rests on it is under Utilization and outline.
+
+How the drop is built
+~~~~~~~~~~~~~~~~~~~~~
+
+The base RTL in ``rtl/`` does not change. The drop's difference is one
+patch, ``eco/drop/probe_vi.patch``, which ``make drop-rtl`` applies to a copy
+of ``rtl/`` in ``build/drop/rtl``. ``design_drop.json`` lists the drop's
+files from there and its testbench runs. The testbench is shared by both
+revisions and runs the drop's cases from ``tests/cases/drop`` with
+``+revision=drop``, which ``make bench REVISION=drop`` passes (tb/README.rst).
