@@ -77,9 +77,3 @@ bench: $(TB_PROGRAM)
 	done; \
 	grep -h '^FIGURE ' $(TB_BUILD)/run.*.log; \
 	test -z "$$failed"
-
-# the drop's RTL comes from the patch, applied by drop-rtl
-ifeq ($(REVISION),drop)
-$(filter build/drop/rtl/%,$(TB_RTL)) &: eco/drop/probe_vi.patch $(wildcard rtl/*.sv)
-	$(MAKE) drop-rtl
-endif
