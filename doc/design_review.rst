@@ -315,8 +315,11 @@ through in the same way before its RTL. "Stand-in" below is a copy of the
 base RTL, kept out of the project, whose probe tap forms ``v`` and ``i`` by
 the interface's equations from conductances read straight out of the wave
 store's memory model and whose ``ID`` has bit 8 set. It served to run the
-drop's testbench before the drop's RTL existed. No run on the drop's RTL
-is recorded here.
+drop's testbench before the drop's RTL existed. The drop's RTL (the patch
+at its commit ``c1b0270``, merged with the testbench) then passed all
+twelve drop runs with the same ``FIGURE`` lines as the stand-in: every
+probe word of the case runs matched the model's, and the overflow run
+delivered 32 words and counted 8 drops of 40.
 
 .. list-table::
    :header-rows: 1
