@@ -103,4 +103,4 @@ picture:
 	LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=build/picture/layout.png LAYOUT_LEFS="$(PNR_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init -threads 4 scripts/layout_picture.tcl \
 	  > build/picture/layout.log 2>&1
-	pngquant --force --quality 40-80 --speed 1 --output doc/layout.png build/picture/layout.png
+	pngquant --force --quality 40-80 --speed 1 --output doc/layout$(if $(filter drop,$(REVISION)),_drop).png build/picture/layout.png

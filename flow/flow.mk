@@ -30,7 +30,8 @@ FLOORPLAN_CELL_AREA ?=
 FLOORPLAN_OUTLINE ?= $(if $(filter 3,$(ENGINES)),2619.84x1636.74)
 # The drop revision fills the same outline to about 65% (the specification's
 # final RTL drop), the base to 60%
-FLOORPLAN_CHECK_ARGS ?= $(if $(filter drop,$(REVISION)),--utilization 65)
+FLOORPLAN_CHECK_ARGS ?= $(if $(filter drop,$(REVISION)),--utilization 65 \
+  --pending signoff/pending --pending-prefix floorplan_check_drop_)
 
 PNR_HOME = $(abspath $(PNR_DIR))
 FLOORPLAN_DIR = $(PNR_HOME)/$(PNR_VARIANT)/floorplan

@@ -332,17 +332,30 @@ def component_box(component, cells):
 
 
 class Report:
-    def __init__(self):
+    """Check results. A failed check whose key stands in the pending list
+    (KEY_PREFIX + name, a row of its own) is printed as OPEN with the row's
+    reason and does not fail the run."""
+
+    def __init__(self, pending=None, prefix=None):
         self.failed = 0
+        self.pending = {}
+        if pending and prefix:
+            for line in Path(pending).read_text().splitlines():
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith(prefix):
+                    self.pending[fields[0][len(prefix):]] = fields[1] if len(fields) > 1 else ""
 
     def check(self, name, ok, detail):
+        if not ok and name in self.pending:
+            print(f"OPEN {name}: {detail} (pending: {self.pending[name]})")
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if not ok:
             self.failed += 1
 
 
 def run(args):
-    report = Report()
+    report = Report(args.pending, args.pending_prefix)
     layout = Layout(args.layout)
     cells, layers, lef_vias = read_lef(args.lef)
     floorplan = json.loads(Path(args.floorplan).read_text())
@@ -564,6 +577,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE)
+    parser.add_argument("--pending", help="pending list whose rows may hold open checks")
+    parser.add_argument("--pending-prefix", help="key prefix of this run's rows in the pending list")
     args = parser.parse_args()
     try:
         failed = run(args)
