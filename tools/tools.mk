@@ -74,7 +74,7 @@ equiv: $(SYNTH_DIR)/bulawayo_wdf.v
 # The chains are stitched in the layout, so the reference has no scan_out, the
 # netlist copy keeps it as a wire, and scan_en and test_mode are held at 0.
 EQ_FINAL_DIR ?= build/eqcheck_final$(if $(filter drop,$(REVISION)),_drop)
-EQ_FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
+EQ_FINAL_NETLIST ?= build/pnr/results/ihp-sg13g2/bulawayo_wdf/e$(ENGINES)$(if $(filter drop,$(REVISION)),_drop)/6_final.v
 
 .PHONY: equiv-final
 equiv-final: $(EQ_FINAL_NETLIST)
