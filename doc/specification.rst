@@ -817,9 +817,14 @@ Cost
 
 Per engine the drop adds the multiplier and its pipeline registers, and
 eight 24-bit conductance registers (four taps of each context, 192 flops).
-The requirements put the drop at about 8% more logic. That figure is not
-checked until the drop is synthesized, and the utilization estimate that
-rests on it is under Utilization and outline.
+The requirements put the drop at about 8% more logic. Synthesized, the drop
+has 120,538 cells against the base's 102,030 (18% more) and 17,556 registers
+against 15,639, with 11.5% more cell area. Besides the multiplier and the
+conductance registers, the patch adds a conductance reader per engine and a
+queue for taps whose results come in the same cycle; the split of the cells
+by unit was not measured. In the fixed outline the drop places at 67.1% and
+ends at 70.1% (``make utilization REVISION=drop``), over the 65% that the
+requirements expect, so the floorplan check holds it open.
 
 How the drop is built
 ~~~~~~~~~~~~~~~~~~~~~
