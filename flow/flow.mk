@@ -239,9 +239,16 @@ else \
 fi
 endef
 
+# The GDS merge finds the LEFs by paths relative to the results folder,
+# written into klayout.lyt when that file was first made. A build folder
+# restored under another path kept a stale one, and every cell was streamed
+# without its LEF (runs/gds_stale_lef_paths.rst), so the file is made anew and
+# the merge log is read for that warning.
 define stage_steps.final
 $(ORFS) clean_finish
+rm -f $(PNR_HOME)/objects/ihp-sg13g2/bulawayo_wdf/$(PNR_VARIANT)/klayout.lyt
 $(ORFS) $(call orfs_after,5_route.odb 5_route.sdc) finish
+! grep -m 5 "Macro not found in LEF file" $(PNR_HOME)/logs/ihp-sg13g2/bulawayo_wdf/$(PNR_VARIANT)/6_1_merge.log
 $(PNR_RC_ENV) LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SPEF=$(PNR_RESULTS)/6_final_timing.spef \
   LAYOUT_SDC=$(abspath $(PNR_SDC)) LAYOUT_SLOW_LIBS="$(PNR_SLOW_LIBS)" LAYOUT_FAST_LIBS="$(PNR_FAST_LIBS)" \
   LAYOUT_REPORT=$(PNR_REPORTS)/6_final_paths.rpt \
