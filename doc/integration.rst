@@ -15,12 +15,12 @@ currents. Outline, pins, keep-out and power grid are the same in both, and
 placement and clock tree are rebuilt for each.
 
 Unless a figure says otherwise, it comes from the base revision's final
-layout: the freeze netlist (sha1 ``bb3860f29dca``) in the layout with the
-n-well gap at the macros' pin edges, which is the run "N-well gap at the pin
-edges" in ``runs/README.rst`` and the layout that passed the release
-sign-off run of commit ``9518abe`` (``runs/signoff_full.rst``). Figures of
-the views come from ``make handoff`` and ``make handoff-check`` on that
-layout.
+layout of release 1.0: the freeze netlist (sha1 ``bb3860f29dca``) in the
+layout of the run "Frozen pins, scan_en tree" in ``runs/README.rst``, with
+sign-off figures from the record run ``build/signoff/record``. Figures of the
+views come from ``make handoff`` and ``make handoff-check`` on that layout.
+The drop revision's own figures are given beside the base's where they
+differ, from its final layout and the record run ``build/signoff/drop/record``.
 
 
 Views
@@ -145,8 +145,8 @@ signed off with these uncertainties and 5% on-chip variation:
 Clock         Period  Setup        Hold         Insertion, slow (ns),       Insertion, fast (ns),
               (ns)    uncertainty  uncertainty  late and early              late and early
 ============  ======  ===========  ===========  ==========================  ==========================
-core_clk      6.25    0.19         0.05         1.807, 1.635                0.732, 0.662
-fabric_clk    20      0.6          0.05         0.537, 0.485                0.215, 0.195
+core_clk      6.25    0.19         0.05         1.884, 1.704                0.826, 0.748
+fabric_clk    20      0.6          0.05         0.597, 0.540                0.271, 0.246
 ============  ======  ===========  ===========  ==========================  ==========================
 
 The insertion delay is the mean clock arrival at the block's 15,547
@@ -155,19 +155,21 @@ derates, from the clock reports that ``make handoff`` writes on the final
 layout with the SPEF of each corner (``work/clocks_slow.rpt`` and
 ``work/clocks_fast.rpt``). The clock pin is driven by sg13g2_buf_4, as in
 the block's constraints. At the slow corner the ``core_clk`` registers lie
-between 1.736 and 2.027 ns late (0.291 ns of skew) and the ``fabric_clk``
-registers between 0.534 and 0.541 ns. The flow's own clock report, on
-nominal RC, gives a mean of 1.741 ns for ``core_clk`` at the slow corner.
-The Liberty views carry the same trees as clock tree path delays, so a top
-timed with them sees the latency, and its own tree must balance its
-registers to the block's registers, because the port budgets count from
-their mean arrival.
+between 1.794 and 1.972 ns late (0.178 ns of skew) and the ``fabric_clk``
+registers between 0.594 and 0.599 ns. In the drop revision the 17,464
+``core_clk`` registers have a mean of 1.936 ns late and 1.752 ns early at
+the slow corner (0.829 and 0.750 ns at the fast corner), and the drop's top
+SDC carries those numbers. The Liberty views carry the same trees as clock
+tree path delays, so a top timed with them sees the latency, and its own
+tree must balance its registers to the block's registers, because the port
+budgets count from their mean arrival.
 
 Each SRAM macro is clocked ahead of its capture registers, so that its read
 data has time to reach them within the period. The lead in the final layout
-is 0.397 to 0.660 ns at the slow corner (at least 0.3 ns is needed) and
-0.174 to 0.249 ns at the fast corner, from the same clock reports. It lies
-inside the block and asks nothing of the top.
+is 0.437 to 0.697 ns at the slow corner (at least 0.3 ns is needed) and
+0.178 to 0.287 ns at the fast corner, from the same clock reports (drop:
+0.403 to 0.651 ns and 0.161 to 0.277 ns). It lies inside the block and asks
+nothing of the top.
 
 
 Resets
@@ -298,11 +300,28 @@ holds 16 words, and a word that finds it full is dropped and counted in
 taps produce them (up to 12 words in 80 ``core_clk`` cycles at three
 engines). ``probe_data`` is undefined while ``probe_valid`` is 0.
 
-**To be filled in: the drop revision's probe word.** The drop revision
-sends port voltages and currents on the same port. Its word format is to be
-specified in the interface document, and this paragraph will then give its
-fields and what the DAC block must do with them. Until then the DAC block
-must not assume that the drop's words follow the base format above.
+The drop revision sends the tapped port's voltage and current in bits 47:0
+in place of the two waves, with the same context, tap and step fields, in
+the same order and with the same output and drop counting:
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+63:60    context
+59:58    tap
+57:48    bits 9:0 of the step number
+47:24    ``v``, the port voltage, half the sum of the two waves
+23:0     ``i``, the port current, half their difference times the
+         port's conductance, limited to 24 bits
+=======  ==============================================================
+
+The interface document (Drop revision) defines both fields bit by bit. A
+receiver of the drop must read the ``ID`` register (``0x5744_0100 + E`` in
+the drop, ``0x5744_0000 + E`` in the base) to tell the two formats apart,
+and the host must load each tap's conductance for each switch set into the
+wave store (slots 48 to 79 of each context) before enabling a context;
+otherwise the currents are formed from whatever those slots hold. A current
+at full scale (``0x7FFFFF`` or ``0x800000``) may have been limited.
 
 
 What was checked
@@ -365,5 +384,11 @@ register. A number can't carry that credit, so the SDC leaves the outputs
 up to 0.12 ns short at the slow corner and 0.05 ns at the fast corner,
 which errs on the safe side.
 
-Not checked: the drop revision's views, which wait for its final layout,
-and the shift mode, which has no view of its own.
+The drop revision's views passed the same checks but one: its top SDC
+differs from the drop's own constraints by up to 18 ps on 126 port figures
+(``scan_in`` and ``probe_ready`` at the slow corner), over the check's
+10 ps, and ``make handoff-check REVISION=drop`` fails on that. Its cause was
+not found. The figures in the tables above are from the base views of the
+layout signed off before this release; the checks passed again on the
+final base layout without their tables being redrawn. Not checked: the
+shift mode, which has no view of its own.
