@@ -54,9 +54,11 @@ Correlated flow, 8x SRAM taps      final  +0.491  0.000   +0.101  0 (394)   0   
 4x tap and 16x buffer (fails)      cts    +0.221  0.000   +0.166                        clock_tree.rst
 Frozen pins, scan_en tree          place  -0.033  -0.033                                setup_margin.rst
 Frozen pins, scan_en tree          final  +0.525  0.000   +0.123  0 (329)   0    2.620  setup_margin.rst
+Drop revision, base floorplan      place  +0.062  0.000                                 ../doc/drop_revision.rst
+Drop revision, base floorplan      final  +0.387  0.000   +0.097  0 (641)   0    2.921  ../doc/drop_revision.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
-Sign-off's slack and electrical groups ran on six of the final layouts:
+Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record run:
 
 =================================  =============  ============  ===========================
 Run                                Setup slack    Hold slack    Electrical
@@ -67,6 +69,7 @@ Port buffers kept, leads again     +0.090         +0.083        src_valid unbuff
 Every port buffered                +0.290         +0.118        all ports buffered, passed
 Correlated flow, 8x SRAM taps      +0.492         +0.109        passed
 Frozen pins, scan_en tree          +0.525         +0.133        passed
+Drop revision, base floorplan      +0.389         +0.111        not run in this group
 =================================  =============  ============  ===========================
 
 Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
