@@ -224,10 +224,10 @@ VSS   220 + 200 n, n = 0 to 7          8       832 (104 a strap)
 The landing points are listed in ``signoff/bulawayo_wdf.power.toml``,
 written from the final DEF by ``scripts/power_sources.py`` (``make
 power-sources`` fails when the file no longer matches the layout). With
-them the drop was 0.05% on VDD and 0.04% on VSS at the typical corner
-(release run of commit ``9518abe``) and 0.04% on each at the slow corner
-(``signoff/bulawayo_wdf_slow.toml`` on the same layout), against the
-specification's 3%. Straps at the same positions or denser serve as well.
+them the drop was 0.046% (0.55 mV) at the typical corner in the release run
+of commit ``b909c61`` on the final base layout, against the specification's
+3%. On the layout signed off before it, the slow corner gave 0.04% on each
+rail (``signoff/bulawayo_wdf_slow.toml``); that run was not repeated. Straps at the same positions or denser serve as well.
 Straps further apart must be checked with the block's own drop analysis
 first. The drop of the top's grid up to the landing points adds to the
 block's, and the top must keep the sum within the chip's budget.

@@ -10,84 +10,119 @@ on a valid/ready input, and probe words leave on a valid/ready output. The
 block is implemented flat in IHP SG13G2 as one sign-off level,
 `bulawayo_wdf`, with three engines and nine SRAM macros.
 
-![Routed layout, three engines](doc/layout.png)
+The block is delivered in two revisions from one floorplan. The **base**
+revision sends the two waves of each tapped port in its probe words. The
+**drop** revision sends the port's voltage and current instead (doc/interface.rst,
+Drop revision), and is the frozen base RTL with one patch,
+`eco/drop/probe_vi.patch`. Both have the same outline, pins, keep-out and
+power grid; placement, scan stitching and the clock tree are built for each.
 
-The picture is the routed design (`make final picture`): engine 0's macro
-stack at the southwest, engine 1's at the southeast, engine 2's at the
-northwest, and the monitor keep-out at the northeast corner, which holds no
-cells and no wires below TopMetal1.
+| Base | Drop |
+|---|---|
+| ![Base revision, routed](doc/layout.png) | ![Drop revision, routed](doc/layout_drop.png) |
 
-**Status: SIGNOFF PASS** in the release run of commit `9518abe` (runs/signoff_full.rst).
-The freeze netlist has been synthesized, placed, given its clock tree,
-routed and streamed to GDS at full size, and the whole sign-off run with
-`--release` passed on that layout, with [signoff/pending](signoff/pending)
-empty. A release run leaves out the kit's extra DRC rules for a block of
-this size, and the metal density rules were not checked. The RTL was frozen
-at commit `3962825`, and the core outline is fixed (see the specification,
-Floorplan).
+The pictures are the routed designs (`make picture`, `make picture
+REVISION=drop`): engine 0's macro stack at the southwest, engine 1's at the
+southeast, engine 2's at the northwest, and the monitor keep-out at the
+northeast corner, which holds no cells and no wires below TopMetal1.
+
+**Release 1.0** is commit `b909c61`. The base revision passes sign-off: **SIGNOFF PASS** in the release run of that commit (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`), with the die area goal. The drop revision is **not signed off**: its release run at commit `7538d2e` passed the 26 checks that ended, and was then killed by the out-of-memory killer while the base's release run ran beside it, so its routing, IR drop, DRC, LVS, goals and faults checks and its record comparison did not run. Its utilization stays open (below).
 
 ## Targets and results
 
-Figures come from the freeze netlist (commit `3962825`, netlist sha1
-`bb3860f29dca`, 102,030 cells) and its layout with the n-well gap of commit
-`4182b38`, run on this machine with four threads for the layout. Sign-off
-figures come from the release run at commit `9518abe` on that layout, and
-the slow-corner power and IR drop from `signoff/bulawayo_wdf_slow.toml` on
-the same layout.
-The run records are in [runs/](runs/), and the sign-off excerpts in
-[runs/signoff_full.rst](runs/signoff_full.rst).
+Both revisions come from the freeze netlist of the base (commit `3962825`,
+netlist sha1 `bb3860f29dca`, 102,030 cells), the drop from it with its
+patch. Layout figures are from the final layouts built in this checkout
+with four threads, sign-off figures from the runs named in each row, all
+under `build/signoff/`. Run records are in [runs/](runs/).
+
+### Base revision
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Engines | 3 to 8, nearest 100,000 cells | 3 (6 contexts, 9 SRAMs) | synthesis, [tools/README.rst](tools/README.rst) |
-| Synthesized cells | about 100,000 | 102,030 (95,401 without buffers and ties) | `make synth` |
+| Synthesized cells | about 100,000 | 102,030 (95,401 without buffers and ties) | `make synth`, `make base-netlist-check` |
 | Step length, worst context | at most 160 cycles | 140 (`bench_max_step_cycles`) | testbench |
 | Adaptor loop | at most 8 cycles | 8 (`bench_max_loop_cycles`) | testbench run `loop` |
 | Step, worst legal tree pair (cycle model) | 150 cycles | 145 | `make model` |
-| Testbench | every run passes | 12 of 12, on the RTL and on the synthesized and routed netlists | `make bench`, sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.3% of branches, nothing excluded | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants`, runs/signoff_full.rst |
-| Core outline | about 1.6:1, under 7 mm2 | 2,619.84 x 1,636.74 um (4.288 mm2), 1.60:1, die 4.475 mm2, fixed | `make place` |
-| Utilization | 60% with the base netlist | 60.2% placed, 62.7% final (cells and macros over the core less the keep-out) | floorplan check |
-| Setup at placement, slow corner, ideal clocks | WNS at least -0.31 ns (5%) | +0.087 ns | `make place` |
-| Clock tree, slow corner | balanced | core_clk insertion 1.675 to 1.930 ns (skew 0.255 ns), fabric_clk 0.516 to 0.523 ns | clock report |
-| SRAM clock lead over capture registers | at least 0.3 ns after OCV | 0.395 to 0.649 ns, routed | clock report |
-| Setup and hold, routed (flow's extraction) | no negative slack | setup +0.214 ns slow (SRAM read paths +0.510 ns), hold +0.129 ns fast | `make final` |
-| Sign-off slack, both modes, slow, typical and fast | pass | pass, 42 of 42 items, setup +0.064 ns, hold +0.105 ns | sign-off `slack` |
-| Electrical, clocks, constraints, crossings, structure | pass | pass | sign-off |
-| Global route overflow, router DRC, antennas | none | 0 real overflow (351 edges over the adjusted capacity), 0 DRC, 0 antenna | `make route`, sign-off `routing`, `antenna` |
-| Equivalence | proved | routed netlist to synthesized (sign-off `equiv`) and to the RTL (sign-off `rtl`, and `make equiv-final`) | |
-| Scan | 16 chains, one clock each, balanced | 15 core chains of 1,029 to 1,037 flops, 1 fabric chain of 92, shift passes on the routed netlist | floorplan check, `make scan-shift` |
+| Testbench | every run passes | 12 of 12, on the RTL and on the synthesized and routed netlists | sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.6% of branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 29, 93, 97, 100) | sign-off `mutants`, runs/mutant_proofs.rst |
+| Core outline | about 1.6:1, under 7 mm2 | 2,619.84 x 1,636.74 um (4.288 mm2), die 4.475 mm2, fixed | `make place`, sign-off `goals` |
+| Utilization | 60% with the base netlist | 60.4% placed, 62.9% final | `make utilization` |
+| Setup and hold, flow against sign-off | within 20 ps | within 3 ps in both modes at slow and fast | `make timing-compare`, runs/timing_correlation.rst |
+| Sign-off setup, slow corner | no negative slack | +0.525 ns (func), +1.658 ns (shift) | sign-off `slack` (`build/signoff/record`) |
+| Sign-off hold, fast corner | no negative slack | +0.133 ns (both modes) | same |
+| Clock tree, slow corner | balanced | core_clk 1.794 to 1.972 ns (skew 0.178 ns), fabric_clk 0.594 to 0.599 ns | clock report, runs/clock_tree.rst |
+| SRAM clock lead over capture registers | at least 0.3 ns after OCV | 0.437 to 0.697 ns | clock report |
+| scan_en at the shift clock | timed as an input | 19.75 ns latest arrival, 1.06 ns largest slew, slack +21.3 ns setup, +1.24 ns hold | `make scan-enable-report` |
+| Global route overflow, router DRC | none | 0 real overflow (329 edges over the adjusted capacity), 0 DRC | `make route` |
+| Equivalence | proved | routed netlist to the synthesized one and to the RTL | sign-off `equiv`, `rtl`, `make equiv-final` |
+| Scan | 16 chains, one clock each, balanced | 15 core chains of 1,029 to 1,037 flops, 1 fabric chain of 92; shift passes on the routed netlist | floorplan check, `make scan-shift` |
 | Four-state reset | no control output unknown | passes on the RTL and the synthesized netlist | `make reset-x`, `make reset-x-netlist` |
-| Power | | 103.7 mW typical, 83.0 mW slow, on the workload | sign-off `power` |
-| Static IR drop, typical and slow corner | at most 3% per rail | 0.04% VDD and VSS at both, from the 832 feed points of each net | sign-off `ir` |
-| DRC | clean | clean with the kit's main rules (extra rules left out as at a release; density not checked) | sign-off `drc --release` |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | sign-off `lvs` |
+| Power | | 105.2 mW typical, on the workload | sign-off `power` (`build/signoff/record`) |
+| Static IR drop, typical | at most 3% per rail | 0.046% (0.55 mV) from the 832 feed points of each net | sign-off `ir` |
+| DRC, LVS | clean | DRC clean with the kit's main rules (extra rules left out at a release, density not checked), LVS clean (the kit's SRAMs as black boxes), from the release run | sign-off `drc`, `lvs` |
+
+### Drop revision
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Outline, pins, keep-out, power grid | as the base | equal: 278 pins, every VDD and VSS wire and via, blockages and keep-out | `make compare-revisions`, sign-off `frozen`, runs/revision_compare.rst |
+| Synthesized cells | base and about 8% | 120,538 (18% more), 17,556 registers | `make synth REVISION=drop` |
+| Utilization | about 65% | 67.1% placed, 70.1% final (open) | `make utilization REVISION=drop` |
+| Probe words | bit-exact against the model | 12 of 12 drop runs pass, every word compared | `make bench REVISION=drop`, sign-off `bench` |
+| Step length, loop | at most 160, 8 cycles | 140, 8 (cycle model: 144, loop 8) | testbench, `make model` |
+| Coverage | 90% of lines and branches | passed the 90% bars (release run, check `coverage`) | sign-off `coverage` |
+| Mutants | as the base | 29 of 30, 16 of 20 in control; survivors 31, 93, 97, 101, 108 (the base's 29, 93, 97, 100 and 107 in the patched files) | sign-off `mutants` |
+| Sign-off setup, slow corner | no negative slack | +0.389 ns (func), +2.077 ns (shift) | sign-off `slack` (`build/signoff/drop/record`) |
+| Sign-off hold, fast corner | no negative slack | +0.111 ns (both modes) | same |
+| Clock tree, slow corner | balanced | core_clk 1.854 to 2.015 ns (skew 0.161 ns) | clock report |
+| Equivalence, scan, four-state reset | as the base | routed netlist proved equal to the drop RTL; shift passes through all 16 chains; reset check passes on RTL and netlist | `make equiv-final`, `scan-shift`, `reset-x`, `reset-x-netlist` with `REVISION=drop` |
+| Power | | 119.1 mW typical, on the drop's workload | sign-off `power` (`build/signoff/drop/record`) |
+| Static IR drop, typical | at most 3% per rail | not run (release run killed) | sign-off `ir` |
+| DRC, LVS | clean | not run (release run killed); the GDS merge log has no missing-LEF warning | sign-off `drc`, `lvs` |
+
+doc/drop_revision.rst sets the drop's size, timing and power beside the base's.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (doc/), the reference
-model and cycle model, the full RTL (frozen), the testbench with all runs
-passing on the RTL and on both netlists, coverage and the mutant bars,
-synthesis at the chosen engine count, the fixed outline, placement with scan
-flops and stitched chains, the clock tree with early SRAM clocks, routing,
-the ECO stage, the final GDS, and the release sign-off run. The
-project's own checks (floorplan and keep-out, clock report, scan shift,
-four-state reset, equivalence of the routed netlist) pass on the freeze
-layout. [signoff/pending](signoff/pending) is empty. The block is one
-level, so flat timing needs no run of its own.
+model and cycle model of both revisions, the frozen base RTL and the drop's
+patch, the testbench with all runs of both revisions passing, synthesis,
+the fixed outline and frozen pins, both layouts to GDS, the ECO stage, the
+hand-off views of both revisions (`make handoff`, committed under
+[handoff/](handoff/)) and the integration notes (doc/integration.rst). The
+flow's routed timing agrees with sign-off's within 3 ps, and the layout
+stages are rebuilt by the content of their inputs (runs/build_by_content.rst).
 
-Open: the kit's extra DRC rules on the final layout (on the freeze layout before
-the n-well gap, three of their six decks ended clean and three had not ended
-after two hours); metal density; the drop revision and the hand-off views.
+Open:
 
-Known weak points: the crossings check takes the AHB response register on
-the raw fabric reset pin and the bridge's abort flop on the raw core reset
-pin by their written reasons, not by proof; the stages after the floorplan
-rebuild whenever make runs them, not when their inputs' content changes;
-mutant 107 survives, and 29, 93, 97 and 100 are argued to change nothing at
-the ports (runs/signoff_full.rst); sign-off setup slack (+0.064 ns) is
-thinner than the flow's own figure (+0.214 ns).
+- Release runs: the drop's release run did not end (see above), so its routing, IR drop, DRC, LVS and faults checks are unrun and the drop is not signed off.
+- Drop utilization: 70.1% final against about 65%, because the drop came out
+  18% larger than the base where 8% was planned
+  ([signoff/pending](signoff/pending); doc/specification.rst, Drop revision).
+- The kit's extra DRC rules: on the layout signed off before this release,
+  four of the six extra decks and the main rules ended clean, and decks 0 and
+  4 had not ended after 2 hours 38 minutes and were stopped
+  (runs/drc_full_deck.rst). The extra decks did not run on the final layouts
+  of either revision. Metal density was not checked, and fill is left to the
+  top (doc/integration.rst).
+- The drop's top SDC differs from the drop's own constraints by up to 18 ps
+  on 126 port figures (scan_in and probe_ready), over the hand-off check's
+  10 ps, so `make handoff-check REVISION=drop` fails.
+- scan_en is timed as an input only by the project's scan-enable report:
+  sign-off's shift mode still holds it by case analysis, because sign-off
+  bounds every path between the two unrelated shift clocks by one core period
+  and scan_en's 10 ns input budget alone is longer.
+
+Known weak points: mutants 29, 93, 97 and 100 of the base survive; the
+equivalence checker could not prove any of them equal to the frozen RTL
+(runs/mutant_proofs.rst), so they stand neither proved nor caught. The two
+crossings of scheme "other" rest on their written reasons, with the abort
+flop's held by a bound testbench assertion (tb/README.rst). The drop's
+conductance reads are shown by the cycle model, not proved, to finish before
+the first tapped result of a step. The kit's SRAMs are black boxes in LVS.
 
 ## Building
 
@@ -115,7 +150,17 @@ runs each step. `make picture` needs `pngquant`.
 | `make signoff-early` | `signoff --early` on the placed design |
 | `make signoff-timing` | `signoff` slack and electrical checks on the final layout |
 | `make signoff-layout` | `signoff` constraints, macros, grid, routing, slack and electrical on the final layout |
-| `make signoff` | every stage from the sources, the project's own checks, then the whole sign-off run |
+| `make drop-rtl` | the drop revision's RTL: the patch applied to a copy of `rtl/` in `build/drop/rtl` |
+| `REVISION=drop` | with `synth`, `place` and the later stages, `bench`, the own checks, `handoff`, `picture` and the sign-off groups: the same for the drop revision |
+| `make base-netlist-check` | synthesizes the base again and fails when its netlist differs from the freeze netlist |
+| `make handoff`, `make handoff-check` | hand-off views of a revision in `build/handoff/`, and their checks against the layout and the committed views |
+| `make compare-revisions` | pins, power grid and keep-out of the two final layouts |
+| `make utilization` | utilization of a layout with its parts |
+| `make pins` | checks the frozen pins in `flow/pins.tcl` against the base's final layout (`UPDATE=1` rewrites them) |
+| `make timing-compare TIMING_SIGNOFF_DIR=...` | endpoint slack of the final layout against a sign-off run's |
+| `make scan-enable-report` | scan_en timed as an input at the shift clock |
+| `make mutant-proofs` | equivalence runs of the surviving mutants against the frozen RTL |
+| `make signoff` | both revisions from the sources to GDS, their hand-off views, the project's own checks, then both sign-off runs with `--release` |
 | `make ci` | what CI runs |
 
 The test command is `make ci` (CI runs it through `.ci/run`). It prints a
@@ -129,10 +174,13 @@ line for each step and ends with `N passed, N failed`.
 | `model/` | reference model, cycle model, test-case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
-| `tests/cases/` | generated test inputs and expected results |
+| `tests/cases/` | generated test inputs and expected results (`drop/` for the drop revision) |
+| `tests/faults/`, `tests/mutants/` | faults that sign-off plants in the own checks, and the surviving mutants |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan generator, power grid, placement and layout scripts |
-| `tools/` | tool command lines, synthesis script, equivalence job, versions |
+| `tools/` | tool command lines, synthesis script, equivalence jobs, versions |
+| `eco/` | the drop revision's patch and its make include |
+| `handoff/` | committed LEF, Liberty and top SDC of each revision, and the manifest of the larger views |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `scripts/` | floorplan check, CI steps, layout picture |
 | `runs/` | run records |
