@@ -167,3 +167,27 @@ run. It took 44 minutes::
 The mutants check caught 29 of 30 over all modules and 16 of 20 in control
 logic. The survivors are 29, 93, 97, 100 and 107, with the status given
 above.
+
+Release 1.0 runs
+----------------
+
+The base's release run at commit ``b909c61`` (``build/signoff/release_base``)
+judged the final base layout, with its GDS merged again after the stale
+technology file was found (``gds_stale_lef_paths.rst``)::
+
+    PASS  lvs          12 of 12 items passed, 2758 s
+    PASS  drc          3 of 3 items passed, 3110 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf: 32 passed; not applicable: frozen, levels
+
+Coverage was 98.6% of lines and 96.6% of branches, and the mutants check
+caught 29 of 30 and 17 of 20 in control logic (survivors 29, 93, 97, 100).
+The drop's release run at commit ``7538d2e`` (``build/signoff/release_drop``)
+passed lock, rebuilt, design, size, bench, structure, antenna, coverage,
+placement, crossings, equiv, grid, macros, mutants, parasitics, electrical,
+gatesim, slack, corners, frozen, rtl, exceptions, constrained, clocks, sdc and
+power, and was then killed by the out-of-memory killer while the base's run
+went on beside it. Its routing, IR, DRC, LVS, goals, faults and record checks
+did not run.
