@@ -5,13 +5,15 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come before the constraints, so that the register that the
+# port budgets count from is chosen on the final RC, as in sign-off
 source [file dirname [info script]]/extract_corners.tcl
 set spef [file rootname $::env(LAYOUT_REPORT)].spef
 extract_corners $spef
 file delete $spef {*}[glob -nocomplain [file rootname $spef]_*.spef]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 
 set in [open $::env(LAYOUT_ENDPOINTS)]
 set out [open $::env(LAYOUT_REPORT) w]

@@ -6,10 +6,13 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
+# The parasitics come before the constraints: the block's port budgets count
+# from the register nearest the mean clock arrival, which is chosen when the
+# SDC is read, and must be chosen on the final RC, as sign-off does.
+read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT_SPEF)
 
 proc port_slack {port side} {
   set paths [find_timing_paths -through $port -path_delay $side -group_path_count 1]

@@ -65,7 +65,9 @@ handoff:
 	grep -v set_driving_cell $(PNR_SDC) > $(HANDOFF_WORK)/views.sdc
 
 	# layout, abstract and netlists
-	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_BUILD)/bulawayo_wdf.gds
+	# (the GDS and SPEF views are copied with their time stamps blanked, so
+	# that the manifest's checksums follow the layout alone)
+	$(PYTHON) scripts/blank_timestamps.py gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_BUILD)/bulawayo_wdf.gds
 	LAYOUT_ODB=$(HANDOFF_ODB) LAYOUT_LEF=$(HANDOFF_WORK)/abstract.lef \
 	  LAYOUT_NETLIST=$(HANDOFF_BUILD)/bulawayo_wdf.v LAYOUT_SUPPLY_NETLIST=$(HANDOFF_BUILD)/bulawayo_wdf_supply.v \
 	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log
@@ -74,9 +76,9 @@ handoff:
 
 	# parasitics at each corner
 	test -f $(HANDOFF_SPEF)_slow.spef && test -f $(HANDOFF_SPEF)_fast.spef
-	cp $(HANDOFF_SPEF).spef $(HANDOFF_BUILD)/bulawayo_wdf_typ.spef
-	cp $(HANDOFF_SPEF)_slow.spef $(HANDOFF_BUILD)/bulawayo_wdf_slow.spef
-	cp $(HANDOFF_SPEF)_fast.spef $(HANDOFF_BUILD)/bulawayo_wdf_fast.spef
+	$(PYTHON) scripts/blank_timestamps.py spef $(HANDOFF_SPEF).spef $(HANDOFF_BUILD)/bulawayo_wdf_typ.spef
+	$(PYTHON) scripts/blank_timestamps.py spef $(HANDOFF_SPEF)_slow.spef $(HANDOFF_BUILD)/bulawayo_wdf_slow.spef
+	$(PYTHON) scripts/blank_timestamps.py spef $(HANDOFF_SPEF)_fast.spef $(HANDOFF_BUILD)/bulawayo_wdf_fast.spef
 
 	# timing views, one session a corner
 	$(call handoff_timing_view,slow,$(PNR_SLOW_LIBS))
