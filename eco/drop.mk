@@ -7,7 +7,7 @@ DROP_RTL_DIR := $(DROP_DIR)/rtl
 BASE_RTL_FILES := $(sort $(wildcard rtl/*.sv))
 DROP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_drop.json"))["files"]))' 2>/dev/null)
 
-.PHONY: drop-rtl lint base-netlist-check
+.PHONY: drop-rtl lint base-netlist-check drop-area-split
 
 # The stamp holds the checksums of the patch and of rtl/, so that a touched
 # file with the same contents does not rebuild the copy.
@@ -54,6 +54,17 @@ base-netlist-check:
 	  actual=$$(sha1sum $(BASE_CHECK_DIR)/bulawayo_wdf.v | cut -d' ' -f1); \
 	  echo "base netlist sha1 $$actual, recorded $$expected"; \
 	  test -n "$$expected" && test "$$actual" = "$$expected" || { echo "FAIL base-netlist-check"; exit 1; }
+
+# Where the drop's added cells go, by unit: registers from both flat
+# netlists, and an estimate of cells and area of each changed unit
+# synthesized alone by Yosys (scripts/unit_area.py)
+DROP_AREA_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+drop-area-split: drop-rtl
+	test -f build/synth/bulawayo_wdf.v && test -f build/synth_drop/bulawayo_wdf.v
+	python3 scripts/unit_area.py --base-rtl rtl --drop-rtl $(DROP_RTL_DIR) \
+	  --base-netlist build/synth/bulawayo_wdf.v --drop-netlist build/synth_drop/bulawayo_wdf.v \
+	  --liberty $(DROP_AREA_LIBERTY) --out $(DROP_DIR)/area_split.txt
 
 # the drop's files are remade from the patch and the base RTL
 ifneq ($(strip $(DROP_RTL_FILES)),)
