@@ -191,3 +191,23 @@ gatesim, slack, corners, frozen, rtl, exceptions, constrained, clocks, sdc and
 power, and was then killed by the out-of-memory killer while the base's run
 went on beside it. Its routing, IR, DRC, LVS, goals, faults and record checks
 did not run.
+
+The drop's release run was made again, alone, on the drop's layout rebuilt
+from the committed files of commit ``ee10235`` (which regenerated the drop's
+mixed case; ``build/signoff/release_drop``, 56 minutes, peak memory about
+30 GB)::
+
+    PASS  slack        42 of 42 items passed, 800 s
+    PASS  routing      6 of 6 items passed, 2037 s
+    PASS  ir           2 of 2 items passed, 2308 s
+    PASS  lvs          12 of 12 items passed, 2974 s
+    PASS  drc          3 of 3 items passed, 3313 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf_drop: 32 passed; not applicable: levels, faults
+
+Setup +0.389 ns (func, slow), hold +0.111 ns (fast), IR drop 0.041% on VDD
+and 0.037% on VSS, the mutants check 29 of 30 and 16 of 20 in control logic
+(survivors 31, 93, 97, 101).

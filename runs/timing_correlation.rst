@@ -99,3 +99,26 @@ Every check of run 1 lies within 14 ps and of run 2 within 3 ps, and 94 to
 found nothing under its targets on either layout. Runs: ``make
 timing-compare TIMING_SIGNOFF_DIR=build/signoff/slack0`` on the old layout,
 and with ``slack1`` and ``slack2`` on the new ones.
+
+The drop revision's final layout (rebuilt at commit ``ee10235``) against its
+release run, ``make timing-compare REVISION=drop
+TIMING_SIGNOFF_DIR=build/signoff/release_drop``, with the endpoint script
+reading the parasitics before the constraints (runs/handoff_sdc_reference.rst),
+in ns, flow then sign-off:
+
+==================  =================
+Check               Drop: flow,
+                    sign-off
+==================  =================
+func slow setup     +0.387, +0.389
+func slow hold      +0.335, +0.336
+func fast setup     +1.831, +1.831
+func fast hold      +0.111, +0.111
+shift slow setup    +2.076, +2.077
+shift slow hold     +0.335, +0.336
+shift fast setup    +4.820, +4.820
+shift fast hold     +0.111, +0.111
+==================  =================
+
+Every worst slack lies within 2 ps, the flow's at or below sign-off's, and
+98 to 100 of the 100 worst endpoints are the same on both sides.
