@@ -82,8 +82,14 @@ shift    fast    +4.553        +4.820        +0.133        +0.111
 The base's worst setup paths are SRAM reads into their capture registers.
 The drop's worst are the sequencer's pick into the wave store's forwarding
 registers in engine 0 (+0.389 to +0.464 ns), a path of the base's logic in
-a unit that the patch changes; why it lost 0.14 ns against the base was not
-analysed. The new multiply is not among the drop's 20 worst paths.
+a unit that the patch changes. Read in the release run's report, it runs
+through 18 cells, 5.24 ns from the pick register's clock pin to the
+forwarding register's input, by way of the wave store's forwarding compare
+and data select. The same endpoint has +0.745 ns in the base's final
+layout (the flow's correlated timing, ``flow/endpoint_slacks.tcl`` at the
+slow corner in the functional mode), so the drop loses 0.36 ns there.
+Whether that comes from the patch's side reads in the wave store or from
+the denser placement was not found. The new multiply is not among the drop's 20 worst paths.
 
 The flow's timing of the drop's final layout agrees with sign-off's release
 run (``make timing-compare REVISION=drop
