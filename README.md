@@ -26,7 +26,7 @@ REVISION=drop`): engine 0's macro stack at the southwest, engine 1's at the
 southeast, engine 2's at the northwest, and the monitor keep-out at the
 northeast corner, which holds no cells and no wires below TopMetal1.
 
-**Release 1.0** is commit `b909c61`. The base revision passes sign-off: **SIGNOFF PASS** in the release run of that commit (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`), with the die area goal. The drop revision is **not signed off**: its release run at commit `7538d2e` passed the 26 checks that ended, and was then killed by the out-of-memory killer while the base's release run ran beside it, so its routing, IR drop, DRC, LVS, goals and faults checks and its record comparison did not run. Its utilization stays open (below).
+**Release 1.0** is commit `f62aa6c`, and both revisions pass sign-off in the fixed outline. The base: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`) at commit `b909c61`, with the die area goal, on the layout that this release still builds: rebuilt from a clean checkout, its netlist, DEF and routed netlist are equal byte for byte and its GDS but for time stamps (runs/release_rebuild.rst). The drop: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf_drop.toml --release`, `build/signoff/release_drop`) on its layout rebuilt from commit `ee10235`, with the frozen pins, pin order and outline of the base's final layout. The drop's utilization, 70.1% against about 65%, stays open (below).
 
 ## Targets and results
 
@@ -73,21 +73,23 @@ under `build/signoff/`. Run records are in [runs/](runs/).
 | Utilization | about 65% | 67.1% placed, 70.1% final (open) | `make utilization REVISION=drop` |
 | Probe words | bit-exact against the model | 12 of 12 drop runs pass, every word compared | `make bench REVISION=drop`, sign-off `bench` |
 | Step length, loop | at most 160, 8 cycles | 140, 8 (cycle model: 144, loop 8) | testbench, `make model` |
-| Coverage | 90% of lines and branches | passed the 90% bars (release run, check `coverage`) | sign-off `coverage` |
-| Mutants | as the base | 29 of 30, 16 of 20 in control; survivors 31, 93, 97, 101, 108 (the base's 29, 93, 97, 100 and 107 in the patched files) | sign-off `mutants` |
-| Sign-off setup, slow corner | no negative slack | +0.389 ns (func), +2.077 ns (shift) | sign-off `slack` (`build/signoff/drop/record`) |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off `coverage` (`build/signoff/release_drop`) |
+| Mutants | as the base | 29 of 30, 17 of 20 in control; survivors 31, 93, 97, 101 (the base's 29, 93, 97 and 100 in the patched files) | sign-off `mutants` (`build/signoff/release_drop`) |
+| Setup and hold, flow against sign-off | within 20 ps | within 2 ps in both modes at slow and fast | `make timing-compare REVISION=drop`, runs/timing_correlation.rst |
+| Sign-off setup, slow corner | no negative slack | +0.389 ns (func), +2.077 ns (shift) | sign-off `slack` (`build/signoff/release_drop`, `build/signoff/drop/record`) |
 | Sign-off hold, fast corner | no negative slack | +0.111 ns (both modes) | same |
 | Clock tree, slow corner | balanced | core_clk 1.854 to 2.015 ns (skew 0.161 ns) | clock report |
 | Equivalence, scan, four-state reset | as the base | routed netlist proved equal to the drop RTL; shift passes through all 16 chains; reset check passes on RTL and netlist | `make equiv-final`, `scan-shift`, `reset-x`, `reset-x-netlist` with `REVISION=drop` |
 | Power | | 119.1 mW typical, on the drop's workload | sign-off `power` (`build/signoff/drop/record`) |
-| Static IR drop, typical | at most 3% per rail | not run (release run killed) | sign-off `ir` |
-| DRC, LVS | clean | not run (release run killed); the GDS merge log has no missing-LEF warning | sign-off `drc`, `lvs` |
+| Static IR drop, typical | at most 3% per rail | 0.041% (0.50 mV) from the same 832 feed points of each net | sign-off `ir` (`build/signoff/release_drop`) |
+| DRC, LVS | clean | DRC clean with the kit's main rules (extra rules left out at a release, density not checked), LVS clean (the kit's SRAMs as black boxes) | sign-off `drc`, `lvs` (`build/signoff/release_drop`) |
+| Hand-off views | LEF, Liberty, SDC, netlists, SPEF, GDS | built and checked: LEF against the DEF, Liberty within 0.014 ns of the layout, top SDC inputs within 0.001 ns | `make handoff handoff-check REVISION=drop` |
 
 doc/drop_revision.rst sets the drop's size, timing and power beside the base's.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference
+Closed: sign-off of both revisions in their release runs, the specification, interface and review table (doc/), the reference
 model and cycle model of both revisions, the frozen base RTL and the drop's
 patch, the testbench with all runs of both revisions passing, synthesis,
 the fixed outline and frozen pins, both layouts to GDS, the ECO stage, the
@@ -98,19 +100,21 @@ stages are rebuilt by the content of their inputs (runs/build_by_content.rst).
 
 Open:
 
-- Release runs: the drop's release run did not end (see above), so its routing, IR drop, DRC, LVS and faults checks are unrun and the drop is not signed off.
 - Drop utilization: 70.1% final against about 65%, because the drop came out
-  18% larger than the base where 8% was planned
-  ([signoff/pending](signoff/pending); doc/specification.rst, Drop revision).
+  18% larger than the base where 8% was planned. By `make drop-area-split`
+  (an estimate by unit), each engine's probe tap grows by about 0.063 mm2,
+  its 25 x 24 multiplier 0.037 mm2 of that, and the conductance reader adds
+  about 0.019 mm2, 5.9 points over three engines
+  ([signoff/pending](signoff/pending); doc/drop_revision.rst).
+- The drop's sign-off configuration plants no faults of the project's own
+  checks (`faults` is N/A there); the base's six faults cover the same
+  scripts, and the drop's own checks ran as make targets with `REVISION=drop`.
 - The kit's extra DRC rules: on the layout signed off before this release,
   four of the six extra decks and the main rules ended clean, and decks 0 and
   4 had not ended after 2 hours 38 minutes and were stopped
   (runs/drc_full_deck.rst). The extra decks did not run on the final layouts
   of either revision. Metal density was not checked, and fill is left to the
   top (doc/integration.rst).
-- The drop's top SDC differs from the drop's own constraints by up to 18 ps
-  on 126 port figures (scan_in and probe_ready), over the hand-off check's
-  10 ps, so `make handoff-check REVISION=drop` fails.
 - scan_en is timed as an input only by the project's scan-enable report:
   sign-off's shift mode still holds it by case analysis, because sign-off
   bounds every path between the two unrelated shift clocks by one core period
@@ -122,7 +126,11 @@ equivalence checker could not prove any of them equal to the frozen RTL
 crossings of scheme "other" rest on their written reasons, with the abort
 flop's held by a bound testbench assertion (tb/README.rst). The drop's
 conductance reads are shown by the cycle model, not proved, to finish before
-the first tapped result of a step. The kit's SRAMs are black boxes in LVS.
+the first tapped result of a step. The kit's SRAMs are black boxes in LVS. The layout stages read the SDC before
+their parasitics, so the flow's own port paths count from a register chosen
+on unextracted timing, up to about 18 ps off sign-off's on an input
+(runs/handoff_sdc_reference.rst); the hand-off and correlation scripts read
+the parasitics first.
 
 ## Building
 
@@ -131,7 +139,7 @@ The project needs the sign-off command `signoff`, OpenROAD and its flow
 scripts (`$FLOW_HOME`), Verilator, Python 3, the IHP SG13G2 kit in
 `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst), which also says which tool
-runs each step. `make picture` needs `pngquant`.
+runs each step. `make picture` needs `pngquant`; `make drop-area-split` needs Yosys.
 
 | Command | What it does |
 |---|---|
@@ -155,6 +163,7 @@ runs each step. `make picture` needs `pngquant`.
 | `make base-netlist-check` | synthesizes the base again and fails when its netlist differs from the freeze netlist |
 | `make handoff`, `make handoff-check` | hand-off views of a revision in `build/handoff/`, and their checks against the layout and the committed views |
 | `make compare-revisions` | pins, power grid and keep-out of the two final layouts |
+| `make drop-area-split` | registers of each changed unit in both netlists, and an estimate of its cells and area (needs both synthesized netlists) |
 | `make utilization` | utilization of a layout with its parts |
 | `make pins` | checks the frozen pins in `flow/pins.tcl` against the base's final layout (`UPDATE=1` rewrites them) |
 | `make timing-compare TIMING_SIGNOFF_DIR=...` | endpoint slack of the final layout against a sign-off run's |
