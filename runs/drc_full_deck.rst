@@ -35,3 +35,41 @@ sign-off runs, so their rules are unchecked. In the previous session the same
 two decks, with deck 3, had not ended after two hours on the freeze layout.
 The extra decks were not run on the final base layout or on the drop
 revision's layout.
+
+Final layouts of release 1.0
+----------------------------
+
+The whole deck ran again on the final layouts of both revisions, without
+``--release`` and with ``patience = 10``::
+
+    signoff run signoff/bulawayo_wdf.toml --only drc --out build/signoff_drc_full_base
+    signoff run signoff/bulawayo_wdf_drop.toml --only drc --out build/signoff_drc_full_drop
+
+The base's started at 20:31 on the GDS of the layout signed off at commit
+``b909c61`` (which the release rebuilds, runs/release_rebuild.rst), and the
+drop's at 21:00 on the GDS of its layout rebuilt at commit ``ee10235``, the
+two side by side. Run times are those that the decks printed, in seconds;
+markers are the items of each deck's report.
+
+==========  ======================================  ===============  ===============
+Deck        Rules                                   Base             Drop
+==========  ======================================  ===============  ===============
+front       main rules, front end                   clean, 1,375     clean, 1,399
+wells       main rules, wells                       clean, 1,675     clean, 1,654
+back        main rules, metal and vias              clean, 1,354     clean, 1,381
+extra 1     LU.a                                    clean, 2,219     clean, 1,808
+extra 2     LU.d                                    clean, 3,084     clean, 3,270
+extra 3     LU.d1                                   clean, 2,684     clean, 3,026
+extra 5     88 rules, M1.c to the top metals        clean, 1,742     clean, 1,937
+extra 0     179 rules, NW.a onwards                 stopped (14,400)            stopped (12,600)
+extra 4     LU.c, LU.c1                             stopped (14,400)            stopped (12,600)
+==========  ======================================  ===============  ===============
+
+No deck that ended found a marker, on either layout. Decks 0 and 4 had not
+ended after 4 hours (base) and 3 hours 30 minutes (drop), and printed no
+progress; both runs were stopped at 00:46 so that the session could end
+between runs, so those decks' rules (NW.a onwards, LU.c and LU.c1) remain
+unchecked on the final layouts. Each deck took one core and 2 to 6 GB; the
+two runs together peaked near 41 GB of the machine's 47. Neither sign-off
+run reached its verdict, so the figures come from the decks' own logs and
+reports under the two output folders. Metal density was not checked.

@@ -109,12 +109,12 @@ Open:
 - The drop's sign-off configuration plants no faults of the project's own
   checks (`faults` is N/A there); the base's six faults cover the same
   scripts, and the drop's own checks ran as make targets with `REVISION=drop`.
-- The kit's extra DRC rules: on the layout signed off before this release,
-  four of the six extra decks and the main rules ended clean, and decks 0 and
-  4 had not ended after 2 hours 38 minutes and were stopped
-  (runs/drc_full_deck.rst). The extra decks did not run on the final layouts
-  of either revision. Metal density was not checked, and fill is left to the
-  top (doc/integration.rst).
+- The kit's extra DRC rules: on the final layouts of both revisions, the
+  main rules and extra decks 1, 2, 3 and 5 ended clean; decks 0 (179 rules,
+  NW.a onwards) and 4 (LU.c, LU.c1) had not ended after 4 hours (base) and
+  3.5 hours (drop) and were stopped, so their rules are unchecked
+  (runs/drc_full_deck.rst). Metal density was not checked, and fill is left
+  to the top (doc/integration.rst).
 - scan_en is timed as an input only by the project's scan-enable report:
   sign-off's shift mode still holds it by case analysis, because sign-off
   bounds every path between the two unrelated shift clocks by one core period
