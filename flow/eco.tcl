@@ -6,7 +6,7 @@ set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
 set result_odb $::env(RESULTS_DIR)/5_4_eco.odb
 file delete $result_odb
 
-# Libraries, layout and constraints with the tree built
+# Libraries and layout; the constraints follow the first extraction
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -15,9 +15,6 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -159,8 +156,14 @@ proc write_ends {out title figures} {
 set setup_margin [expr {max($setup_target, $::env(SETUP_SLACK_MARGIN))}]
 set hold_margin [expr {max($hold_target, $::env(HOLD_SLACK_MARGIN))}]
 
-# Before
+# Before. The constraints are read once the parasitics are, as sign-off reads
+# them: the port budgets count from the register that at_mean_arrival picks
+# when the SDC is read, and on unextracted timing it picked one whose arrival
+# lay up to 17 ps off the routed mean (runs/handoff_sdc_reference.rst).
 extract_routed_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
 set before [violations $setup_target $hold_target]
 set out [open $report_file w]
 puts $out "ECO on 5_3_fillcell.odb. Setup ends count at or below $setup_target ns and hold ends\
