@@ -5,7 +5,10 @@ import re
 import sys
 from pathlib import Path
 
-RESULTS = Path("build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3")
+RESULTS = {
+    "base": Path("build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3"),
+    "drop": Path("build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3_drop"),
+}
 
 # middle of the monitor keep-out, in DEF units (the core's northeast 400 x 300 um)
 KEEPOUT_X = 2440000
@@ -53,9 +56,11 @@ DAMAGE = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("damage", choices=sorted(DAMAGE))
+    parser.add_argument("--revision", choices=sorted(RESULTS), default="base",
+                        help="the revision whose final layout is damaged (both share the floorplan)")
     args = parser.parse_args()
     name, damage = DAMAGE[args.damage]
-    path = RESULTS / name
+    path = RESULTS[args.revision] / name
     damaged = damage(path.read_text())
     scratch = path.with_suffix(path.suffix + ".damaged")
     scratch.write_text(damaged)
