@@ -28,13 +28,32 @@ File                        Change
 ``probe_multiplier.sv``     new: signed 25 x 24 multiply, a register stage for
                             the operands, multiply 1 to carry-save form,
                             multiply 2 with the rounding half at bit 16
-``probe_tap.sv``            forms ``a - b`` and starts one product a cycle once
-                            the wave out and the conductance of a tap are in,
-                            saturates the current, and writes ``v`` and ``i``
-                            into the FIFO in place of ``a`` and ``b``
+``probe_tap.sv``            forms ``a + b`` and ``a - b`` and starts one product
+                            a cycle once the wave out and the conductance of a
+                            tap are in, keeps ``v`` in the tap's incident
+                            register and the saturated ``i`` in its wave-out
+                            register, and writes both into the FIFO in place
+                            of ``a`` and ``b``
 ``engine.sv``               connects the above
 ``ahb_slave.sv``            ID reads ``0x5744_0100 + E``
 ==========================  ===================================================
+
+Tap registers
+-------------
+
+Each tap keeps its two waves in the base's registers until its product
+starts. In that cycle ``v`` replaces the incident wave, and three cycles
+later the current replaces the wave out, so the drop needs no third
+register per tap. This relies on each tapped port getting its incident wave
+and then its wave out once in a step. The sequencer sets an adaptor's up
+and down pending bits only at the step's start edge and clears each when
+the operation issues, and the root's down operation waits for the root's
+up result, which needs every up result of the tree, so every up operation
+of a step comes before its first down operation. A second wave out in the
+same step would find ``v`` in place of ``a``. The word of a step is pushed only after its product has landed, and
+the next step of that context starts only after its words are in the FIFO.
+The first version of the patch kept a separate 24-bit current register per
+tap, 576 flops over three engines (runs/drop_utilization.rst).
 
 Conductance reads
 -----------------

@@ -344,7 +344,21 @@ diff -ruN a/rtl/probe_multiplier.sv b/rtl/probe_multiplier.sv
 diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 --- a/rtl/probe_tap.sv
 +++ b/rtl/probe_tap.sv
-@@ -32,6 +32,10 @@
+@@ -1,8 +1,10 @@
+ // Probe taps and the engine's probe word FIFO. Each context has four tap
+ // registers: the up sweep fills in the wave into the tapped port, the down
+-// sweep the wave out of it. When a step ends, the taps that got both waves
+-// are pushed into the FIFO in tap order, one a cycle, and the next step of
+-// that context may start as soon as its words are in the FIFO.
++// sweep the wave out of it. Once a tap's product starts, its two registers
++// are reused for v and then i, so no third register is needed. When a step
++// ends, the taps that got both waves are pushed into the FIFO in tap order,
++// one a cycle, and the next step of that context may start as soon as its
++// words are in the FIFO.
+ 
+ module probe_tap #(
+   parameter int INDEX = 0
+@@ -32,6 +34,10 @@
    input  logic [23:0]           result_first,
    input  logic [23:0]           result_second,
  
@@ -355,7 +369,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    output logic                  probe_valid,
    output logic [63:0]           probe_data,
    input  logic                  probe_take,
-@@ -46,6 +50,8 @@
+@@ -46,6 +52,8 @@
    logic [1:0][3:0]       have_incident_q;
    logic [1:0][3:0]       have_reflected_q;
    logic [1:0][3:0]       to_push_q;
@@ -364,11 +378,10 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [1:0][3:0]       incident_hit;
    logic [1:0][3:0]       reflected_hit;
  
-@@ -74,24 +80,135 @@
+@@ -60,38 +68,157 @@
      end
    end
  
--  // Word to push: context 0 first, lower tap first
 +  // Product pipeline: one tap a cycle, once its wave out and its
 +  // conductance are both in; lower context and tap first
 +  logic [7:0]  multiplying;
@@ -418,6 +431,14 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +  assign difference = 25'(signed'(multiply_parts[23:0])) + ~25'(signed'(reflected_q[operand_ctx_q][operand_tap_q]))
 +                    + 25'(multiply_parts[24]) + 25'd1;
 +
++  // v = (a + b) / 2 at 25 bits, the carry of a negated state added in
++  logic [24:0] wave_sum;
++  logic        sum_write;
++
++  assign wave_sum = 25'(signed'(multiply_parts[23:0])) + 25'(signed'(reflected_q[operand_ctx_q][operand_tap_q]))
++                  + 25'(multiply_parts[24]);
++  assign sum_write = operand_valid_q & ~step_begin[operand_ctx_q];
++
 +  logic [31:0] rounded;
 +
 +  probe_multiplier u_multiplier (
@@ -432,7 +453,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +  logic [2:0] product_entry_q [1:3];
 +  logic [1:0] product_cancel;
 +  logic [23:0] current;
-+  logic [1:0][3:0][23:0] current_q;
++  logic        current_write;
 +
 +  always_comb begin
 +    for (int s = 1; s <= 2; s++) begin
@@ -464,16 +485,31 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +  assign current = (rounded[31:23] == {9{rounded[23]}}) ? rounded[23:0]
 +                 : (rounded[31] ? 24'h800000 : 24'h7fffff);
 +
-+  always_ff @(posedge clk) begin
-+    for (int k = 0; k < 2; k++) begin
-+      for (int t = 0; t < 4; t++) begin
-+        if (product_valid_q[3] & (product_entry_q[3] == 3'(4 * k + t))) begin
-+          current_q[k][t] <= current;
-+        end
-+      end
-+    end
-+  end
++  assign current_write = product_valid_q[3];
 +
++  // The up sweep writes a tap's incident wave and the down sweep its wave out
++  // once in each step, in that order. When the tap's product starts, v
++  // replaces the incident wave, and when the product lands, i replaces the
++  // wave out.
+   always_ff @(posedge clk) begin
+     for (int k = 0; k < 2; k++) begin
+       for (int t = 0; t < 4; t++) begin
+         if (incident_hit[k][t]) begin
+           incident_q[k][t] <= tap_config[k][t][4] ? {incident_carry2, incident_core2}
+                                                   : {incident_carry1, incident_core1};
++        end else if (sum_write & ({operand_ctx_q, operand_tap_q} == 3'(4 * k + t))) begin
++          incident_q[k][t] <= {1'b0, wave_sum[24:1]};
+         end
+         if (reflected_hit[k][t]) begin
+           reflected_q[k][t] <= tap_config[k][t][4] ? result_second : result_first;
++        end else if (current_write & (product_entry_q[3] == 3'(4 * k + t))) begin
++          reflected_q[k][t] <= current;
+         end
+       end
+     end
+   end
+ 
+-  // Word to push: context 0 first, lower tap first
 +  // Word to push: context 0 first, lower tap first. The first waits for
 +  // its current, so that the words keep the order of the taps.
    logic [7:0] pushing;
@@ -504,7 +540,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
        end
      end
    end
-@@ -101,18 +218,31 @@
+@@ -101,18 +228,31 @@
        have_incident_q <= '0;
        have_reflected_q <= '0;
        to_push_q <= '0;
@@ -536,7 +572,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
            end
            if (step_end[k]) begin
              to_push_q[k][t] <= have_incident_q[k][t] & have_reflected_q[k][t];
-@@ -124,7 +254,7 @@
+@@ -124,7 +264,7 @@
      end
    end
  
@@ -545,32 +581,28 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [DEPTH-1:0][60:0] fifo_q;
    logic [2:0]             head_q;
    logic [2:0]             tail_q;
-@@ -150,17 +280,20 @@
+@@ -150,16 +290,15 @@
      end
    end
  
 -  // The carry of an inductor's negated state is added on the way in
-+  // v = (a + b) / 2 at 25 bits, the carry of a negated state added in
-   logic [24:0] incident_parts;
+-  logic [24:0] incident_parts;
 -  logic [23:0] incident_wave;
 +  /* verilator lint_off UNUSEDSIGNAL */
-+  logic [24:0] wave_sum;
++  logic [24:0] pushed_sum;
 +  /* verilator lint_on UNUSEDSIGNAL */
  
-   assign incident_parts = incident_q[push_ctx][push_tap];
+-  assign incident_parts = incident_q[push_ctx][push_tap];
 -  assign incident_wave = incident_parts[23:0] + 24'(incident_parts[24]);
-+  assign wave_sum = 25'(signed'(incident_parts[23:0])) + 25'(signed'(reflected_q[push_ctx][push_tap]))
-+                  + 25'(incident_parts[24]);
++  assign pushed_sum = incident_q[push_ctx][push_tap];
  
    always_ff @(posedge clk) begin
      if (push) begin
 -      fifo_q[tail_q] <= {push_ctx, push_tap, step_tag[push_ctx], incident_wave,
--                         reflected_q[push_ctx][push_tap]};
-+      fifo_q[tail_q] <= {push_ctx, push_tap, step_tag[push_ctx], wave_sum[24:1],
-+                         current_q[push_ctx][push_tap]};
++      fifo_q[tail_q] <= {push_ctx, push_tap, step_tag[push_ctx], pushed_sum[23:0],
+                          reflected_q[push_ctx][push_tap]};
      end
    end
- 
 diff -ruN a/rtl/wave_store.sv b/rtl/wave_store.sv
 --- a/rtl/wave_store.sv
 +++ b/rtl/wave_store.sv
