@@ -16,16 +16,16 @@ bulawayo_wdf,timed_endpoints,72434
 bulawayo_wdf,wire_length_um,6.9302e+06
 bulawayo_wdf_drop,bench_loop_cycles,8
 bulawayo_wdf_drop,bench_step_cycles,140
-bulawayo_wdf_drop,cell_area_um2,2.27123e+06
+bulawayo_wdf_drop,cell_area_um2,2.21463e+06
 bulawayo_wdf_drop,core_area_um2,4.288e+06
 bulawayo_wdf_drop,die_area_um2,4.47466e+06
 bulawayo_wdf_drop,excepted_endpoints,710
 bulawayo_wdf_drop,exceptions,14
-bulawayo_wdf_drop,hold_slack_ns,0.110933
+bulawayo_wdf_drop,hold_slack_ns,0.12973
 bulawayo_wdf_drop,max_delays_ns,6.25
 bulawayo_wdf_drop,period_ns,6.25
-bulawayo_wdf_drop,power_mw,119.115
-bulawayo_wdf_drop,setup_slack_ns,0.388591
-bulawayo_wdf_drop,synth_cells,120529
-bulawayo_wdf_drop,timed_endpoints,80312
-bulawayo_wdf_drop,wire_length_um,7.63982e+06
+bulawayo_wdf_drop,power_mw,114.304
+bulawayo_wdf_drop,setup_slack_ns,0.566933
+bulawayo_wdf_drop,synth_cells,119613
+bulawayo_wdf_drop,timed_endpoints,78008
+bulawayo_wdf_drop,wire_length_um,7.36812e+06
