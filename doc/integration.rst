@@ -160,9 +160,9 @@ layout with the SPEF of each corner (``work/clocks_slow.rpt`` and
 ``work/clocks_fast.rpt``). The clock pin is driven by sg13g2_buf_4, as in
 the block's constraints. At the slow corner the ``core_clk`` registers lie
 between 1.794 and 1.972 ns late (0.178 ns of skew) and the ``fabric_clk``
-registers between 0.594 and 0.599 ns. In the drop revision the 17,464
-``core_clk`` registers have a mean of 1.936 ns late and 1.752 ns early at
-the slow corner (0.829 and 0.750 ns at the fast corner), and the drop's top
+registers between 0.594 and 0.599 ns. In the drop revision the 16,888
+``core_clk`` registers have a mean of 1.817 ns late and 1.644 ns early at
+the slow corner (0.791 and 0.716 ns at the fast corner), and the drop's top
 SDC carries those numbers. The Liberty views carry the same trees as clock
 tree path delays, so a top timed with them sees the latency, and its own
 tree must balance its registers to the block's registers, because the port
@@ -172,7 +172,7 @@ Each SRAM macro is clocked ahead of its capture registers, so that its read
 data has time to reach them within the period. The lead in the final layout
 is 0.437 to 0.697 ns at the slow corner (at least 0.3 ns is needed) and
 0.178 to 0.287 ns at the fast corner, from the same clock reports (drop:
-0.403 to 0.651 ns and 0.161 to 0.277 ns). It lies inside the block and asks
+0.428 to 0.745 ns and 0.180 to 0.317 ns). It lies inside the block and asks
 nothing of the top.
 
 
@@ -229,7 +229,7 @@ The landing points are listed in ``signoff/bulawayo_wdf.power.toml``,
 written from the final DEF by ``scripts/power_sources.py`` (``make
 power-sources`` fails when the file no longer matches the layout). With
 them the drop was 0.046% (0.55 mV) at the typical corner in the release run
-of commit ``b909c61`` on the final base layout, and 0.041% (0.50 mV) in the
+of commit ``b909c61`` on the final base layout, and 0.045% (0.54 mV) in the
 drop revision's release run on its final layout (``build/signoff/release_drop``),
 against the specification's 3%. Both revisions passed sign-off in their
 release runs. On the layout signed off before it, the slow corner gave 0.04% on each

@@ -817,14 +817,17 @@ Cost
 
 Per engine the drop adds the multiplier and its pipeline registers, and
 eight 24-bit conductance registers (four taps of each context, 192 flops).
-The requirements put the drop at about 8% more logic. Synthesized, the drop
-has 120,538 cells against the base's 102,030 (18% more) and 17,556 registers
-against 15,639, with 11.5% more cell area. Besides the multiplier and the
+Each tap keeps its two waves in the base's registers and then reuses them,
+``v`` over ``a`` when its product starts and ``i`` over ``b`` when the
+product lands, so the current needs no register of its own. The
+requirements put the drop at about 8% more logic. Synthesized, the drop has
+119,622 cells against the base's 102,030 (17% more) and 16,980 registers
+against 15,639, with 10.2% more cell area. Besides the multiplier and the
 conductance registers, the patch adds a conductance reader per engine and a
-queue for taps whose results come in the same cycle; the split of the cells
-by unit was not measured. In the fixed outline the drop places at 67.1% and
-ends at 70.1% (``make utilization REVISION=drop``), over the 65% that the
-requirements expect, so the floorplan check holds it open.
+queue for taps whose results come in the same cycle. In the fixed outline
+the drop places at 66.1% and ends at 68.7% (``make utilization
+REVISION=drop``), within the floorplan check's 65 +- 5% but above the 65%
+that the requirements expect (runs/drop_utilization.rst).
 
 How the drop is built
 ~~~~~~~~~~~~~~~~~~~~~

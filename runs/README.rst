@@ -56,6 +56,8 @@ Frozen pins, scan_en tree          place  -0.033  -0.033                        
 Frozen pins, scan_en tree          final  +0.525  0.000   +0.123  0 (329)   0    2.620  setup_margin.rst
 Drop revision, base floorplan      place  +0.062  0.000                                 ../doc/drop_revision.rst
 Drop revision, base floorplan      final  +0.387  0.000   +0.097  0 (641)   0    2.921  ../doc/drop_revision.rst
+Drop, one register less per tap    place  -1.023  -21.91                                drop_utilization.rst
+Drop, one register less per tap    final  +0.560  0.000   +0.129  0 (459)   0    2.864  drop_utilization.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record run:

@@ -34,13 +34,16 @@ not change. Outputs stay up to 0.14 ns (drop) and 0.08 ns (base) short of
 the block's own at the slow corner, on the safe side, for the reason in
 doc/integration.rst.
 
-Left as it is, and listed: the layout stages themselves (``flow/eco.tcl``,
-``flow/final_report.tcl`` and the stock stages) read the SDC at load, before
-their parasitics, so the flow's own port paths count from a register chosen
-on unextracted timing, up to about 18 ps off sign-off's on an input. The
-worst endpoints of the flow against sign-off comparison are not port paths
-(runs/timing_correlation.rst), and changing the order would change both
-final layouts, so it was not changed at this release.
+Left as it was at first, and listed: the layout stages themselves
+(``flow/eco.tcl``, ``flow/final_report.tcl`` and the stock stages) read the
+SDC at load, before their parasitics, so the flow's own port paths counted
+from a register chosen on unextracted timing, up to about 18 ps off
+sign-off's on an input. After release 1.0 the ECO stage and the final
+report were changed to extract first and read the SDC after (commit
+``a78f74a``). On both layouts the ECO stage still found nothing to repair
+(setup +0.525 and +0.387 ns, hold +0.133 and +0.111 ns at its first
+extraction), so both final layouts stayed as they were. The stock stages
+before routing still read the SDC first, on estimated parasitics.
 
 Time stamps in the GDS and SPEF views
 -------------------------------------

@@ -209,5 +209,56 @@ mixed case; ``build/signoff/release_drop``, 56 minutes, peak memory about
     SIGNOFF PASS bulawayo_wdf_drop: 32 passed; not applicable: levels, faults
 
 Setup +0.389 ns (func, slow), hold +0.111 ns (fast), IR drop 0.041% on VDD
-and 0.037% on VSS, the mutants check 29 of 30 and 16 of 20 in control logic
+and 0.037% on VSS, the mutants check 29 of 30 and 17 of 20 in control logic
 (survivors 31, 93, 97, 101).
+
+Release 1.1
+-----------
+
+After release 1.0 the ECO stage and the final report were made to read the
+parasitics before the constraints (commit ``a78f74a``), the drop's
+configuration was given the base's six faults of the project's own checks
+(commit ``1262e2b``), and the drop's taps were made to reuse their wave
+registers for ``v`` and ``i`` (commit ``8fcb6bd``, runs/drop_utilization.rst).
+
+The base's release run was made in a clean clone of commit ``1262e2b`` by
+``make signoff``, which first rebuilt both layouts from the committed files
+(44 minutes from the start to the base's verdict). The ECO stage found nothing to
+repair on either layout, and the hand-off views of both revisions equalled
+the committed manifests, so both layouts were those of release 1.0. The
+base's run ended::
+
+    PASS  slack        42 of 42 items passed, 432 s
+    PASS  drc          3 of 3 items passed, 1488 s
+    PASS  faults       6 of 6 items passed, 193 s
+    SIGNOFF PASS bulawayo_wdf: 31 passed; not applicable: lock, frozen, levels
+
+The clone had no specification lock beside it, so ``lock`` printed N/A
+there; the committed limits equal the lock, which the drop's run below
+compared. The drop's run of that ``make signoff`` was stopped at its start,
+because the drop's patch was about to change.
+
+The drop's release run was made in a clean clone of commit ``7b19343``, on
+the drop's layout of the new patch, after its record run
+(``build/signoff/drop/record``), alone (33 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 465 s
+    PASS  frozen       3 of 3 items passed, 578 s
+    PASS  routing      6 of 6 items passed, 988 s
+    PASS  ir           2 of 2 items passed, 1367 s
+    PASS  lvs          12 of 12 items passed, 1536 s
+    PASS  drc          3 of 3 items passed, 1705 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  faults       6 of 6 items passed, 237 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf_drop: 33 passed; not applicable: levels
+
+Setup +0.567 ns (func, slow), hold +0.130 ns (fast), IR drop 0.045% on VDD
+and 0.044% on VSS, coverage 99.0% of lines and 97.7% of branches, the
+mutants check 29 of 30 and 17 of 20 in control logic (survivors 31, 93, 97,
+101, as before). The six faults of the project's own checks (a cell and a
+wire in the keep-out, a cut scan chain, an unreset ``probe_valid``, a moved
+IR feed point and a set abort flop) each failed their check on the drop and
+passed without it.

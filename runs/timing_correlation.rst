@@ -122,3 +122,26 @@ shift fast hold     +0.111, +0.111
 
 Every worst slack lies within 2 ps, the flow's at or below sign-off's, and
 98 to 100 of the 100 worst endpoints are the same on both sides.
+
+The drop's layout with one register less per tap (runs/drop_utilization.rst,
+commit ``8fcb6bd``) against its record run, ``make timing-compare
+REVISION=drop TIMING_SIGNOFF_DIR=build/signoff/drop/record``, in ns, flow
+then sign-off:
+
+==================  =================
+Check               Drop: flow,
+                    sign-off
+==================  =================
+func slow setup     +0.560, +0.567
+func slow hold      +0.422, +0.422
+func fast setup     +1.895, +1.895
+func fast hold      +0.129, +0.130
+shift slow setup    +2.213, +2.214
+shift slow hold     +0.422, +0.422
+shift fast setup    +4.798, +4.799
+shift fast hold     +0.129, +0.130
+==================  =================
+
+Every worst slack lies within 7 ps, the flow's at or below sign-off's. Over
+the 100 worst endpoints of each check the largest difference is 40 ps, on a
+fast-corner setup endpoint that the flow reads below sign-off.

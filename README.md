@@ -26,7 +26,7 @@ REVISION=drop`): engine 0's macro stack at the southwest, engine 1's at the
 southeast, engine 2's at the northwest, and the monitor keep-out at the
 northeast corner, which holds no cells and no wires below TopMetal1.
 
-**Release 1.0** is commit `f62aa6c`, and both revisions pass sign-off in the fixed outline. The base: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`) at commit `b909c61`, with the die area goal, on the layout that this release still builds: rebuilt from a clean checkout, its netlist, DEF and routed netlist are equal byte for byte and its GDS but for time stamps (runs/release_rebuild.rst). The drop: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf_drop.toml --release`, `build/signoff/release_drop`) on its layout rebuilt from commit `ee10235`, with the frozen pins, pin order and outline of the base's final layout. The drop's utilization, 70.1% against about 65%, stays open (below).
+**Release 1.1** is commit `7b19343`, and both revisions pass sign-off in the fixed outline. The base: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`) by `make signoff` in a clean clone of commit `1262e2b`, with the die area goal; its RTL, netlist and layout are those of release 1.0, and its hand-off views equal the committed manifest. The drop: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf_drop.toml --release`, `build/signoff/release_drop`) in a clean clone of commit `7b19343`, with the frozen pins, pin order and outline of the base's final layout and the six faults of the project's own checks. Release 1.1 changes the drop's RTL alone: each probe tap now reuses its two wave registers for `v` and `i`, which takes the drop from 70.1% to 68.7% utilization and from +0.389 to +0.567 ns of setup slack with the same probe words (runs/drop_utilization.rst). Release 1.0 (commit `f62aa6c`) remains as recorded in runs/signoff_full.rst.
 
 ## Targets and results
 
@@ -69,19 +69,19 @@ under `build/signoff/`. Run records are in [runs/](runs/).
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Outline, pins, keep-out, power grid | as the base | equal: 278 pins, every VDD and VSS wire and via, blockages and keep-out | `make compare-revisions`, sign-off `frozen`, runs/revision_compare.rst |
-| Synthesized cells | base and about 8% | 120,538 (18% more), 17,556 registers | `make synth REVISION=drop` |
-| Utilization | about 65% | 67.1% placed, 70.1% final (open) | `make utilization REVISION=drop` |
+| Synthesized cells | base and about 8% | 119,622 (17% more), 16,980 registers | `make synth REVISION=drop` |
+| Utilization | about 65% | 66.1% placed, 68.7% final (floorplan check: 65 +- 5%) | `make utilization REVISION=drop`, runs/drop_utilization.rst |
 | Probe words | bit-exact against the model | 12 of 12 drop runs pass, every word compared | `make bench REVISION=drop`, sign-off `bench` |
 | Step length, loop | at most 160, 8 cycles | 140, 8 (cycle model: 144, loop 8) | testbench, `make model` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off `coverage` (`build/signoff/release_drop`) |
 | Mutants | as the base | 29 of 30, 17 of 20 in control; survivors 31, 93, 97, 101 (the base's 29, 93, 97 and 100 in the patched files) | sign-off `mutants` (`build/signoff/release_drop`) |
-| Setup and hold, flow against sign-off | within 20 ps | within 2 ps in both modes at slow and fast | `make timing-compare REVISION=drop`, runs/timing_correlation.rst |
-| Sign-off setup, slow corner | no negative slack | +0.389 ns (func), +2.077 ns (shift) | sign-off `slack` (`build/signoff/release_drop`, `build/signoff/drop/record`) |
-| Sign-off hold, fast corner | no negative slack | +0.111 ns (both modes) | same |
-| Clock tree, slow corner | balanced | core_clk 1.854 to 2.015 ns (skew 0.161 ns) | clock report |
+| Setup and hold, flow against sign-off | within 20 ps | within 7 ps in both modes at slow and fast, the flow at or below | `make timing-compare REVISION=drop`, runs/timing_correlation.rst |
+| Sign-off setup, slow corner | no negative slack | +0.567 ns (func), +2.214 ns (shift) | sign-off `slack` (`build/signoff/release_drop`, `build/signoff/drop/record`) |
+| Sign-off hold, fast corner | no negative slack | +0.130 ns (both modes) | same |
+| Clock tree, slow corner | balanced | core_clk 1.739 to 1.920 ns (skew 0.181 ns) | clock report |
 | Equivalence, scan, four-state reset | as the base | routed netlist proved equal to the drop RTL; shift passes through all 16 chains; reset check passes on RTL and netlist | `make equiv-final`, `scan-shift`, `reset-x`, `reset-x-netlist` with `REVISION=drop` |
-| Power | | 119.1 mW typical, on the drop's workload | sign-off `power` (`build/signoff/drop/record`) |
-| Static IR drop, typical | at most 3% per rail | 0.041% (0.50 mV) from the same 832 feed points of each net | sign-off `ir` (`build/signoff/release_drop`) |
+| Power | | 114.3 mW typical, on the drop's workload | sign-off `power` (`build/signoff/drop/record`) |
+| Static IR drop, typical | at most 3% per rail | 0.045% (0.54 mV) from the same 832 feed points of each net | sign-off `ir` (`build/signoff/release_drop`) |
 | DRC, LVS | clean | DRC clean with the kit's main rules (extra rules left out at a release, density not checked), LVS clean (the kit's SRAMs as black boxes) | sign-off `drc`, `lvs` (`build/signoff/release_drop`) |
 | Hand-off views | LEF, Liberty, SDC, netlists, SPEF, GDS | built and checked: LEF against the DEF, Liberty within 0.014 ns of the layout, top SDC inputs within 0.001 ns | `make handoff handoff-check REVISION=drop` |
 
@@ -95,20 +95,18 @@ patch, the testbench with all runs of both revisions passing, synthesis,
 the fixed outline and frozen pins, both layouts to GDS, the ECO stage, the
 hand-off views of both revisions (`make handoff`, committed under
 [handoff/](handoff/)) and the integration notes (doc/integration.rst). The
-flow's routed timing agrees with sign-off's within 3 ps, and the layout
+flow's routed timing agrees with sign-off's within 3 ps (base) and 7 ps
+(drop), and the layout
 stages are rebuilt by the content of their inputs (runs/build_by_content.rst).
 
 Open:
 
-- Drop utilization: 70.1% final against about 65%, because the drop came out
-  18% larger than the base where 8% was planned. By `make drop-area-split`
-  (an estimate by unit), each engine's probe tap grows by about 0.063 mm2,
-  its 25 x 24 multiplier 0.037 mm2 of that, and the conductance reader adds
-  about 0.019 mm2, 5.9 points over three engines
-  ([signoff/pending](signoff/pending); doc/drop_revision.rst).
-- The drop's sign-off configuration plants no faults of the project's own
-  checks (`faults` is N/A there); the base's six faults cover the same
-  scripts, and the drop's own checks ran as make targets with `REVISION=drop`.
+- Drop utilization: 68.7% final, within the floorplan check's 65 +- 5% but
+  above the 65% that the requirements expect, because the drop came out 17%
+  larger than the base where 8% was planned. By `make drop-area-split` (an
+  estimate by unit), each engine's probe tap grows by about 0.047 mm2, its
+  25 x 24 multiplier 0.037 mm2 of that, and the conductance reader adds
+  about 0.019 mm2 (doc/drop_revision.rst, runs/drop_utilization.rst).
 - The kit's extra DRC rules: on the final layouts of both revisions, the
   main rules and extra decks 1, 2, 3 and 5 ended clean; decks 0 (179 rules,
   NW.a onwards) and 4 (LU.c, LU.c1) had not ended after 4 hours (base) and
@@ -126,11 +124,15 @@ equivalence checker could not prove any of them equal to the frozen RTL
 crossings of scheme "other" rest on their written reasons, with the abort
 flop's held by a bound testbench assertion (tb/README.rst). The drop's
 conductance reads are shown by the cycle model, not proved, to finish before
-the first tapped result of a step. The kit's SRAMs are black boxes in LVS. The layout stages read the SDC before
-their parasitics, so the flow's own port paths count from a register chosen
-on unextracted timing, up to about 18 ps off sign-off's on an input
-(runs/handoff_sdc_reference.rst); the hand-off and correlation scripts read
-the parasitics first.
+the first tapped result of a step. The kit's SRAMs are black boxes in LVS. The stock layout stages up to
+routing read the SDC before their parasitics, so their port paths count
+from a register chosen on estimated timing; the ECO stage, the final report
+and the hand-off and correlation scripts read the extracted parasitics
+first, as sign-off does (runs/handoff_sdc_reference.rst). The drop's taps
+write `v` and `i` over their two waves, which relies on each tapped port
+getting its incident wave and then its wave out once a step; that order is
+argued from the sequencer's pending bits (eco/drop/README.rst) and held by
+the bit-exact bench, not proved.
 
 ## Building
 
