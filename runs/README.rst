@@ -60,7 +60,7 @@ Drop, one register less per tap    place  -1.023  -21.91                        
 Drop, one register less per tap    final  +0.560  0.000   +0.129  0 (459)   0    2.864  drop_utilization.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
-Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record run:
+Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record and release runs:
 
 =================================  =============  ============  ===========================
 Run                                Setup slack    Hold slack    Electrical
@@ -72,6 +72,7 @@ Every port buffered                +0.290         +0.118        all ports buffer
 Correlated flow, 8x SRAM taps      +0.492         +0.109        passed
 Frozen pins, scan_en tree          +0.525         +0.133        passed
 Drop revision, base floorplan      +0.389         +0.111        not run in this group
+Drop, one register less per tap    +0.567         +0.130        passed (release run)
 =================================  =============  ============  ===========================
 
 Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
