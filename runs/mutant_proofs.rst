@@ -143,6 +143,15 @@ Mutant   Reason
 100      no answer in 853 s, the extra reads show only at the SRAM pins
 =======  ====================================================================
 
+A later run gave mutant 97 (two-way) the checker's default wall budget of
+7,200 s, on 4 threads beside a sign-off run, with ``make mutant-proof-97
+MUTANT_WALL=7200``. It ended as before, ``INCONCLUSIVE (exit 2)``: the
+search for a relation used up its share at 4,522 s with 9,270 registers of
+the frozen design still unrelated, and it found no run in which the two
+designs part. A budget four times the first did not move it, so a proof
+would need a different formulation (such as an invariant of the bridge's
+answers), not more time.
+
 Commands, from the project root::
 
     make -k mutant-proofs                   # all four, 1,800 s each
