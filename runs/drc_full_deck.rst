@@ -73,3 +73,33 @@ unchecked on the final layouts. Each deck took one core and 2 to 6 GB; the
 two runs together peaked near 41 GB of the machine's 47. Neither sign-off
 run reached its verdict, so the figures come from the decks' own logs and
 reports under the two output folders. Metal density was not checked.
+
+Drop layout of release 1.1
+--------------------------
+
+The drop's new layout (one register less per tap, commit ``8fcb6bd``) got
+the whole deck once more, in a clean clone of commit ``7b19343``, started at
+04:41 right after its release run::
+
+    signoff run signoff/bulawayo_wdf_drop.toml --only drc --out build/signoff_drc_full_drop
+
+==========  ======================================  ===============
+Deck        Rules                                   Drop, 1.1
+==========  ======================================  ===============
+front       main rules, front end                   clean, 746
+wells       main rules, wells                       clean, 925
+back        main rules, metal and vias              clean, 748
+extra 1     LU.a                                    clean, 950
+extra 2     LU.d                                    clean, 1,573
+extra 3     LU.d1                                   clean, 1,461
+extra 5     88 rules, M1.c to the top metals        clean, 851
+extra 0     179 rules, NW.a onwards                 stopped (6,700)
+extra 4     LU.c, LU.c1                             stopped (6,700)
+==========  ======================================  ===============
+
+Times are the decks' own, in seconds; every report that ended holds no
+marker. Decks 0 and 4 printed nothing and had not ended after about 1 hour
+52 minutes when the run was stopped at 06:40, because the clean-checkout
+``make signoff`` beside it reached its sign-off runs and the machine had
+6 GB of memory left. Their rules stay unchecked on every layout, and
+density was not checked.

@@ -107,10 +107,11 @@ Open:
   estimate by unit), each engine's probe tap grows by about 0.047 mm2, its
   25 x 24 multiplier 0.037 mm2 of that, and the conductance reader adds
   about 0.019 mm2 (doc/drop_revision.rst, runs/drop_utilization.rst).
-- The kit's extra DRC rules: on the final layouts of both revisions, the
-  main rules and extra decks 1, 2, 3 and 5 ended clean; decks 0 (179 rules,
-  NW.a onwards) and 4 (LU.c, LU.c1) had not ended after 4 hours (base) and
-  3.5 hours (drop) and were stopped, so their rules are unchecked
+- The kit's extra DRC rules: on the final base layout, the drop of release
+  1.0 and the drop of release 1.1, the main rules and extra decks 1, 2, 3
+  and 5 ended clean; decks 0 (179 rules, NW.a onwards) and 4 (LU.c, LU.c1)
+  never ended (stopped after 4 hours on the base, 3.5 hours on the first
+  drop and under 2 hours on the new one), so their rules are unchecked
   (runs/drc_full_deck.rst). Metal density was not checked, and fill is left
   to the top (doc/integration.rst).
 - scan_en is timed as an input only by the project's scan-enable report:
