@@ -262,3 +262,18 @@ mutants check 29 of 30 and 17 of 20 in control logic (survivors 31, 93, 97,
 wire in the keep-out, a cut scan chain, an unreset ``probe_valid``, a moved
 IR feed point and a set abort flop) each failed their check on the drop and
 passed without it.
+
+Finally ``make signoff`` ran in a clean clone of commit ``311bb30`` (the
+records and notes of release 1.1 added to ``7b19343``), which rebuilt both
+revisions from the committed files, their hand-off views and the project's
+own checks, and ran both release runs one after the other. It took 93
+minutes and exited 0::
+
+    SIGNOFF PASS bulawayo_wdf: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS bulawayo_wdf_drop: 33 passed; not applicable: levels
+
+Both runs compared the lock. The own checks passed for both revisions, the
+base netlist had the freeze sha1 ``bb3860f29dca``, both revisions' hand-off
+views equalled the committed manifests, and the pin and grid comparison of
+the two layouts showed no change. The figures of both runs (setup, hold,
+IR drop, power, coverage, mutants, cell area) equal those in the README.

@@ -26,7 +26,7 @@ REVISION=drop`): engine 0's macro stack at the southwest, engine 1's at the
 southeast, engine 2's at the northwest, and the monitor keep-out at the
 northeast corner, which holds no cells and no wires below TopMetal1.
 
-**Release 1.1** is commit `7b19343`, and both revisions pass sign-off in the fixed outline. The base: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`) by `make signoff` in a clean clone of commit `1262e2b`, with the die area goal; its RTL, netlist and layout are those of release 1.0, and its hand-off views equal the committed manifest. The drop: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf_drop.toml --release`, `build/signoff/release_drop`) in a clean clone of commit `7b19343`, with the frozen pins, pin order and outline of the base's final layout and the six faults of the project's own checks. Release 1.1 changes the drop's RTL alone: each probe tap now reuses its two wave registers for `v` and `i`, which takes the drop from 70.1% to 68.7% utilization and from +0.389 to +0.567 ns of setup slack with the same probe words (runs/drop_utilization.rst). Release 1.0 (commit `f62aa6c`) remains as recorded in runs/signoff_full.rst.
+**Release 1.1** is commit `7b19343`, and both revisions pass sign-off in the fixed outline. The base: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf.toml --release`, `build/signoff/release_base`) by `make signoff` in a clean clone of commit `1262e2b`, with the die area goal; its RTL, netlist and layout are those of release 1.0, and its hand-off views equal the committed manifest. The drop: **SIGNOFF PASS** in its release run (`signoff run signoff/bulawayo_wdf_drop.toml --release`, `build/signoff/release_drop`) in a clean clone of commit `7b19343`, with the frozen pins, pin order and outline of the base's final layout and the six faults of the project's own checks. Release 1.1 changes the drop's RTL alone: each probe tap now reuses its two wave registers for `v` and `i`, which takes the drop from 70.1% to 68.7% utilization and from +0.389 to +0.567 ns of setup slack with the same probe words (runs/drop_utilization.rst). `make signoff` in a clean clone of commit `311bb30` rebuilt both revisions and passed both release runs again with the same figures (93 minutes, runs/signoff_full.rst). Release 1.0 (commit `f62aa6c`) remains as recorded there.
 
 ## Targets and results
 
