@@ -11,10 +11,9 @@ set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 
 # Every flop takes its scan input and every clock gate is open while shifting.
-# scan_en is held here because it reaches flops of both clocks, and sign-off
-# bounds every path between the unrelated clocks by one core period, which
-# its 10 ns input budget alone exceeds. Its tree is timed as an input by the
-# scan-enable report (constraints/bulawayo_wdf_shift_scan_enable.sdc).
+# The shift mode is the state with scan_en at 1, so scan_en is held there. Its
+# edges between shift and capture are timed as an input at the shift clock by
+# the scan-enable report (constraints/bulawayo_wdf_shift_scan_enable.sdc).
 set_case_analysis 1 [get_ports scan_en]
 # Resets come straight from their pins, so a shifted pattern cannot clear the engines.
 set_case_analysis 1 [get_ports test_mode]
