@@ -344,15 +344,32 @@ timing-compare:
 	done; \
 	exit $$status
 
-# scan_en timed as an input at the shift clock, on the final layout
+# scan_en timed as an input at the shift clock, on the final layout:
+# $(call scan_enable_report,SDC,NAME) writes NAME.rpt and NAME.log
+scan_enable_report = $(PNR_RC_ENV) LAYOUT_NOMINAL_SPEF=$(PNR_RESULTS)/6_final_timing.spef LAYOUT_CORNER=slow \
+  LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SDC=$(abspath $(1)) LAYOUT_LIBS="$(PNR_SLOW_LIBS)" \
+  LAYOUT_REPORT=$(PNR_REPORTS)/$(2).rpt \
+  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/scan_enable_report.tcl > $(PNR_REPORTS)/$(2).log 2>&1
+
 .PHONY: scan-enable-report
 scan-enable-report:
-	$(PNR_RC_ENV) LAYOUT_NOMINAL_SPEF=$(PNR_RESULTS)/6_final_timing.spef LAYOUT_CORNER=slow \
-	  LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb LAYOUT_SDC=$(abspath $(TIMING_SDC_shift_scan_enable)) LAYOUT_LIBS="$(PNR_SLOW_LIBS)" \
-	  LAYOUT_REPORT=$(PNR_REPORTS)/6_final_scan_enable.rpt \
-	  $(LAYOUT_EXE) -exit -no_init -threads 4 flow/scan_enable_report.tcl > $(PNR_REPORTS)/6_final_scan_enable.log 2>&1 \
+	$(call scan_enable_report,$(TIMING_SDC_shift_scan_enable),6_final_scan_enable) \
 	  || { tail -5 $(PNR_REPORTS)/6_final_scan_enable.log; exit 1; }
 	cat $(PNR_REPORTS)/6_final_scan_enable.rpt | head -8
+
+# The same report on a planted fault, scan_en with the whole shift period as
+# its input budget. The target passes only when the report stops on its max
+# check, so a report that passes or ends for any other reason fails it.
+TIMING_SDC_shift_scan_enable_fault = constraints/bulawayo_wdf_shift_scan_enable_fault.sdc
+
+.PHONY: scan-enable-fault
+scan-enable-fault:
+	if $(call scan_enable_report,$(TIMING_SDC_shift_scan_enable_fault),6_final_scan_enable_fault); then \
+	  echo "FAIL scan-enable-fault: the report passed on the planted fault"; exit 1; fi
+	@grep -h "scan_en misses its max check" $(PNR_REPORTS)/6_final_scan_enable_fault.log \
+	  || { tail -5 $(PNR_REPORTS)/6_final_scan_enable_fault.log; \
+	    echo "FAIL scan-enable-fault: the report did not stop on its max check"; exit 1; }
+	@echo "PASS scan-enable-fault: the report misses its max check on the planted fault"
 
 # Frozen pin placement: flow/pins.tcl, written from the base revision's final
 # layout. The committed file must equal the one written from the layout just
