@@ -280,6 +280,30 @@ the last flop of its chain and is undefined, and the top must not use it
 outside test. The macros' BIST pins are tied inactive inside the block, and
 the memories are tested by AHB writes and reads.
 
+The shift mode is the state in which ``scan_en`` is 1, so the block's shift
+constraints hold ``scan_en`` at 1 by case analysis. Its changes between
+shift and capture are timed at the 25 MHz shift clock by
+``make scan-enable-report``, which frees the pin and gives it the shift
+mode's 10 ns input budget against both clocks. On the base revision's final
+layout of release 1.1, at the slow corner with the layout's extracted
+parasitics, the report gave:
+
+==================  =========  ===================================================
+Figure              Result     Where
+==================  =========  ===================================================
+Latest arrival      19.746 ns  scan-enable pin of a read data flop in engine 2's
+                               coefficient store (``u_sram.rdata[24]``)
+Largest slew        1.056 ns   the same register (``u_sram.rdata[26]``)
+Setup slack         21.333 ns  against ``core_clk`` (23.250 ns against
+                               ``fabric_clk``)
+Hold slack          1.242 ns   against ``core_clk`` (2.863 ns against
+                               ``fabric_clk``)
+==================  =========  ===================================================
+
+The arrival counts from the ``core_clk`` edge at the clock pin, so it
+includes the 1.885 ns insertion delay and the 10 ns budget, and the
+``scan_en`` tree inside the block takes the remaining 7.9 ns.
+
 
 Probe words
 -----------
