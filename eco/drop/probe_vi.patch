@@ -208,136 +208,143 @@ diff -ruN a/rtl/engine.sv b/rtl/engine.sv
 diff -ruN a/rtl/probe_multiplier.sv b/rtl/probe_multiplier.sv
 --- a/rtl/probe_multiplier.sv
 +++ b/rtl/probe_multiplier.sv
-@@ -0,0 +1,132 @@
-+// Signed 25 x 24 multiply of the probe current, rounded half up at bit 17.
-+// The first stage registers the wave difference and the Booth digits of the
-+// conductance. Multiply 1 forms the twelve radix-4 partial products and
-+// reduces them, with the rounding constant, to carry-save form; multiply 2
-+// adds the two rows and keeps bits 48:17 of the product.
+@@ -0,0 +1,139 @@
++// Probe current i = sat24(floor((G * d + 65536) / 131072)) for a 25-bit
++// wave difference d and a 24-bit conductance G, in three register stages.
++// The difference is registered first. Multiply 1 forms the twelve radix-4
++// partial products of G and reduces them to carry-save form, of which only
++// bits 47:17 and the carry out of the bits below are kept. Multiply 2 adds
++// the two rows and limits the result to 24 bits.
 +
 +module probe_multiplier (
 +  input  logic        clk,
 +  input  logic [24:0] multiplicand,
 +  input  logic [23:0] multiplier,
-+  output logic [31:0] rounded
++  output logic [23:0] current
 +);
 +
-+  function automatic logic [48:0] csa_sum(input logic [48:0] x, input logic [48:0] y,
-+                                          input logic [48:0] z);
++  function automatic logic [47:0] csa_sum(input logic [47:0] x, input logic [47:0] y,
++                                          input logic [47:0] z);
 +    return x ^ y ^ z;
 +  endfunction
 +
-+  function automatic logic [48:0] csa_carry(input logic [48:0] x, input logic [48:0] y,
-+                                            input logic [48:0] z);
++  function automatic logic [47:0] csa_carry(input logic [47:0] x, input logic [47:0] y,
++                                            input logic [47:0] z);
 +    return ((x & y) | (x & z) | (y & z)) << 1;
 +  endfunction
 +
-+  // Booth digits of the conductance, registered with the difference
-+  logic [24:0] multiplier_bits;
++  // Difference register
 +  logic [24:0] multiplicand_q;
-+  logic [11:0] one_q;
-+  logic [11:0] two_q;
-+  logic [11:0] negative_q;
-+
-+  assign multiplier_bits = {multiplier, 1'b0};
 +
 +  always_ff @(posedge clk) begin
 +    multiplicand_q <= multiplicand;
-+    for (int k = 0; k < 12; k++) begin
-+      logic [2:0] digit;
-+      digit = multiplier_bits[2 * k +: 3];
-+      one_q[k] <= digit[1] ^ digit[0];
-+      two_q[k] <= (digit == 3'b100) | (digit == 3'b011);
-+      negative_q[k] <= digit[2] & ~(digit[1] & digit[0]);
-+    end
 +  end
 +
-+  // Partial products; a negative digit takes the complement of the
-+  // multiplicand, and its +1 goes into the constants row
-+  logic [48:0] multiplicand_wide;
-+  logic [48:0] partial [12];
-+  logic [48:0] constants;
++  // The conductance is taken a cycle after the difference and is not
++  // registered here. The tap's conductance register holds it from before
++  // the operand cycle until the product is in carry-save form.
++  logic [24:0] multiplier_bits;
 +
-+  assign multiplicand_wide = 49'(signed'(multiplicand_q));
++  assign multiplier_bits = {multiplier, 1'b0};
++
++  // Partial products without sign extension. Each row keeps its low 25 bits
++  // and the inverted sign at bit 25, and the constant row takes back 2^25 of
++  // every row. The +1 of a negative digit goes two bits below the next row,
++  // which is free there, and that of the last digit into the constant row.
++  localparam logic [47:0] ROUNDING = 48'd1 << 16;
++  localparam logic [47:0] SIGN_WEIGHTS = 48'hAAAA_AA00_0000;
++
++  logic [11:0] negative;
++  logic [47:0] partial [13];
 +
 +  always_comb begin
-+    constants = '0;
 +    for (int k = 0; k < 12; k++) begin
-+      logic [48:0] magnitude;
-+      magnitude = ({49{one_q[k]}} & multiplicand_wide)
-+                | ({49{two_q[k]}} & (multiplicand_wide << 1));
-+      partial[k] = (magnitude ^ {49{negative_q[k]}}) << (2 * k);
-+      constants[2 * k] = negative_q[k];
++      logic [2:0]  digit;
++      logic        one;
++      logic        two;
++      logic [25:0] magnitude;
++      logic [25:0] selected;
++
++      digit = multiplier_bits[2 * k +: 3];
++      one = digit[1] ^ digit[0];
++      two = (digit == 3'b100) | (digit == 3'b011);
++      negative[k] = digit[2] & ~(digit[1] & digit[0]);
++      magnitude = ({26{one}} & {multiplicand_q[24], multiplicand_q})
++                | ({26{two}} & {multiplicand_q, 1'b0});
++      selected = magnitude ^ {26{negative[k]}};
++      partial[k] = 48'({~selected[25], selected[24:0]}) << (2 * k);
++      if (k > 0) begin
++        partial[k][2 * k - 2] = negative[k - 1];
++      end
 +    end
++    partial[12] = ROUNDING - SIGN_WEIGHTS;
++    partial[12][22] = negative[11];
 +  end
 +
-+  // The rounding half is a row of its own, because bit 16 of the
-+  // constants row holds the +1 of digit 8
-+  logic [48:0] rounding;
-+
-+  assign rounding = 49'd1 << 16;
-+
-+  // Carry-save tree, 14 rows to 2
-+  logic [48:0] level1 [10];
-+  logic [48:0] level2 [7];
-+  logic [48:0] level3 [5];
-+  logic [48:0] level4 [4];
-+  logic [48:0] level5 [3];
-+  logic [48:0] sum_row;
-+  logic [48:0] carry_row;
++  // Carry-save tree, 13 rows to 2
++  logic [47:0] level1 [9];
++  logic [47:0] level2 [6];
++  logic [47:0] level3 [4];
++  logic [47:0] level4 [3];
++  logic [47:0] sum_row;
++  logic [47:0] carry_row;
 +
 +  always_comb begin
 +    for (int g = 0; g < 4; g++) begin
 +      level1[2 * g] = csa_sum(partial[3 * g], partial[3 * g + 1], partial[3 * g + 2]);
 +      level1[2 * g + 1] = csa_carry(partial[3 * g], partial[3 * g + 1], partial[3 * g + 2]);
 +    end
-+    level1[8] = constants;
-+    level1[9] = rounding;
++    level1[8] = partial[12];
 +
 +    for (int g = 0; g < 3; g++) begin
 +      level2[2 * g] = csa_sum(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
 +      level2[2 * g + 1] = csa_carry(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
 +    end
-+    level2[6] = level1[9];
 +
 +    for (int g = 0; g < 2; g++) begin
 +      level3[2 * g] = csa_sum(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
 +      level3[2 * g + 1] = csa_carry(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
 +    end
-+    level3[4] = level2[6];
 +
 +    level4[0] = csa_sum(level3[0], level3[1], level3[2]);
 +    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
 +    level4[2] = level3[3];
-+    level4[3] = level3[4];
 +
-+    level5[0] = csa_sum(level4[0], level4[1], level4[2]);
-+    level5[1] = csa_carry(level4[0], level4[1], level4[2]);
-+    level5[2] = level4[3];
-+
-+    sum_row = csa_sum(level5[0], level5[1], level5[2]);
-+    carry_row = csa_carry(level5[0], level5[1], level5[2]);
++    sum_row = csa_sum(level4[0], level4[1], level4[2]);
++    carry_row = csa_carry(level4[0], level4[1], level4[2]);
 +  end
 +
-+  // Multiply 1 registers
-+  logic [48:0] sum_q;
-+  logic [48:0] carry_q;
-+
-+  always_ff @(posedge clk) begin
-+    sum_q <= sum_row;
-+    carry_q <= carry_row;
-+  end
-+
-+  // Multiply 2: the product modulo 2^49, exact since it fits; the low 17
-+  // bits only carry into the rounded part
++  // The product fits 48 bits for any conductance, because |d| < 2^24.
++  // Bits 16:0 only carry into the rounded part, so they are added here and
++  // only their carry out is kept.
 +  /* verilator lint_off UNUSEDSIGNAL */
-+  logic [48:0] product;
++  logic [17:0] low_part;
 +  /* verilator lint_on UNUSEDSIGNAL */
 +
-+  assign product = sum_q + carry_q;
++  assign low_part = 18'(sum_row[16:0]) + 18'(carry_row[16:0]);
++
++  // Multiply 1 registers
++  logic [47:17] sum_q;
++  logic [47:17] carry_q;
++  logic         low_carry_q;
 +
 +  always_ff @(posedge clk) begin
-+    rounded <= product[48:17];
++    sum_q <= sum_row[47:17];
++    carry_q <= carry_row[47:17];
++    low_carry_q <= low_part[17];
++  end
++
++  // Multiply 2: rounded product and limit
++  logic [30:0] rounded;
++
++  assign rounded = sum_q + carry_q + 31'(low_carry_q);
++
++  always_ff @(posedge clk) begin
++    if (rounded[30:23] == {8{rounded[23]}}) begin
++      current <= rounded[23:0];
++    end else begin
++      current <= rounded[30] ? 24'h80_0000 : 24'h7f_ffff;
++    end
 +  end
 +
 +endmodule
@@ -378,7 +385,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [1:0][3:0]       incident_hit;
    logic [1:0][3:0]       reflected_hit;
  
-@@ -60,38 +68,157 @@
+@@ -60,38 +68,155 @@
      end
    end
  
@@ -439,21 +446,23 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +                  + 25'(multiply_parts[24]);
 +  assign sum_write = operand_valid_q & ~step_begin[operand_ctx_q];
 +
-+  logic [31:0] rounded;
++  // Taps in the multiplier, three stages to the limited current
++  logic        product_valid_q [1:3];
++  logic [2:0]  product_entry_q [1:3];
++  logic [1:0]  product_cancel;
++  logic [23:0] current;
++  logic        current_write;
 +
++  // The conductance is picked in multiply 1. Its register cannot change
++  // from the tap's pick to then, because a tap is picked only once its
++  // conductance is loaded, and only a step start, which cancels the
++  // product, lets a new read in.
 +  probe_multiplier u_multiplier (
 +    .clk          (clk),
 +    .multiplicand (difference),
-+    .multiplier   (conductance[operand_ctx_q][operand_tap_q]),
-+    .rounded      (rounded)
++    .multiplier   (conductance[product_entry_q[1][2]][product_entry_q[1][1:0]]),
++    .current      (current)
 +  );
-+
-+  // Taps in the multiplier, three stages to the rounded product
-+  logic       product_valid_q [1:3];
-+  logic [2:0] product_entry_q [1:3];
-+  logic [1:0] product_cancel;
-+  logic [23:0] current;
-+  logic        current_write;
 +
 +  always_comb begin
 +    for (int s = 1; s <= 2; s++) begin
@@ -480,10 +489,6 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +      product_entry_q[s] <= product_entry_q[s - 1];
 +    end
 +  end
-+
-+  // i = sat24 of the rounded product
-+  assign current = (rounded[31:23] == {9{rounded[23]}}) ? rounded[23:0]
-+                 : (rounded[31] ? 24'h800000 : 24'h7fffff);
 +
 +  assign current_write = product_valid_q[3];
 +
@@ -540,7 +545,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
        end
      end
    end
-@@ -101,18 +228,31 @@
+@@ -101,18 +226,31 @@
        have_incident_q <= '0;
        have_reflected_q <= '0;
        to_push_q <= '0;
@@ -572,7 +577,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
            end
            if (step_end[k]) begin
              to_push_q[k][t] <= have_incident_q[k][t] & have_reflected_q[k][t];
-@@ -124,7 +264,7 @@
+@@ -124,7 +262,7 @@
      end
    end
  
@@ -581,7 +586,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [DEPTH-1:0][60:0] fifo_q;
    logic [2:0]             head_q;
    logic [2:0]             tail_q;
-@@ -150,16 +290,15 @@
+@@ -150,16 +288,15 @@
      end
    end
  
