@@ -25,13 +25,14 @@ File                        Change
 ``conductance_reader.sv``   new: reads the four conductances of a context's
                             switch set (slots 48 + 4s + t) after each step
                             start, in idle port cycles only
-``probe_multiplier.sv``     new: signed 25 x 24 multiply, a register stage for
-                            the operands, multiply 1 to carry-save form,
-                            multiply 2 with the rounding half at bit 16
+``probe_multiplier.sv``     new: signed 25 x 24 multiply in three stages (the
+                            difference register, multiply 1 to carry-save
+                            form, multiply 2 with the limit to 24 bits), with
+                            partial products that carry no sign extension
 ``probe_tap.sv``            forms ``a + b`` and ``a - b`` and starts one product
                             a cycle once the wave out and the conductance of a
                             tap are in, keeps ``v`` in the tap's incident
-                            register and the saturated ``i`` in its wave-out
+                            register and the limited ``i`` in its wave-out
                             register, and writes both into the FIFO in place
                             of ``a`` and ``b``
 ``engine.sv``               connects the above
@@ -54,6 +55,36 @@ same step would find ``v`` in place of ``a``. The word of a step is pushed only 
 the next step of that context starts only after its words are in the FIFO.
 The first version of the patch kept a separate 24-bit current register per
 tap, 576 flops over three engines (runs/drop_utilization.rst).
+
+Multiplier registers
+--------------------
+
+The product is ``G * d + 65536`` with ``d = a - b``. Because ``a`` and ``b``
+are 24-bit waves, ``|d| < 2^24`` and the sum fits 48 bits for every 24-bit
+conductance word, negative ones included, so the rows are kept modulo 2^48.
+The conductance keeps all 24 bits. The 18-bit coefficients of the
+requirements are the adaptors' own, and a shorter ``G`` would change ``i``
+for conductances that the interface allows.
+
+Each engine's multiplier holds 112 flops:
+
+====================  =====  ==================================================
+Register              Bits   Contents
+====================  =====  ==================================================
+``multiplicand_q``    25     ``d``, from the operand cycle
+``sum_q``             31     bits 47:17 of the sum row after multiply 1
+``carry_q``           31     bits 47:17 of the carry row after multiply 1
+``low_carry_q``       1      carry out of bits 16:0 of the two rows
+``current``           24     ``i``, limited in multiply 2
+====================  =====  ==================================================
+
+The conductance has no register in the multiplier. Multiply 1 selects it
+from the conductance reader by the tap number that the pipeline carries.
+A tap is picked only when its conductance is loaded, and the reader loads a
+tap's conductance once a step, so the value cannot change before multiply 1
+unless a step start has cancelled the product. The first version of the
+patch registered the Booth digits of ``G`` (36 flops), both carry-save rows
+at 49 bits (98 flops) and 32 rounded bits, 191 flops in all.
 
 Conductance reads
 -----------------
