@@ -51,6 +51,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement times its nets with trial buffers and sizes, made at
+# an overflow of 0.3 where the cells still lie in heaps. Kept, they were 79,000
+# um2 of the base's buffers (runs/area_recovery.rst), which the repairs after
+# placement and after the tree mostly do not need, so none are kept.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
@@ -61,9 +66,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_hook.tcl
 # Repair aims at 0.1 ns of setup slack at the slow corner, room for the
 # drop revision's down-sweep multiply.
 export SETUP_SLACK_MARGIN = 0.1
-# Routing took up to 0.15 ns off the hold slack that repair left at the fast
-# corner, mostly on short scan hops into SCD.
-export HOLD_SLACK_MARGIN = 0.2
+# Hold repair before routing works on placement estimates. On the routed
+# layouts of release 1.1 the extracted hold slack lay at most 0.032 ns under
+# the estimate for 99% of the ends near hold, and the ECO stage repairs the
+# few beyond that on the extracted layout (runs/area_recovery.rst).
+export HOLD_SLACK_MARGIN = 0.05
 
 # The cells' fanout limit of 8 binds the tree's leaves too. The buffer distance
 # is left to the tree builder: a fixed 100 um gave a tree of 28 to 40 levels,
