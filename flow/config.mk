@@ -51,11 +51,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-# Timing-driven placement times its nets with trial buffers and sizes, made at
-# an overflow of 0.3 where the cells still lie in heaps. Kept, they were 79,000
-# um2 of the base's buffers (runs/area_recovery.rst), which the repairs after
-# placement and after the tree mostly do not need, so none are kept.
-export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
