@@ -389,3 +389,29 @@ pins:
 .PHONY: check-final-layout
 check-final-layout:
 	$(CHECK_FLOORPLAN) --stage place $(PNR_RESULTS)/6_final.def
+
+# Where the final layout's cell area goes (scripts/area_breakdown.py): parts,
+# hold buffers by path class with their slack at the fast corner without them,
+# and repair buffers by stage and net
+AREA_STAGES = 2_floorplan 3_3_place_gp 4_cts 5_1_grt 6_final
+AREA_DIR = $(PNR_REPORTS)/area
+area_trees = LAYOUT_LIBS="$(PNR_FAST_LIBS)" LAYOUT_ODB=$(PNR_RESULTS)/6_final.odb \
+  LAYOUT_SPEF=$(PNR_RESULTS)/6_final_timing_fast.spef LAYOUT_SDC=$(abspath $(PNR_SDC)) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LAYOUT_PARASITICS=$(1) LAYOUT_REMOVE_HOLD=$(2) \
+  LAYOUT_REPORT=$(AREA_DIR)/trees$(3) $(LAYOUT_EXE) -exit -no_init -threads 4 flow/area_trees.tcl \
+  > $(AREA_DIR)/trees$(3).log 2>&1 || { tail -5 $(AREA_DIR)/trees$(3).log; exit 1; }
+
+.PHONY: area-breakdown
+area-breakdown:
+	mkdir -p $(AREA_DIR)
+	for stage in $(AREA_STAGES); do \
+	  LAYOUT_ODB=$(PNR_RESULTS)/$$stage.odb LAYOUT_REPORT=$(AREA_DIR)/$$stage.tsv \
+	    $(LAYOUT_EXE) -exit -no_init -threads 1 flow/instance_list.tcl > $(AREA_DIR)/$$stage.log 2>&1 \
+	    || { tail -5 $(AREA_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(call area_trees,extracted,0,)
+	$(call area_trees,estimated,0,_estimated)
+	$(call area_trees,estimated,1,_without_hold)
+	$(PYTHON) scripts/area_breakdown.py --def $(PNR_RESULTS)/6_final.def $(addprefix --lef ,$(PNR_LEFS)) \
+	  --trees $(AREA_DIR)/trees $(foreach s,$(AREA_STAGES),--stage $(s)=$(AREA_DIR)/$(s).tsv) \
+	  --out $(AREA_DIR)/area_breakdown.txt
