@@ -15,12 +15,12 @@ REVISION ?= base
 ifeq ($(REVISION),drop)
 RTL_FILES ?= $(DROP_RTL_FILES)
 SYNTH_DIR ?= build/synth_drop
-EQ_DIR ?= build/eqcheck_drop
+EQ_DIR ?= build/equiv_drop
 endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/bulawayo_wdf_func.sdc
 SYNTH_DIR ?= build/synth
-EQ_DIR ?= build/eqcheck
+EQ_DIR ?= build/equiv
 
 STDCELL_SLOW_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -73,7 +73,7 @@ equiv: $(SYNTH_DIR)/bulawayo_wdf.v
 
 # The chains are stitched in the layout, so the reference has no scan_out, the
 # netlist copy keeps it as a wire, and scan_en and test_mode are held at 0.
-EQ_FINAL_DIR ?= build/eqcheck_final$(if $(filter drop,$(REVISION)),_drop)
+EQ_FINAL_DIR ?= build/equiv_final$(if $(filter drop,$(REVISION)),_drop)
 EQ_FINAL_NETLIST ?= build/pnr/results/ihp-sg13g2/bulawayo_wdf/e$(ENGINES)$(if $(filter drop,$(REVISION)),_drop)/6_final.v
 
 .PHONY: equiv-final
