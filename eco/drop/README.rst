@@ -8,7 +8,7 @@ with one patch, ``probe_vi.patch``, which ``make drop-rtl`` applies
 is rebuilt only when the patch or a file of ``rtl/`` changes in content.
 ``design_drop.json`` lists the drop's files, and ``make synth REVISION=drop``
 and ``make equiv REVISION=drop`` run synthesis and the equivalence check on
-them, into ``build/synth_drop`` and ``build/eqcheck_drop``.
+them, into ``build/synth_drop`` and ``build/equiv_drop``.
 
 The patch is written by hand in a scratch copy of ``rtl/`` and taken with
 ``diff -ruN a/rtl b/rtl``.
