@@ -32,8 +32,8 @@ set_load 0.02 [all_outputs]
 # corner's RC. Set bulawayo_wdf_corner to fast before reading this file to
 # take the fast corner's figures.
 set insertion {
-  slow {core_clk_late 1.817 core_clk_early 1.644 fabric_clk_late 0.592 fabric_clk_early 0.536}
-  fast {core_clk_late 0.791 core_clk_early 0.716 fabric_clk_late 0.269 fabric_clk_early 0.244}
+  slow {core_clk_late 1.974 core_clk_early 1.786 fabric_clk_late 0.613 fabric_clk_early 0.555}
+  fast {core_clk_late 0.828 core_clk_early 0.749 fabric_clk_late 0.274 fabric_clk_early 0.248}
 }
 if {![info exists bulawayo_wdf_corner]} {
   set bulawayo_wdf_corner slow
