@@ -15,12 +15,12 @@ currents. Outline, pins, keep-out and power grid are the same in both, and
 placement and clock tree are rebuilt for each.
 
 Unless a figure says otherwise, it comes from the base revision's final
-layout of release 1.0: the freeze netlist (sha1 ``bb3860f29dca``) in the
-layout of the run "Frozen pins, scan_en tree" in ``runs/README.rst``, with
-sign-off figures from the record run ``build/signoff/record``. Figures of the
-views come from ``make handoff`` and ``make handoff-check`` on that layout.
-The drop revision's own figures are given beside the base's where they
-differ, from its final layout and the record run ``build/signoff/drop/record``.
+layout of release 1.2: the freeze netlist (sha1 ``bb3860f29dca``) in the
+layout of the run "Hold margin 0.05 ns, base" in ``runs/README.rst``.
+Figures of the views come from ``make handoff`` and ``make handoff-check`` on
+that layout, and each sign-off figure names the run that gave it. The drop
+revision's own figures are given beside the base's where they differ, from
+its final layout of the same release.
 
 
 Views
@@ -132,7 +132,7 @@ the budget plus the late insertion delay below, and its minimum delay the
 earliest change plus the early one. An output's maximum delay is the budget
 less the early insertion delay, and its minimum delay 0 less the late one.
 For example, ``sw_state`` gets ``-max [expr {2.5 + $core_late}]``, which is
-4.307 ns at the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast``
+4.387 ns at the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast``
 before reading the file takes the fast corner's insertion delays.
 
 
@@ -149,8 +149,8 @@ signed off with these uncertainties and 5% on-chip variation:
 Clock         Period  Setup        Hold         Insertion, slow (ns),       Insertion, fast (ns),
               (ns)    uncertainty  uncertainty  late and early              late and early
 ============  ======  ===========  ===========  ==========================  ==========================
-core_clk      6.25    0.19         0.05         1.884, 1.704                0.826, 0.748
-fabric_clk    20      0.6          0.05         0.597, 0.540                0.271, 0.246
+core_clk      6.25    0.19         0.05         1.887, 1.707                0.832, 0.753
+fabric_clk    20      0.6          0.05         0.596, 0.539                0.271, 0.245
 ============  ======  ===========  ===========  ==========================  ==========================
 
 The insertion delay is the mean clock arrival at the block's 15,547
@@ -159,21 +159,24 @@ derates, from the clock reports that ``make handoff`` writes on the final
 layout with the SPEF of each corner (``work/clocks_slow.rpt`` and
 ``work/clocks_fast.rpt``). The clock pin is driven by sg13g2_buf_4, as in
 the block's constraints. At the slow corner the ``core_clk`` registers lie
-between 1.794 and 1.972 ns late (0.178 ns of skew) and the ``fabric_clk``
-registers between 0.594 and 0.599 ns. In the drop revision the 16,888
-``core_clk`` registers have a mean of 1.817 ns late and 1.644 ns early at
-the slow corner (0.791 and 0.716 ns at the fast corner), and the drop's top
-SDC carries those numbers. The Liberty views carry the same trees as clock
-tree path delays, so a top timed with them sees the latency, and its own
-tree must balance its registers to the block's registers, because the port
-budgets count from their mean arrival.
+between 1.805 and 1.996 ns late (0.191 ns of skew) and the ``fabric_clk``
+registers between 0.593 and 0.598 ns. In the drop revision the 16,651
+``core_clk`` registers have a mean of 1.974 ns late and 1.786 ns early at
+the slow corner (0.828 and 0.749 ns at the fast corner). Its 92
+``fabric_clk`` registers have 0.613 and 0.555 ns at the slow corner (0.274
+and 0.248 ns at the fast corner), and the drop's top SDC carries these
+numbers. The Liberty views carry the same trees as clock tree path delays,
+so a top timed with them sees the latency, and its own tree must balance
+its registers to the block's registers, because the port budgets count
+from their mean arrival.
 
 Each SRAM macro is clocked ahead of its capture registers, so that its read
 data has time to reach them within the period. The lead in the final layout
-is 0.437 to 0.697 ns at the slow corner (at least 0.3 ns is needed) and
-0.178 to 0.287 ns at the fast corner, from the same clock reports (drop:
-0.428 to 0.745 ns and 0.180 to 0.317 ns). It lies inside the block and asks
-nothing of the top.
+is 0.438 to 0.699 ns at the slow corner (at least 0.3 ns is needed) and
+0.179 to 0.288 ns at the fast corner, from the same clock reports (drop:
+0.437 to 0.659 ns and 0.170 to 0.275 ns). The flow's own clock reports on
+the final layout give the same leads. The lead lies inside the block and
+asks nothing of the top.
 
 
 Resets
@@ -192,7 +195,7 @@ releases HRESETn, from a register on that clock. The block's AHB response
 register (``u_ahb_slave.ready_q`` and ``error_q``) is reset by the raw pin,
 so that a slave in reset answers as AHB-Lite expects, and its recovery is a
 timed path. The Liberty views carry it as a setup arc of ``fabric_rst_n``
-against ``fabric_clk``, about 0.14 ns at the slow corner and 0.04 ns at the
+against ``fabric_clk``, about 0.17 ns at the slow corner and 0.04 ns at the
 fast corner for 0.1 ns slews, and the top must time its reset release
 against that arc. Neither reset pin has a hold (removal) arc in the views,
 because the block's constraints do not time removal at the pins, so the
@@ -285,24 +288,31 @@ constraints hold ``scan_en`` at 1 by case analysis. Its changes between
 shift and capture are timed at the 25 MHz shift clock by
 ``make scan-enable-report``, which frees the pin and gives it the shift
 mode's 10 ns input budget against both clocks. On the base revision's final
-layout of release 1.1, at the slow corner with the layout's extracted
+layout of release 1.2, at the slow corner with the layout's extracted
 parasitics, the report gave:
 
 ==================  =========  ===================================================
 Figure              Result     Where
 ==================  =========  ===================================================
-Latest arrival      19.746 ns  scan-enable pin of a read data flop in engine 2's
-                               coefficient store (``u_sram.rdata[24]``)
-Largest slew        1.056 ns   the same register (``u_sram.rdata[26]``)
-Setup slack         21.333 ns  against ``core_clk`` (23.250 ns against
+Latest arrival      19.759 ns  scan-enable pin of a read data flop in engine 2's
+                               coefficient store (``u_sram.rdata[0]``)
+Largest slew        0.944 ns   scan-enable pin of a read data flop in engine 0's
+                               wave store (``u_sram.a_rdata[19]``)
+Setup slack         21.304 ns  against ``core_clk`` (23.125 ns against
                                ``fabric_clk``)
-Hold slack          1.242 ns   against ``core_clk`` (2.863 ns against
+Hold slack          1.244 ns   against ``core_clk`` (2.966 ns against
                                ``fabric_clk``)
 ==================  =========  ===================================================
 
 The arrival counts from the ``core_clk`` edge at the clock pin, so it
-includes the 1.885 ns insertion delay and the 10 ns budget, and the
+includes the 1.894 ns insertion delay and the 10 ns budget, and the
 ``scan_en`` tree inside the block takes the remaining 7.9 ns.
+
+``make scan-enable-fault`` runs the same report with a planted fault, in
+which the top is given the whole 40 ns shift period as the ``scan_en``
+budget. That leaves nothing for the tree inside the block, so the report
+must miss its max check, and the target fails if it passes or stops for
+any other reason. On this layout it missed the check by 8.696 ns.
 
 
 Probe words
@@ -372,14 +382,14 @@ Liberty against the layout      every port but the two resets, at both
                                 corners: setup and hold slack with a port
                                 delay of 0 and clock-to-output, 702 figures
                                 a corner, all within 0.014 ns
-Fast against slow               clock-to-output at the fast corner 0.39 to
-                                0.42 of the slow one, over 116 outputs
+Fast against slow               clock-to-output at the fast corner 0.40 to
+                                0.44 of the slow one, over 116 outputs
 Manifest                        every view equal to the committed one and to
-                                the manifest, also after a second build
+                                the manifest
 SDC for the top                 every port's setup and hold slack of the
                                 layout under this file and under the block's
                                 own constraints, at both corners: inputs
-                                within 0.001 ns, outputs up to 0.08 ns
+                                within 0.001 ns, outputs up to 0.13 ns
                                 short of the block's own (see below)
 ==============================  =================================================
 
@@ -393,35 +403,36 @@ can't hold. Some of the figures it compared, in ns:
 Port               Figure           Slow view   Slow        Fast view   Fast
                                                 layout                  layout
 =================  ===============  ==========  ==========  ==========  ==========
-``src_ready``      clock-to-output  3.484       3.484       1.349       1.348
-``probe_data[0]``  clock-to-output  2.957       2.957       1.165       1.165
-``ahb_hrdata[0]``  clock-to-output  1.424       1.423       0.580       0.580
-``sw_state[0]``    setup slack      7.115       7.102       6.482       6.471
-``sw_state[0]``    hold slack       -1.406      -1.406      -0.593      -0.593
-``ahb_hsel``       setup slack      17.187      17.187      18.574      18.574
+``src_ready``      clock-to-output  3.993       3.992       1.597       1.596
+``probe_data[0]``  clock-to-output  3.021       3.021       1.271       1.271
+``ahb_hrdata[0]``  clock-to-output  1.602       1.601       0.673       0.673
+``sw_state[0]``    setup slack      7.177       7.164       6.545       6.532
+``sw_state[0]``    hold slack       -1.479      -1.479      -0.669      -0.669
+``ahb_hsel``       setup slack      17.065      17.065      18.554      18.554
 =================  ===============  ==========  ==========  ==========  ==========
 
 Times count from the clock edge at the block's clock pin, so they include
 the insertion delay. The hold slack of ``sw_state[0]`` at a port delay of 0
-means that the bit must stay 1.41 ns after that edge at the slow corner,
+means that the bit must stay 1.48 ns after that edge at the slow corner,
 which the budget's earliest change covers (0 ns after the early mean
-arrival, that is 1.635 ns after the edge).
+arrival, that is 1.707 ns after the edge).
 
 The block's own constraints count each budget from the clock arrival at
 one register near the mean, and for an output the timer then credits the
 part of the clock tree that the launching register shares with that
 register. A number can't carry that credit, so the SDC leaves the outputs
-up to 0.12 ns short at the slow corner and 0.05 ns at the fast corner,
+up to 0.13 ns short at the slow corner and 0.07 ns at the fast corner,
 which errs on the safe side.
 
-The drop revision's views pass the same checks: inputs within 0.001 ns
-at both corners, outputs up to 0.14 ns short of the drop's own constraints
-at the slow corner and 0.04 ns at the fast one. An earlier run of the check
-read the constraints before the parasitics, so the block's port budgets
-counted from a register chosen on unextracted timing, and the drop's inputs
-then differed by 18 ps; the check now reads the SPEF first, as sign-off
-does (runs/handoff_sdc_reference.rst). The figure rows of the table above
-(LEF, SDC and manifest) are from ``make handoff-check`` on the final layouts
-of both revisions at this release; the port figures of the second table are
-from the base views of the layout signed off before it. Not checked: the
-shift mode, which has no view of its own.
+The drop revision's views pass the same checks. Its Liberty views agree
+with its layout within 0.014 ns over 702 figures a corner, its fast
+clock-to-output is 0.39 to 0.43 of the slow one, and its SDC gives inputs
+within 0.001 ns at both corners and outputs up to 0.14 ns short of the
+drop's own constraints at the slow corner and 0.05 ns at the fast one. An
+earlier run of the check read the constraints before the parasitics, so the
+block's port budgets counted from a register chosen on unextracted timing,
+and the drop's inputs then differed by 18 ps. The check now reads the SPEF
+first, as sign-off does (runs/handoff_sdc_reference.rst). Every figure of
+both tables comes from ``make handoff-check`` on the base revision's final
+layout of release 1.2, and the drop's figures from the same check on its
+own final layout. Not checked: the shift mode, which has no view of its own.
