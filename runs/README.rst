@@ -58,6 +58,16 @@ Drop revision, base floorplan      place  +0.062  0.000                         
 Drop revision, base floorplan      final  +0.387  0.000   +0.097  0 (641)   0    2.921  ../doc/drop_revision.rst
 Drop, one register less per tap    place  -1.023  -21.91                                drop_utilization.rst
 Drop, one register less per tap    final  +0.560  0.000   +0.129  0 (459)   0    2.864  drop_utilization.rst
+No placement trial buffers, base   place  -0.562  -23.76
+No placement trial buffers, base   route  +0.060  0.000   +0.050  0 (801)   0    2.587  area_recovery.rst
+No placement trial buffers, drop   place  -0.258  -1.019
+No placement trial buffers, drop   grt    +0.127  0.000           0 (977)        2.793  area_recovery.rst
+Hold margin 0.05 ns, base          place  -0.033  -0.033
+Hold margin 0.05 ns, base          final  +0.311  0.000   +0.035  0 (329)   0    2.567  area_recovery.rst
+Hold margin 0.05 ns, drop trimmed  place  +0.098  0.000
+Hold margin 0.05 ns, drop trimmed  final  +0.369  0.000   +0.056  0 (993)   0    2.779  area_recovery.rst
+Drop, two-cycle multiplier         place  -1.916  -1.916
+Drop, two-cycle multiplier         final  +0.371  0.000   +0.040  0 (649)   0    2.763  area_recovery.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record and release runs:
@@ -73,6 +83,7 @@ Correlated flow, 8x SRAM taps      +0.492         +0.109        passed
 Frozen pins, scan_en tree          +0.525         +0.133        passed
 Drop revision, base floorplan      +0.389         +0.111        not run in this group
 Drop, one register less per tap    +0.567         +0.130        passed (release run)
+Hold margin 0.05 ns, base          +0.312         +0.035        not run in this group
 =================================  =============  ============  ===========================
 
 Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
