@@ -104,7 +104,7 @@ STAGE_SCRIPTS.eco = flow/eco.tcl flow/stage_report.tcl flow/extract_corners.tcl 
 STAGE_SCRIPTS.final = flow/final_report.tcl flow/stage_report.tcl flow/clock_report.tcl flow/clock_offsets.tcl \
   flow/extract_corners.tcl flow/extract_def.tcl flow/write_def.tcl flow/image.tcl scripts/check_floorplan.py
 # read by other targets only
-STAGE_SCRIPTS.none = flow/write_pins.tcl flow/endpoint_slacks.tcl flow/scan_enable_report.tcl \
+STAGE_SCRIPTS.none = flow/write_pins.tcl flow/endpoint_slacks.tcl flow/scan_enable_report.tcl flow/area_trees.tcl flow/instance_list.tcl \
   $(wildcard flow/handoff_*.tcl)
 STAGE_SCRIPTS.floorplan = $(sort flow/floorplan.py flow/floorplan_hook.tcl flow/scan_swap.tcl flow/keepout.tcl \
   flow/macro_place.tcl flow/macro_hook.tcl flow/pin_regions.tcl flow/capture_regions.tcl flow/pdn.tcl \
