@@ -761,6 +761,9 @@ Newton multipliers, so each register path fits the 6.25 ns period. The RTL
 may add stages: the last probe word of a step is queued by cycle 148 after
 its start edge in the cycle model, and the next start edge of the same
 context is at cycle 160, so the path has 12 cycles to spare.
+In the RTL, multiply 2 also rounds and limits, so stages 3 and 4 share one
+register and the current lands three cycles after its tap is picked
+(eco/drop/README.rst).
 
 Widths. ``a`` and ``b`` lie from -2^23 to 2^23 - 1, so ``s`` lies from
 -2^24 to 2^24 - 2 and ``d`` from -(2^24 - 1) to 2^24 - 1. Both need 25
