@@ -232,11 +232,13 @@ The landing points are listed in ``signoff/bulawayo_wdf.power.toml``,
 written from the final DEF by ``scripts/power_sources.py`` (``make
 power-sources`` fails when the file no longer matches the layout). With
 them the drop was 0.046% (0.55 mV) at the typical corner in the release run
-of commit ``b909c61`` on the final base layout, and 0.045% (0.54 mV) in the
-drop revision's release run on its final layout (``build/signoff/release_drop``),
-against the specification's 3%. Both revisions passed sign-off in their
-release runs. On the layout signed off before it, the slow corner gave 0.04% on each
-rail (``signoff/bulawayo_wdf_slow.toml``); that run was not repeated. Straps at the same positions or denser serve as well.
+of release 1.2 on the final base layout (``build/signoff/release_base``),
+and 0.060% (0.72 mV) in the drop revision's release run on its final layout
+(``build/signoff/release_drop``), against the specification's 3%. Both
+revisions passed sign-off in those runs. On an earlier layout of the base
+the slow corner gave 0.04% on each rail (``signoff/bulawayo_wdf_slow.toml``);
+that run was not repeated. Straps at the same positions or denser serve as
+well.
 Straps further apart must be checked with the block's own drop analysis
 first. The drop of the top's grid up to the landing points adds to the
 block's, and the top must keep the sum within the chip's budget.
