@@ -11,27 +11,32 @@ via of VDD and VSS, every blockage and the keep-out are equal, with the
 keep-out clear in both. The IR feed points written from the drop's final DEF
 equal the committed ones (``make power-sources REVISION=drop``).
 
+.. image:: layout_drop.png
+   :alt: Drop revision, routed
+
+The picture is the drop's routed layout (``make picture REVISION=drop``),
+with the macro stacks and keep-out where the base has them.
+
 Size
 ----
 
 ==================================  =================  =================
 Figure                              Base               Drop
 ==================================  =================  =================
-Synthesized cells                   102,030            119,622
-Registers                           15,639             16,980
-Cell area, final (mm2)              1.971              2.215
-Utilization, placed                 60.4%              66.1%
-Utilization, final                  62.9%              68.7%
-Scan chains (core)                  15 x 1,029-1,037   15 x 1,124-1,126
+Synthesized cells                   102,030            117,958
+Registers                           15,639             16,743
+Cell area, final (mm2)              1.917              2.130
+Utilization, placed                 60.4%              65.4%
+Utilization, final                  61.6%              66.7%
+Scan chains (core)                  15 x 1,029-1,037   15 x 1,097-1,111
 ==================================  =================  =================
 
 Utilization is cells and macros over the core less the keep-out
-(``make utilization``), from the final layouts. The requirements expect the
-drop to end near 65%. It ends at 68.7%, within the floorplan check's
-65 +- 5%, because its logic came out 17% larger than the base in cells where
-8% was planned. The first drop of release 1.0 ended at 70.1%. Its taps kept
-a third register for the current, which the patch now saves by writing
-``v`` and ``i`` over the two waves (runs/drop_utilization.rst).
+(``make utilization``), from the final layouts of release 1.2. The drop ends
+at 66.7%, over the 66.0% that release 1.2 aims at, and stands in
+signoff/pending. Its logic is 16% larger than the base in cells where 8% was
+planned. Release 1.1 ended at 68.7%. Release 1.2 took the hold buffers out
+of both layouts and trimmed the probe multiplier (runs/area_recovery.rst).
 
 ``make drop-area-split`` shows where the added logic goes. Registers are
 counted in the two flat synthesized netlists; cells and area come from each
@@ -43,24 +48,20 @@ Per engine:
 Unit                                Revision   Registers  Cells     Area (um2)
 ==================================  =========  =========  ========  ==========
 Probe tap, multiplier included      base       914        4,545     80,938
-Probe tap, multiplier included      drop       1,137      8,255     128,032
-Probe multiplier alone (25 x 24)    drop       191        2,760     36,589
+Probe tap, multiplier included      drop       1,058      8,373     124,975
+Probe multiplier alone (25 x 24)    drop       112        2,421     30,174
 Conductance reader                  drop       224        1,163     18,728
 ==================================  =========  =========  ========  ==========
 
-The tap's growth (about 0.047 mm2) and the conductance reader (about
-0.019 mm2) come to about 0.20 mm2 over three engines, 4.7 points of the core
+The tap's growth (about 0.044 mm2) and the conductance reader (about
+0.019 mm2) come to about 0.19 mm2 over three engines, 4.5 points of the core
 less the keep-out, against about 2 points that an 8% growth would give. Of
-the tap's growth the multiplier is about 0.037 mm2; the rest is the operand
-selection over the eight taps, the sum and difference, and the wider FIFO
-words' sources. The conductance reader holds each context's four
+the tap's growth the multiplier is about 0.030 mm2. The rest is the operand
+selection over the eight taps, the sum and difference, and the sources of
+the FIFO words. The conductance reader holds each context's four
 conductances (8 x 24 bits), which the taps need because the reads take idle
-port cycles at times that the schedule does not fix. The synthesizer's own
-Booth multiplier, tried on the same 25 x 24 product with the same
-registers, came to 32,882 um2 in the same generic flow, about 10% less than
-the patch's carry-save tree, so the multiply itself leaves little to gain.
-With release 1.0's patch the tap had 1,329 registers, 9,028 cells and
-144,229 um2 here.
+port cycles at times that the schedule does not fix. Release 1.1's
+multiplier had 191 registers and 36,589 um2 here.
 
 Timing
 ------
@@ -71,32 +72,24 @@ Sign-off's slack on each final layout, in ns, from the record runs
 =======  ======  ============  ============  ============  ============
 Mode     Corner  Base setup    Drop setup    Base hold     Drop hold
 =======  ======  ============  ============  ============  ============
-func     slow    +0.525        +0.567        +0.401        +0.422
-func     typ     +1.380        +1.506        +0.231        +0.234
-func     fast    +1.800        +1.895        +0.133        +0.130
-shift    slow    +1.658        +2.214        +0.401        +0.422
-shift    typ     +3.519        +3.900        +0.231        +0.234
-shift    fast    +4.553        +4.799        +0.133        +0.130
+func     slow    +0.312        +0.370        +0.148        +0.141
+func     typ     +1.323        +1.324        +0.080        +0.158
+func     fast    +1.787        +1.792        +0.035        +0.056
+shift    slow    +1.281        +1.992        +0.148        +0.141
+shift    typ     +3.311        +3.678        +0.080        +0.158
+shift    fast    +4.418        +4.648        +0.035        +0.056
 =======  ======  ============  ============  ============  ============
 
-The worst setup paths of both revisions are SRAM reads into their capture
-registers. In the drop the worst is engine 1's wave store, port B read data
-bit 11 (+0.567 ns). The drop of release 1.0 had +0.389 ns, on the
-sequencer's pick into the wave store's forwarding registers in engine 0, a
-path of 18 cells and 5.24 ns whose endpoint had +0.745 ns in the base. With
-the smaller taps that path is no longer among the worst, and the global
-route's overflow fell from 641 to 459 edges over the adjusted capacity
-(runs/drop_utilization.rst). This suggests that the old loss came from the
-denser placement around the wave store, though it was not traced. The new multiply is not among the
-drop's worst paths.
+The worst setup path of both revisions is the sequencer's pick into the
+wave store's forwarding registers, in engine 1 of the base (+0.312 ns) and
+engine 2 of the drop (+0.370 ns). The worst hold ends are SRAM data inputs.
+The new multiply is not among the drop's worst paths.
 
-The flow's timing of the drop's final layout agrees with sign-off's record
-run (``make timing-compare REVISION=drop
-TIMING_SIGNOFF_DIR=build/signoff/drop/record``): the worst setup and hold
-slack of each mode and corner lie within 7 ps of sign-off's, the flow's at
-or below, and each of the 100 worst endpoints within 9 ps, except one
-fast-corner setup endpoint that the flow reads 40 ps below sign-off
-(runs/timing_correlation.rst).
+The flow's timing of both final layouts agrees with sign-off's record runs
+(``make timing-compare``). The worst setup and hold slack of each mode and
+corner lies within 1 ps of sign-off's in both revisions, and each of the
+100 worst endpoints within 11 ps, except a few fast-corner setup endpoints
+with over 1.7 ns of slack, which the flow reads up to 62 ps below sign-off.
 
 Power and IR drop
 -----------------
@@ -104,36 +97,34 @@ Power and IR drop
 ==================================  ===============  ===============
 Figure                              Base             Drop
 ==================================  ===============  ===============
-Power, typical corner, workload     105.2 mW         114.3 mW
-Static IR drop, typical             0.046% (0.55 mV) 0.045% (0.54 mV)
+Power, typical corner, workload     105.0 mW         111.8 mW
+Static IR drop, typical             0.046% (0.55 mV) 0.060% (0.72 mV)
 ==================================  ===============  ===============
 
-Power comes from the same record runs, on each revision's own workload run.
-IR drop is the worse rail of each release run (``build/signoff/release_base``
-and ``build/signoff/release_drop``), fed at the same 832 points of each net.
+Power comes from the same record runs, on each revision's own workload run
+(release 1.1: 105.2 and 114.3 mW). IR drop is the worse rail of each release
+run (``build/signoff/release_base`` and ``build/signoff/release_drop``), fed
+at the same 832 points of each net.
 
 Sign-off
 --------
 
 The drop's release run, ``signoff run signoff/bulawayo_wdf_drop.toml
---release`` on the layout built in a clean clone of commit ``7b19343``
-(``build/signoff/release_drop``, 33 minutes, run alone), ended::
+--release`` on the layout of release 1.2 (``build/signoff/release_drop``, 32
+minutes, run alone), ended::
 
-    PASS  frozen       3 of 3 items passed, 578 s
-    PASS  routing      6 of 6 items passed, 988 s
-    PASS  ir           2 of 2 items passed, 1367 s
-    PASS  lvs          12 of 12 items passed, 1536 s
-    PASS  drc          3 of 3 items passed, 1705 s
+    PASS  frozen       3 of 3 items passed, 563 s
+    PASS  ir           2 of 2 items passed, 1162 s
+    PASS  drc          3 of 3 items passed, 1671 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
             note: density was not checked
     PASS  goals        3 of 3 items passed, 0 s
-    PASS  faults       6 of 6 items passed, 237 s
+    PASS  faults       6 of 6 items passed, 229 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS bulawayo_wdf_drop: 33 passed; not applicable: levels
 
 The frozen pins, pin order and outline against the base's final layout
-passed, as did the committed hand-off views (``rebuilt``). The project's own
-checks are planted as sign-off faults in both configurations, and each of
-the six failed on its fault and passed without it on the drop. The drop of
-release 1.0 (commit ``f62aa6c``) passed its release run too, at 70.1%
-utilization and +0.389 ns of setup (runs/signoff_full.rst).
+passed with no change, as did the committed hand-off views (``rebuilt``)
+and the six faults of the project's own checks. The mutants check caught 28
+of 30 and 17 of 20 in control logic. Mutant 19, new with the trimmed
+multiplier, survives (runs/area_recovery.rst).
