@@ -116,7 +116,10 @@ current. The multiplier falls from 191 to 112 flops an engine, and the
 drop's synthesized area from 2,441,932 to 2,414,321 um2 (117,958 cells,
 16,743 registers). All 12 drop runs of the testbench passed with the same
 words and figures, the synthesized drop is equivalent to its RTL, and the
-base netlist is unchanged (sha1 ``bb3860f29dca``). The conductance stays 24
+base netlist is unchanged (sha1 ``bb3860f29dca``). Sign-off's mutants check
+on the drop's release run found one new survivor, mutant 19, which inverts
+bit 4 of a first-level carry-save sum in the trimmed multiplier. No probe
+case carries through that bit, and no better test was written yet. The conductance stays 24
 bits because the interface allows every 24-bit word. The 18-bit figure of
 the requirements is the adaptor coefficients.
 
@@ -174,7 +177,7 @@ Router violations                        0 -> 0           0 -> 0
 
 Sign-off figures of release 1.2 are from ``signoff run ... --record``
 (``build/signoff/record`` and ``build/signoff/drop/record``) on the layouts
-of commit ``dfad9d9``, and those of release 1.1 from runs/signoff.csv as it
+of commit ``fbd39f7``, and those of release 1.1 from runs/signoff.csv as it
 stood at commit ``7b19343``. Sign-off's setup slack of the base is now only 0.012 ns over
 the +0.30 ns asked for, so a later change has far less room than the
 +0.525 ns of release 1.1 gave.

@@ -277,3 +277,47 @@ base netlist had the freeze sha1 ``bb3860f29dca``, both revisions' hand-off
 views equalled the committed manifests, and the pin and grid comparison of
 the two layouts showed no change. The figures of both runs (setup, hold,
 IR drop, power, coverage, mutants, cell area) equal those in the README.
+
+Release 1.2
+-----------
+
+Release 1.2 laid both revisions out again with the hold repair margin from
+the measured routing change and the drop's trimmed multiplier
+(runs/area_recovery.rst). The layouts were built in this checkout at commit
+``fbd39f7``, and later commits change none of their inputs but the list of scripts that the stages read. Sign-off
+first recorded the new figures (``--record``, ``build/signoff/record`` and
+``build/signoff/drop/record``), which went into runs/signoff.csv, and then
+ran each release alone. The base's release run
+(``build/signoff/release_base``, 33 minutes) ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  ir           2 of 2 items passed, 1186 s
+    PASS  lvs          12 of 12 items passed, 1373 s
+    PASS  drc          3 of 3 items passed, 1673 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 218 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf: 32 passed; not applicable: frozen, levels
+
+Setup +0.312 ns (func, slow), hold +0.035 ns (fast), IR drop 0.046% on VDD
+and 0.043% on VSS, coverage 98.6% of lines and 96.6% of branches, the
+mutants check 29 of 30 and 17 of 20 in control logic (survivors 29, 93, 97,
+100, as before), power 105.0 mW.
+
+The drop's release run (``build/signoff/release_drop``, 32 minutes) ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 563 s
+    PASS  ir           2 of 2 items passed, 1162 s
+    PASS  drc          3 of 3 items passed, 1671 s
+    PASS  faults       6 of 6 items passed, 229 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf_drop: 33 passed; not applicable: levels
+
+Setup +0.370 ns (func, slow), hold +0.056 ns (fast), IR drop 0.060% on VDD
+and 0.049% on VSS, coverage 99.0% of lines and 97.7% of branches, the
+mutants check 28 of 30 and 17 of 20 in control logic (survivors 19, 31, 93,
+97, 101; 19 is new with the trimmed multiplier), power 111.8 mW.
+``make signoff`` from a clean checkout was not run for release 1.2.
