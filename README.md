@@ -104,9 +104,10 @@ Open:
 - The drop's utilization is 66.7%, over the 66.0% aimed at, after three
   attempts (runs/area_recovery.rst, signoff/pending).
 - The base's setup slack of `func` at the slow corner is +0.312 ns, just
-  over the +0.30 ns asked for. The hold buffers of release 1.1 also took
-  scan wires off functional nets, and without them the flow's repair after
-  global routing reached less slack (runs/area_recovery.rst).
+  over the +0.30 ns asked for. Without release 1.1's hold buffers the
+  flow's repair after global routing reached less slack, likely because
+  those buffers also took the scan wires off functional nets, which was
+  reasoned and not measured path by path (runs/area_recovery.rst).
 - The kit's extra DRC decks 0 (NW.a onwards) and 4 (LU.c, LU.c1) never
   ended on any layout, so their rules are unchecked (runs/drc_full_deck.rst);
   they were not run on the layouts of release 1.2. Metal density was not
