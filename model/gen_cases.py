@@ -1,6 +1,7 @@
 """Writes the testbench's case files from the fixed-point model."""
 
 import argparse
+import itertools
 import math
 import os
 import sys
@@ -957,35 +958,161 @@ def full_scale_tree():
 # conductance words of set 7 in the full-scale run, the ends of the format
 EXTREME_CONDUCTANCES = (1, wdf.WAVE_MAX, wdf.ONE, wdf.ONE + 1)
 
+# Rounding edges: bits 16:0 of G * d, for the product G * d + 2^16 to end just
+# below the rounding point (all ones in its bits 16:0) or on it (all zeros),
+# and whether G's radix-4 digit at bits 5:3 is to be negative. Each tap of an
+# edge context takes one of the four. Where the factors of two in d or the
+# digit asked for leave no G on the edge itself, the product ends up to
+# EDGE_SLACK - 1 short of it, on its side, so that any change of its bits 16:0
+# by EDGE_SLACK or more across the rounding point moves the current.
+ROUND_BELOW = wdf.CURRENT_ROUND - 1
+ROUND_AT = wdf.CURRENT_ROUND
+EDGE_TARGETS = ((ROUND_BELOW, False), (ROUND_AT, True), (ROUND_BELOW, True), (ROUND_AT, False))
+EDGE_BITS = wdf.CURRENT_SHIFT
+EDGE_SLACK = 8
+
+
+def negative_digit(G):
+    """Whether the radix-4 digit of G at bits 5:3 is negative (-1 or -2)."""
+    return ((G >> 3) & 7) in (4, 5, 6)
+
+
+def edge_conductance(d, edge, negative):
+    """Smallest positive conductance word G below 2^23 whose digit at bits 5:3
+    is negative or not, with G * d equal modulo 2^17 to the edge, or to the
+    nearest value on its side within EDGE_SLACK that admits such a G, and
+    whose current is not limited: (G, bits 16:0 of G * d), or None."""
+    if d == 0:
+        return None
+    zeros = ((d & -d).bit_length() - 1)
+    side = -1 if edge == ROUND_BELOW else 1
+    for offset in range(EDGE_SLACK):
+        target = edge + side * offset
+        if zeros >= EDGE_BITS or target % (1 << zeros):
+            continue
+        free = EDGE_BITS - zeros
+        low = ((target >> zeros) * pow(d >> zeros, -1, 1 << free)) % (1 << free)
+        for G in range(low, 1 << 23, 1 << free):
+            if G <= 0 or negative_digit(G) != negative:
+                continue
+            product = (G * d + wdf.CURRENT_ROUND) >> wdf.CURRENT_SHIFT
+            if wdf.sat24(product) == product:
+                return G, target
+            break
+    return None
+
+
+def edge_conductances(case, users):
+    """Conductance words of set 0 for each tap of the edge contexts, from the
+    waves of a run of the case in the base revision. The four targets of
+    EDGE_TARGETS go to the four taps in the first order in which each tap has
+    a step whose difference d = a - b admits its target (an odd target needs
+    an odd d); the tap's first such step sets its word. The words do not
+    change the waves, so the drop's run has the same d."""
+    case.drop = False
+    try:
+        _, result = simulate(case)
+    finally:
+        del case.drop
+    conductances = {}
+    points = []
+    for engine, k in users:
+        context = 2 * engine + k
+        differences = {}
+        for word in result.words.get(context, []):
+            t = (word >> 58) & 3
+            a = wdf.signed24((word >> 24) & 0xFFFFFF)
+            b = wdf.signed24(word & 0xFFFFFF)
+            differences.setdefault(t, []).append(((word >> 48) & 0x3FF, a - b))
+
+        def first_edge(t, edge, negative):
+            for step, d in differences.get(t, []):
+                found = edge_conductance(d, edge, negative)
+                if found is not None:
+                    return step, d, found[0], found[1]
+            return None
+
+        for order in itertools.permutations(EDGE_TARGETS):
+            found = [first_edge(t, *order[t]) for t in range(4)]
+            if all(found):
+                break
+        else:
+            raise CaseError("%s: the taps of context %d admit no order of the rounding edges"
+                            % (case.name, context))
+        for t, (step, d, G, target) in enumerate(found):
+            edge, negative = order[t]
+            if (G * d) % (1 << EDGE_BITS) != target or abs(target - edge) >= EDGE_SLACK \
+                    or negative_digit(G) != negative:
+                raise CaseError("%s: conductance 0x%06X misses the rounding edge" % (case.name, G))
+            conductances[(engine, k, t)] = G
+            points.append((context, t, step, G, d, target))
+    return conductances, points
+
+
+def check_edge_points(case, result):
+    """Each rounding edge of the case lies in a word that the run sends."""
+    for context, t, step, _, _, _ in getattr(case, "edge_points", []):
+        if not any((word >> 58) & 3 == t and (word >> 48) & 0x3FF == step
+                   for word in result.words.get(context, [])):
+            raise CaseError("%s: context %d tap %d sends no word at step %d"
+                            % (case.name, context, t, step))
+
 
 def full_scale(engines):
     """Drop revision: samples at both ends of the range, so the port voltage
     reaches both ends and the current saturates both ways. Set 7 carries the
-    smallest and largest conductance words."""
+    smallest and largest conductance words. Beside them, one context in each
+    engine runs a worst tree on moderate samples, with conductance words that
+    put one product of each tap on a rounding edge (EDGE_TARGETS)."""
+    case = full_scale_case(engines, None)
+    conductances, points = edge_conductances(case, case.edge_users)
+    case = full_scale_case(engines, conductances)
+    case.edge_points = points
+    return case
+
+
+def full_scale_case(engines, conductances):
     case = Case("fullscale", 8, engines)
     case.wave_limit = None
     circuit = full_scale_tree()
     taps = ((0, 1), (0, 2), (1, 1), (3, 1))
     users = ((0, 0), (engines - 1, 1))
+    edge_circuit = circuits.workload_pair()[0]
+    edge_taps = choose_taps(edge_circuit)
+    edge_users = [(engine, 1 if engine == 0 else 0) for engine in range(engines)]
+    case.edge_users = edge_users
     for engine, k in users:
         case.load_context(engine, k, circuit, (0, 7), taps)
         case.load_table(engine, k, circuit.table)
         for t, value in enumerate(EXTREME_CONDUCTANCES):
             case.write(chip.wave_address(engine, k, wdf.conductance_slot(7, t)), value)
-    for engine, k in users:
+    for engine, k in edge_users:
+        case.load_context(engine, k, edge_circuit, (0,), edge_taps)
+        case.load_table(engine, k, edge_circuit.table)
+        if conductances:
+            # in place of the ports' own conductances
+            for t in range(4):
+                case.write(chip.wave_address(engine, k, wdf.conductance_slot(0, t)),
+                           conductances[(engine, k, t)])
+    for engine, k in sorted(list(users) + edge_users):
         case.enable(engine, k)
     contexts = [2 * engine + k for engine, k in users]
+    edge_contexts = [2 * engine + k for engine, k in edge_users]
     case.initial_sets = {contexts[0]: 0, contexts[1]: 7}
+    for context in edge_contexts:
+        case.initial_sets[context] = 0
     case.switch(contexts[0], 4, 7)
     case.switch(contexts[1], 4, 0)
     levels = (wdf.WAVE_MAX, wdf.WAVE_MIN, wdf.WAVE_MAX, wdf.WAVE_MAX, wdf.WAVE_MIN, wdf.WAVE_MIN, 0,
               wdf.WAVE_MAX, wdf.WAVE_MIN)
     opposite = {wdf.WAVE_MAX: wdf.WAVE_MIN, wdf.WAVE_MIN: wdf.WAVE_MAX, 0: 0}
-    for level in levels:
+    for step, level in enumerate(levels):
         case.sample(contexts[0], level / VOLT)
         case.sample(contexts[1], opposite[level] / VOLT)
+        for n, context in enumerate(edge_contexts):
+            case.sample(context, (1.5 + 0.25 * n) * math.sin(2 * math.pi * (step + 0.25 + 0.3 * n) / 7))
     case.wait(1)
-    for engine, k in users:
+    for engine, k in sorted(list(users) + edge_users):
         case.read(chip.status(engine, k), 0xF00)
     case.flags = FLAG_RUN_ON
     case.expected_sets = {contexts[0]: [0] * 4 + [7] * 4, contexts[1]: [7] * 4 + [0] * 4}
@@ -1033,6 +1160,7 @@ def main():
                 for context, sets in expected.items():
                     if result.sets_seen[context][:case.steps] != sets:
                         raise CaseError("context %d saw sets %s" % (context, result.sets_seen[context]))
+            check_edge_points(case, result)
             count = write_case(arguments.out, case, ops, result)
         except CaseError as error:
             print("FAIL %s: %s" % (run.__name__, error))
