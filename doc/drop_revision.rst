@@ -127,4 +127,5 @@ The frozen pins, pin order and outline against the base's final layout
 passed with no change, as did the committed hand-off views (``rebuilt``)
 and the six faults of the project's own checks. The mutants check caught 28
 of 30 and 17 of 20 in control logic. Mutant 19, new with the trimmed
-multiplier, survives (runs/area_recovery.rst).
+multiplier, survived that run; the ``fullscale`` case now puts one product
+of each tap on a rounding edge and catches it, 29 of 30 (runs/mutant_proofs.rst).

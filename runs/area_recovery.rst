@@ -119,7 +119,8 @@ words and figures, the synthesized drop is equivalent to its RTL, and the
 base netlist is unchanged (sha1 ``bb3860f29dca``). Sign-off's mutants check
 on the drop's release run found one new survivor, mutant 19, which inverts
 bit 4 of a first-level carry-save sum in the trimmed multiplier. No probe
-case carries through that bit, and no better test was written yet. The conductance stays 24
+case then carried through that bit. A later case on the rounding edge
+catches it (runs/mutant_proofs.rst, Drop mutant 19). The conductance stays 24
 bits because the interface allows every 24-bit word. The 18-bit figure of
 the requirements is the adaptor coefficients.
 

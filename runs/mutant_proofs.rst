@@ -184,3 +184,34 @@ plumbing through ``engine.sv`` and ``bulawayo_wdf.sv``::
     107  tree_sequencer.sv:
          -      if (capture_ctx == k[0]) begin
          +      if ((capture_ctx == k[0]) | (MUTANT & k[0])) begin
+
+
+Drop mutant 19: a test on the rounding edge
+-------------------------------------------
+
+The drop's release run of release 1.2 left a new survivor, mutant 19: bit 4
+of ``x ^ y`` inverted in the first carry-save level of engine 1's probe
+multiplier (``level1``, Yosys's ``$xor``, bit 4 of 34). The cell is the second
+group's, whose ``x`` is partial product 3 and ``y`` partial product 4. At bit
+4, ``x`` holds the +1 of the negative digit 2 (``G`` bits 5:3) and ``y`` and
+``z`` hold 0, so the mutant adds 16 to the product where that digit is not
+negative and takes 16 from it where it is. Bits 16:0 of the product only
+reach ``i`` through the rounding carry, so the current changes only when
+the product's bits 16:0 lie within 16 of the rounding point, on the side that
+the digit gives. No probe case had such a product in engine 1.
+
+The ``fullscale`` case now runs, in the free context of each engine, a tree
+whose conductance words the generator picks from a first run of the waves,
+so that one product of each tap ends on a rounding edge, both edges with the
+digit negative and not (tests/cases/README.rst, commit ``18eacdb``). The
+generator's two guards were each seen to fail once: a conductance word moved
+by 8 stopped it with ``conductance 0x00AB95 misses the rounding edge``, and
+edge steps moved beyond the run with ``context 1 tap 0 sends no word at step
+21``.
+
+With the new case, ``signoff run signoff/bulawayo_wdf_drop.toml --only
+lock,design,bench,coverage,mutants -j 4`` passed all five checks, every
+bench run passing (``build/signoff/drop_function``). Mutant 19 is caught by
+the ``fullscale`` run, and the mutants check reads 29 of 30 and 17 of 20 in
+control logic; the survivors are 31, 93, 97 and 101, as before release 1.2.
+Coverage is unchanged at 99.0% of lines and 97.7% of branches.
