@@ -68,6 +68,10 @@ Hold margin 0.05 ns, drop trimmed  place  +0.098  0.000
 Hold margin 0.05 ns, drop trimmed  final  +0.369  0.000   +0.056  0 (993)   0    2.779  area_recovery.rst
 Drop, two-cycle multiplier         place  -1.916  -1.916
 Drop, two-cycle multiplier         final  +0.371  0.000   +0.040  0 (649)   0    2.763  area_recovery.rst
+Shared ties, base                  place  -0.033  -0.033
+Shared ties, base                  final  +0.143  0.000   +0.085  0 (286)   0    2.573  area_recovery.rst
+Shared ties, two-cycle drop        place  -1.906  -1.906
+Shared ties, two-cycle drop        final  +0.572  0.000   +0.066  0 (526)   0    2.770  area_recovery.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record and release runs:
@@ -86,7 +90,9 @@ Drop, one register less per tap    +0.567         +0.130        passed (release 
 Hold margin 0.05 ns, base          +0.312         +0.035        not run in this group
 =================================  =============  ============  ===========================
 
-Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
+The two shared-ties rows count the gcell edges over the adjusted capacity
+from the global router's own summary line, which reads 282 edges for the
+base layout that the row above it gives as 329. Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
 floorplan check counts as 60.2% utilization at placement and 62.8% in the
 last final layout. The first run with a macro clock lead of 0.35 ns reached
 routing, and only its leads were kept. The records of the first placement

@@ -151,10 +151,41 @@ at 66.3% (65.0% placed) with +0.371 ns of setup and +0.040 ns of hold in
 the flow's final timing, 0 router violations and 649 gcell edges over the
 adjusted capacity. It came too late in the work for its sign-off runs, and
 the cycle model and the specification's probe path still describe one
-product a cycle, so release 1.2 keeps attempt 2. It is kept as commit
-``6267625`` (branch ``drop-two-cycle-multiplier``).
+product a cycle, so release 1.2 keeps attempt 2. Its sources were not
+kept in the repository, and this record is all that remains of it.
 
-None of the three reached 66.0%. The drop's netlist holds 0.184 mm2 more
+A fourth trial, after release 1.2, took the tie cells, 22,390 um2 of the
+base's final layout (3,085 cells): the floorplan stage gives every constant
+load its own tie, 11,768 high and about 1,100 low on the base. A script
+of the trial merged, after global placement, the single-load ties
+whose loads share a 20 um bin into one tie for up to 8 loads, which left
+5,339 high and 190 low ties, and took the base from 60.4% to 59.9% at
+placement. Both revisions were laid out in a clean clone, the drop with the
+two-cycle multiplier of attempt 3 and its cycle model (probe stages 5, a
+product every 2 cycles: latest probe word 152 cycles, worst step 144, both
+within the limits):
+
+=======================  ==========  ==========  ==============  ==============
+Layout (flow's timing)   Placed      Final       Setup func      Hold fast
+                         util.       util.       slow (ns)       (ns)
+=======================  ==========  ==========  ==============  ==============
+Base, shared ties        59.9%       61.7%       +0.143          +0.085
+Drop, shared ties and    65.1%       66.5%       +0.572          +0.066
+two-cycle multiplier
+=======================  ==========  ==========  ==============  ==============
+
+Both routed with no router violation. The final layouts held more ties than
+release 1.2's, not fewer (base 3,247 against 3,085), because the repair
+after placement already merges ties up to the cells' fanout limit of 8:
+release 1.2's base has 1,329 ties with eight loads and 1,565 with one, and
+the early merge only moved where the groups fell. The base's setup slack
+fell to +0.143 ns, under the +0.30 ns asked for, so the script was not
+taken into the flow. Neither the script nor the trial's two-cycle
+multiplier and cycle model were kept in the repository.
+The ties left with one load are where the remaining tie area is, and no
+cheaper grouping of them was tried.
+
+None of the three reached 66.0%, nor did the fourth trial. The drop's netlist holds 0.184 mm2 more
 cells than the base's (4.4 points), where the planned 8% would be about
 half that. The conductance reader (8 x 24 registers an engine, 0.019 mm2)
 and the tap's operand selection over eight taps are most of what is left
