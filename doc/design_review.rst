@@ -363,11 +363,11 @@ delivered 32 words and counted 8 drops of 40.
        register while it changes, that step's currents would use the old
        set's ``G`` with the new set's waves.
      - serious
-     - Each step reads the four words of the switch set that it latched at
-       its start edge, after that edge, and holds them in a register per
-       tap until its last probe word. A host write that ends during a step
-       may be seen or not (order free), and the cases keep such writes out
-       of the steps that use the word.
+     - Each tap's product reads its word of the switch set that the step
+       latched at its start edge, after that edge, when the tap is picked
+       for the multiplier. A host write that ends during a step may be seen
+       or not (order free), and the cases keep such writes out of the steps
+       that use the word.
      - Drop ``switch`` run (run, passes on the stand-in): three contexts
        through all eight switch sets, taps whose conductance changes at
        every event, changes one cycle before and after start edges. A
@@ -399,13 +399,13 @@ delivered 32 words and counted 8 drops of 40.
      - serious
      - The multiply sits on the probe path after the write stage, off the
        loop, and the conductance reads take only slots that the issue, the
-       host and the write buffer leave. The probe path has 12 cycles to
+       host and the write buffer leave. The probe path has 7 cycles to
        spare before the next start edge of the same context.
      - ``cycle_model.py --drop`` (run, passes): every issue cycle and step
        length equal to the base's for the case pairs at all host phases,
-       the chains and all 408 legal trees, loop 8, conductances captured at
-       least 27 cycles before the first down-sweep result, last probe word
-       by cycle 148. Testbench ``loop`` and ``workload`` runs print
+       the chains and all 408 legal trees, loop 8, each product's read
+       waiting at most 6 cycles for a free port slot, last probe word by
+       cycle 153. Testbench ``loop`` and ``workload`` runs print
        ``FIGURE loop_cycles 8`` and ``FIGURE step_cycles 140`` (stand-in
        only, which has no conductance reads). A copy that reads ahead of
        the issue fails the check.

@@ -558,12 +558,12 @@ returns bits 23:0 with bits 31:24 as copies of bit 23. Like the rest of the
 wave store they are kept by a core reset and unknown after power-up. A tap
 whose conductance word has not been written gives an undefined current.
 
-Each step of a context reads the four conductance words of the switch set
-that it took at its start edge. The reads come after the start edge and
-before the step's first down-sweep result of a tapped port, in wave-store
-port cycles that the sequencer leaves free, so they delay no operation and
-change no step length. A host write to a conductance word has this effect on
-a running context:
+Each step of a context reads the conductance word of each tap, for the
+switch set that it took at its start edge, after the tap's wave out has
+come and before its current is formed, in wave-store port cycles that the
+sequencer leaves free, so the reads delay no operation and change no step
+length. A host write to a conductance word has this effect on a running
+context:
 
 =========================================  ================================
 Write                                      Effect

@@ -743,11 +743,13 @@ Each engine gets one signed 25 x 24 multiplier on the down-sweep path. It
 takes the down-sweep result of a tapped port from the write stage of the
 operand pipeline, beside the wave ``a`` that the tap register kept from the
 up sweep, so it sits off the operand loop. In the cycle model the path has
-four stages:
+five stages:
 
 =====  ===============  ======================================================
 Stage  Name             Work
 =====  ===============  ======================================================
+0      read             the tap is picked and its conductance word read from
+                        the wave store (below)
 1      sum              ``s = a + b`` and ``d = a - b`` at 25 bits, ``v`` is
                         ``s`` shifted right by one
 2      multiply 1       partial products of ``G * d`` and compression
@@ -758,12 +760,12 @@ Stage  Name             Work
 
 The multiplier has two pipeline stages like the base's coefficient and
 Newton multipliers, so each register path fits the 6.25 ns period. The RTL
-may add stages: the last probe word of a step is queued by cycle 148 after
+may add stages: the last probe word of a step is queued by cycle 153 after
 its start edge in the cycle model, and the next start edge of the same
-context is at cycle 160, so the path has 12 cycles to spare.
-In the RTL, multiply 2 also rounds and limits, so stages 3 and 4 share one
-register and the current lands three cycles after its tap is picked
-(eco/drop/README.rst).
+context is at cycle 160, so the path has 7 cycles to spare.
+In the RTL the read takes two cycles, the word's and the capture
+register's, and multiply 2 also rounds and limits, so stages 3 and 4 share
+one register (eco/drop/README.rst).
 
 Widths. ``a`` and ``b`` lie from -2^23 to 2^23 - 1, so ``s`` lies from
 -2^24 to 2^24 - 2 and ``d`` from -(2^24 - 1) to 2^24 - 1. Both need 25
@@ -779,37 +781,41 @@ to 24 bits looks at bits 47:40 of the product.
 Conductance reads
 ~~~~~~~~~~~~~~~~~
 
-Each step of a context reads its four conductance words from the wave store
-after its start edge, in port slots that neither the issue, the host slot
-nor the write buffer takes. The words go into a register per tap, which the
-step holds until its last probe word. Reads that take only leftover slots
-cannot delay an issue, so the step length and the loop stay as in the base.
-What has to be shown is that four leftover slots always come before the
-first down-sweep result of a tapped port. The earliest such result is the
-root's, about 80 cycles after the start edge, and the up sweep and the root
-leave many slots idle.
+A tap's product reads its conductance word from the wave store when the
+tap is picked for the multiplier, after its wave out has come: the word of
+the tap for the switch set that the step took at its start edge. The read
+takes a port slot that neither the issue, the host slot nor the write
+buffer takes, and a tap is picked only in a cycle with such a slot, one tap
+a cycle. The word is in the port's capture register two cycles later, when
+the tap's sum and difference are formed, and one conductance register an
+engine holds it for multiply 1, so no conductance is held for a whole step.
+Reads that take only leftover slots cannot delay an issue, so the step
+length and the loop stay as in the base. What has to be shown is that the
+picks still find slots soon enough for every step's words to be queued
+before the next start edge of the same context, 160 cycles after its own.
 
 The cycle model's drop mode (``cycle_model.py --drop``, output in
-``model/schedule_report_drop.txt``) runs the base schedule with these reads
-added at the lowest priority and the probe path above, with every down
-operation taken as tapped. The figures below are from that report, which
-``make model`` writes:
+``model/schedule_report_drop.txt``) runs the base schedule with the picks
+added at the lowest priority and the probe path above, with all four taps
+of every step on its last down operation, so that the four picks queue
+behind each other. The figures below are from that report, which ``make
+model`` writes:
 
 ======================================================  =====  ======  =======  ===============
-Case (cycle model, drop mode)                           Step   Margin  Last     Schedule
+Case (cycle model, drop mode)                           Step   Wait    Last     Schedule
                                                                        probe
                                                                        word
 ======================================================  =====  ======  =======  ===============
-``workload`` pair, all 16 host phases                   142    78      149      same as base
-``mixed`` pair, all 16 host phases                      141    71      148      same as base
-all 408 legal trees of 16 adaptors, each with itself,   144    27      148      same as base
+``workload`` pair, all 16 host phases                   142    3       152      same as base
+``mixed`` pair, all 16 host phases                      141    3       151      same as base
+all 408 legal trees of 16 adaptors, each with itself,   144    6       153      same as base
 host phases 0 and 8
-chains of six and five levels                           121,   --      --       same as base
-                                                        105
+chains of six and five levels                           121,   --      within   same as base
+                                                        105            160
 ======================================================  =====  ======  =======  ===============
 
-Step is the longest step in cycles, margin the cycles from the capture of
-the fourth conductance to the first down-sweep result, and last probe word
+Step is the longest step in cycles, wait the most cycles that a step's four
+picks lost to busy port slots beyond one pick a cycle, and last probe word
 the cycle, from the start edge, in which the step's fourth word is queued.
 "Same as base" means that every operation issues in the same cycle as in
 the base schedule. The loop stays at 8 cycles (the chains still differ by
@@ -818,19 +824,20 @@ the base schedule. The loop stays at 8 cycles (the chains still differ by
 Cost
 ~~~~
 
-Per engine the drop adds the multiplier and its pipeline registers, and
-eight 24-bit conductance registers (four taps of each context, 192 flops).
+Per engine the drop adds the multiplier and its pipeline registers. The
+conductance words need one register an engine, since each is read for its
+product.
 Each tap keeps its two waves in the base's registers and then reuses them,
 ``v`` over ``a`` when its product starts and ``i`` over ``b`` when the
 product lands, so the current needs no register of its own. The
 requirements put the drop at about 8% more logic. Synthesized, the drop has
-119,622 cells against the base's 102,030 (17% more) and 16,980 registers
-against 15,639, with 10.2% more cell area. Besides the multiplier and the
-conductance registers, the patch adds a conductance reader per engine and a
-queue for taps whose results come in the same cycle. In the fixed outline
-the drop places at 66.1% and ends at 68.7% (``make utilization
-REVISION=drop``), within the floorplan check's 65 +- 5% but above the 65%
-that the requirements expect (runs/drop_utilization.rst).
+113,842 cells against the base's 102,030 (11.6% more) and 16,161 registers
+against 15,639, with 1.706 mm2 of standard cells against 1.566 mm2 (9.0%
+more). Besides the multiplier, the patch adds the tap's pick of one product
+a cycle with its conductance read, and a queue for taps whose results come
+in the same cycle. In the fixed outline the drop places at 63.9% and ends
+at 65.1% (``make utilization REVISION=drop``), near the 65% that the
+requirements expect (runs/area_recovery.rst).
 
 How the drop is built
 ~~~~~~~~~~~~~~~~~~~~~

@@ -17,10 +17,11 @@ BUDGET = 150
 STEPS = 4
 HOST_PORTS = 2
 
-# drop revision: conductance reads and the probe multiply
-CONDUCTANCE_READS = 4
-READ_CAPTURE = 2    # port cycle to data in the capture register
-PROBE_STAGES = 4    # sum and difference, multiply 1, multiply 2, rounding and limit
+# drop revision: the probe multiply, which reads each tap's conductance word
+# in the cycle that it picks the tap
+PROBE_TAPS = 4      # taps of a context
+READ_CAPTURE = 2    # port cycle to data in the capture register, in the operand cycle
+PROBE_STAGES = 5    # read, sum and difference, multiply 1, multiply 2, rounding and limit
 
 
 class Operation:
@@ -132,8 +133,17 @@ class Schedule:
                 self.starts[(context, step)] = start
                 self.operations += build(tree, context, step, start)
         self.down_children = [o for o in self.operations if o.sweep == "down" and len(o.after) > 1]
-        self.conductance_left = {key: CONDUCTANCE_READS for key in self.starts} if drop else {}
-        self.conductance_done = {}
+        # drop: taps left to pick per step, the cycle from which they may be
+        # picked (the write stage of the step's last down operation), and the
+        # cycles of the picks
+        self.down_left = {}
+        for operation in self.operations:
+            if operation.sweep == "down":
+                key = (operation.context, operation.step)
+                self.down_left[key] = self.down_left.get(key, 0) + 1
+        self.taps_left = {key: PROBE_TAPS for key in self.starts} if drop else {}
+        self.taps_ready = {}
+        self.picks = {key: [] for key in self.starts}
         self.trace = {}
         self.buffer_peak = 0
         self.forward_peak = 0
@@ -150,7 +160,7 @@ class Schedule:
         self.last_write = {}
         self.newton = {}
         cycle = 0
-        while pending or buffer or any(self.conductance_left.values()):
+        while pending or buffer or any(self.taps_left.values()):
             host = self.host_slot(cycle)
             ports = 2 - (HOST_PORTS if host else 0)
             coefficient_free = not host
@@ -179,6 +189,11 @@ class Schedule:
                     record["coefficient"] = "k%d" % issued.context
                 for address in issued.writes:
                     buffer.append((cycle + WRITE_STAGE, address, issued.context, issued.step))
+                if issued.sweep == "down":
+                    key = (issued.context, issued.step)
+                    self.down_left[key] -= 1
+                    if self.down_left[key] == 0:
+                        self.taps_ready[key] = cycle + WRITE_STAGE
                 if issued.sweep == "up" and issued.adaptor == self.trees[issued.context].count - 1:
                     begin = max(cycle + LOOP, newton_free)
                     newton_free = begin + NEWTON
@@ -198,15 +213,17 @@ class Schedule:
                     key = (entry[2], entry[3])
                     self.last_write[key] = max(self.last_write.get(key, 0), cycle)
 
-            # The drop's conductance reads take only the port slots that the issue,
-            # the host and the write buffer leave, so they cannot move the schedule.
-            for key in sorted(self.conductance_left):
-                while ports and self.conductance_left[key] and cycle > self.starts[key]:
+            # The drop picks one tap a cycle for its product, and only in a cycle
+            # with a port slot that the issue, the host and the write buffer
+            # leave, since the pick reads the tap's conductance word there. So
+            # the picks cannot move the schedule. Lower context first.
+            for key in sorted(self.taps_left):
+                if ports and self.taps_left[key] and self.taps_ready.get(key, cycle + 1) <= cycle:
                     ports -= 1
-                    self.conductance_left[key] -= 1
+                    self.taps_left[key] -= 1
+                    self.picks[key].append(cycle)
                     record["ports"].append("G k%d" % key[0])
-                    if self.conductance_left[key] == 0:
-                        self.conductance_done[key] = cycle
+                    break
             occupancy = sum(1 for entry in buffer if entry[0] <= cycle)
             record["buffer"] = occupancy
             self.buffer_peak = max(self.buffer_peak, occupancy)
@@ -251,15 +268,16 @@ class Schedule:
         return {key: self.length(*key) for key in self.starts}
 
     def probe_timing(self, context, step):
-        """Drop revision, from the start edge: the four conductances captured, the
-        first down-sweep result (the root's, the earliest a tap can take), and the
-        last probe word queued if all four taps sat on the last down operation."""
+        """Drop revision, with all four taps on the step's last down operation:
+        the cycles that the picks waited for a free port slot, beyond one pick a
+        cycle from that operation's write stage, and the last probe word queued,
+        from the start edge."""
         start = self.starts[(context, step)]
-        issues = [o.issue for o in self.operations if (o.context, o.step) == (context, step) and o.sweep == "down"]
-        ready = self.conductance_done[(context, step)] + READ_CAPTURE
-        first = min(issues) + WRITE_STAGE
-        last = max(issues) + WRITE_STAGE + PROBE_STAGES + CONDUCTANCE_READS - 1
-        return ready - start, first - start, last + 1 - start
+        picks = self.picks[(context, step)]
+        ready = self.taps_ready[(context, step)]
+        wait = picks[-1] - (ready + PROBE_TAPS - 1)
+        last = picks[-1] + PROBE_STAGES
+        return wait, last + 1 - start
 
     def issues(self):
         return [(o.name(), o.step, o.issue) for o in self.operations]
@@ -398,11 +416,11 @@ def cycle_listing(schedule, begin, end, out):
 
 def drop_pair(first, second, phases):
     """The base and the drop schedule of a pair at every phase given. Returns
-    whether they issue and write alike, the worst step, the smallest margin of
-    the conductances to the first down-sweep result, and the latest probe word."""
+    whether they issue and write alike, the worst step, the longest wait of the
+    picks for a free port slot, and the latest probe word."""
     same = True
     longest = 0
-    margin = None
+    wait = 0
     latest = 0
     for phase in phases:
         base = Schedule([first, second], phase)
@@ -410,10 +428,10 @@ def drop_pair(first, second, phases):
         same &= base.issues() == drop.issues() and base.lengths() == drop.lengths()
         longest = max(longest, worst_length(drop))
         for key in drop.starts:
-            ready, result, last = drop.probe_timing(*key)
-            margin = result - ready if margin is None else min(margin, result - ready)
+            waited, last = drop.probe_timing(*key)
+            wait = max(wait, waited)
             latest = max(latest, last)
-    return same, longest, margin, latest
+    return same, longest, wait, latest
 
 
 def drop_main(arguments):
@@ -421,26 +439,27 @@ def drop_main(arguments):
     failures = 0
     out.append("Generated by: python3 model/cycle_model.py --drop --report model/schedule_report_drop.txt")
     out.append("")
-    out.append("Drop revision. Each step of a context reads its %d conductance words in wave-store port slots "
-               "that the issue, the host slot and the write buffer leave free, after its start edge; the data "
-               "is in the capture register %d cycles after the port slot. The probe path takes each down-sweep "
-               "result of a tapped port from the write stage through %d stages (sum and difference, multiply 1, "
-               "multiply 2, rounding and limit) and queues one word a cycle. It is off the operand loop, which "
-               "stays at %d cycles. Budget %d cycles for the step, and the conductances must be captured by the "
-               "first down-sweep result of the step (the root's)."
-               % (CONDUCTANCE_READS, READ_CAPTURE, PROBE_STAGES, LOOP, BUDGET))
+    out.append("Drop revision. The probe path takes each down-sweep result of a tapped port from the write "
+               "stage and picks one tap a cycle for its product, in a cycle with a wave-store port slot that the "
+               "issue, the host slot and the write buffer leave free: the pick reads the tap's conductance word "
+               "there, and the word is in the port's capture register %d cycles later, beside the tap's waves. "
+               "From the pick the path has %d stages (read, sum and difference, multiply 1, multiply 2, rounding "
+               "and limit) to the queued word. It is off the operand loop, which stays at %d cycles. Budget %d cycles for the "
+               "step, and every step's %d words queued within the period of %d cycles."
+               % (READ_CAPTURE, PROBE_STAGES, LOOP, BUDGET, PROBE_TAPS, PERIOD))
     out.append("Columns: same = every issue cycle and step length equal to the base schedule's; step = longest "
-               "step; margin = first down-sweep result less the cycle the conductances are captured; probe = "
-               "latest last probe word, all four taps on the last down operation, from the start edge.")
+               "step; wait = most cycles that a step's picks waited for free port slots, beyond one pick a "
+               "cycle; probe = latest last probe word, all four taps on the last down operation, from the "
+               "start edge.")
     out.append("")
 
     out.append("Test-case tree pairs, all 16 host-slot phases")
     for name, first, second in named_pairs():
-        same, longest, margin, latest = drop_pair(first, second, range(HOST_PERIOD))
-        ok = same and longest <= BUDGET and margin >= 0 and latest <= PERIOD
+        same, longest, wait, latest = drop_pair(first, second, range(HOST_PERIOD))
+        ok = same and longest <= BUDGET and latest <= PERIOD
         failures += not ok
-        out.append("  %-8s same %-3s step %3d, margin %3d, probe %3d  %s"
-                   % (name, "yes" if same else "NO", longest, margin, latest, "ok" if ok else "FAIL"))
+        out.append("  %-8s same %-3s step %3d, wait %3d, probe %3d  %s"
+                   % (name, "yes" if same else "NO", longest, wait, latest, "ok" if ok else "FAIL"))
     out.append("")
 
     out.append("Chain trees, one context alone, all host phases")
@@ -451,9 +470,9 @@ def drop_main(arguments):
         base_six = Schedule([chain_tree(6), None], phase)
         chain_ok &= worst_length(six) - worst_length(five) == 2 * LOOP
         chain_ok &= six.issues() == base_six.issues() and six.lengths() == base_six.lengths()
-        chain_ok &= all(six.probe_timing(*key)[1] >= six.probe_timing(*key)[0] for key in six.starts)
+        chain_ok &= all(six.probe_timing(*key)[1] <= PERIOD for key in six.starts)
     out.append("  six levels %d cycles, five levels %d cycles, difference %d (loop %d), same as the base and "
-               "conductances in time at every host phase: %s"
+               "probe words within the period at every host phase: %s"
                % (worst_length(six), worst_length(five), worst_length(six) - worst_length(five),
                   (worst_length(six) - worst_length(five)) // 2, "yes" if chain_ok else "NO"))
     failures += not chain_ok
@@ -466,7 +485,7 @@ def drop_main(arguments):
         for tree in search_trees():
             same = True
             longest = 0
-            margin = None
+            wait = 0
             latest = 0
             for phase in (0, 8):
                 base = Schedule([tree, tree], phase, steps=3)
@@ -474,25 +493,24 @@ def drop_main(arguments):
                 same &= base.issues() == drop.issues() and base.lengths() == drop.lengths()
                 longest = max(longest, worst_length(drop))
                 for key in drop.starts:
-                    ready, result, last = drop.probe_timing(*key)
-                    margin = result - ready if margin is None else min(margin, result - ready)
+                    waited, last = drop.probe_timing(*key)
+                    wait = max(wait, waited)
                     latest = max(latest, last)
-            rows.append((same, longest, margin, latest, tree))
+            rows.append((same, longest, wait, latest, tree))
         differing = sum(1 for row in rows if not row[0])
         out.append("  %d trees over %d level profiles: %d schedules differ from the base, worst step %d cycles, "
-                   "smallest margin %d cycles, latest probe word %d cycles"
-                   % (len(rows), len(profiles()), differing, max(r[1] for r in rows), min(r[2] for r in rows),
+                   "longest wait %d cycles, latest probe word %d cycles"
+                   % (len(rows), len(profiles()), differing, max(r[1] for r in rows), max(r[2] for r in rows),
                       max(r[3] for r in rows)))
-        for same, longest, margin, latest, tree in sorted(rows, key=lambda r: (r[2], -r[1]))[:4]:
-            out.append("    margin %3d, step %3d, probe %3d  %s" % (margin, longest, latest, tree.describe()))
-        failures += differing > 0 or max(r[1] for r in rows) > BUDGET or min(r[2] for r in rows) < 0 \
-            or max(r[3] for r in rows) > PERIOD
+        for same, longest, wait, latest, tree in sorted(rows, key=lambda r: (-r[3], -r[2], -r[1]))[:4]:
+            out.append("    probe %3d, wait %3d, step %3d  %s" % (latest, wait, longest, tree.describe()))
+        failures += differing > 0 or max(r[1] for r in rows) > BUDGET or max(r[3] for r in rows) > PERIOD
         out.append("")
 
     name, first, second = named_pairs()[0]
     schedule = Schedule([first, second], worst_phase(first, second).phase, drop=True)
-    out.append("Cycle listing of one period in steady state, pair '%s', host phase %d, with the conductance "
-               "reads (G)" % (name, schedule.phase))
+    out.append("Cycle listing of one period in steady state, pair '%s', host phase %d, with the picks and "
+               "their conductance reads (G)" % (name, schedule.phase))
     cycle_listing(schedule, PERIOD, 2 * PERIOD, out)
     out.append("")
     out.append("Drop schedule: %s" % ("same as the base, budget met" if failures == 0 else "NOT MET"))

@@ -28,7 +28,6 @@ from pathlib import Path
 UNITS = {
     "probe tap with its multiplier": ("probe_tap", ["probe_multiplier.sv", "probe_tap.sv"], "u_probe_tap"),
     "probe multiplier alone": ("probe_multiplier", ["probe_multiplier.sv"], "u_probe_tap.u_multiplier"),
-    "conductance reader": ("conductance_reader", ["conductance_reader.sv"], "u_conductance"),
 }
 
 AREA = re.compile(r"Chip area for module '\\?(\w+)':\s+([\d.]+)")

@@ -22,16 +22,14 @@ File                        Change
 ``wave_store.sv``           reports the ports that are idle in a cycle (no
                             issue read, no host slot, no buffered write) and
                             takes side reads on them
-``conductance_reader.sv``   new: reads the four conductances of a context's
-                            switch set (slots 48 + 4s + t) after each step
-                            start, in idle port cycles only
 ``probe_multiplier.sv``     new: signed 25 x 24 multiply in three stages (the
                             difference register, multiply 1 to carry-save
                             form, multiply 2 with the limit to 24 bits), with
                             partial products that carry no sign extension
-``probe_tap.sv``            forms ``a + b`` and ``a - b`` and starts one product
-                            a cycle once the wave out and the conductance of a
-                            tap are in, keeps ``v`` in the tap's incident
+``probe_tap.sv``            picks one tap a cycle once its wave out is in and
+                            a port is idle, reads its conductance (slot
+                            48 + 4s + t) on that port, forms ``a + b`` and
+                            ``a - b`` when the word comes, keeps ``v`` in the tap's incident
                             register and the limited ``i`` in its wave-out
                             register, and writes both into the FIFO in place
                             of ``a`` and ``b``
@@ -43,7 +41,7 @@ Tap registers
 -------------
 
 Each tap keeps its two waves in the base's registers until its product
-starts. In that cycle ``v`` replaces the incident wave, and three cycles
+starts, in the operand cycle two cycles after its pick. In that cycle ``v`` replaces the incident wave, and three cycles
 later the current replaces the wave out, so the drop needs no third
 register per tap. This relies on each tapped port getting its incident wave
 and then its wave out once in a step. The sequencer sets an adaptor's up
@@ -78,12 +76,10 @@ Register              Bits   Contents
 ``current``           24     ``i``, limited in multiply 2
 ====================  =====  ==================================================
 
-The conductance has no register in the multiplier. Multiply 1 selects it
-from the conductance reader by the tap number that the pipeline carries.
-A tap is picked only when its conductance is loaded, and the reader loads a
-tap's conductance once a step, so the value cannot change before multiply 1
-unless a step start has cancelled the product. The first version of the
-patch registered the Booth digits of ``G`` (36 flops), both carry-save rows
+The conductance has no register in the multiplier. Multiply 1 takes it from
+the tap unit's one conductance register, which loads the word from the
+capture register of the port that read it, in the operand cycle. The first
+version of the patch registered the Booth digits of ``G`` (36 flops), both carry-save rows
 at 49 bits (98 flops) and 32 rounded bits, 191 flops in all.
 
 Conductance reads
@@ -91,15 +87,19 @@ Conductance reads
 
 A read takes only a port cycle that the base would leave unused, so the issue
 order, the writes, the step lengths and the host accesses stay exactly those
-of the base. Because an idle port cycle cannot be shown to exist before the
-first down-sweep result of a tapped port in every case, the current of a tap
-is formed when both its wave out and its conductance are in, whichever comes
-last. If a conductance came late, its word would wait in the tap registers,
-and the words keep the tap order. The value used is always the one read after
-the step start edge, so a write that ended before the edge is always seen.
-This is where the drop departs from its probe contract: the reads are not
-bound to end before the first down-sweep result, only to end before the word
-goes out.
+of the base. Each tap's conductance is read when the tap is picked for its
+product: one tap a cycle, the lowest context and tap first, only once its
+wave out is in and in a cycle in which port A or port B is idle (A first).
+The read's address is the tap's word for the switch set that the step took
+at its start edge, and the word comes two cycles later, in the operand
+cycle, so a write that ended before the edge is always seen. A tap that
+finds no idle port waits, its word waits in the tap registers, and the
+words keep the tap order. A step start cancels every product of its context
+still in the pipeline. Conductance words are written only by the host,
+which takes both ports, so a read never meets a write of its word in the
+same cycle. The first version of the patch read all four conductances of a
+step after its start edge into eight 24-bit registers an engine, which this
+read on demand replaced (runs/area_recovery.rst).
 
 The base netlist check
 ----------------------

@@ -10,151 +10,10 @@ diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
    localparam logic [3:0]  ENGINE_LIMIT = 4'(ENGINES);
  
    // address decode
-diff -ruN a/rtl/conductance_reader.sv b/rtl/conductance_reader.sv
---- a/rtl/conductance_reader.sv
-+++ b/rtl/conductance_reader.sv
-@@ -0,0 +1,137 @@
-+// Conductance reads of the probe taps. When a step of a context begins, the
-+// four conductances of its switch set (wave-store slots 48 + 4s + t) are
-+// read in port cycles that neither an issue read, the host nor a buffered
-+// write takes, so the sweeps run exactly as without them. Port A takes the
-+// first read still wanted, port B the next one, and the data comes back two
-+// cycles later.
-+
-+module conductance_reader (
-+  input  logic                   clk,
-+  input  logic                   rst_n,
-+
-+  input  logic [1:0]             step_begin,
-+  input  logic [1:0][2:0]        switch_set,
-+
-+  // wave-store ports
-+  input  logic [1:0]             port_idle,
-+  output logic [1:0]             side_read,
-+  output logic [1:0][7:0]        side_addr,
-+  input  logic [1:0][23:0]       side_rdata,
-+
-+  output logic [1:0][3:0][23:0]  conductance,
-+  output logic [1:0][3:0]        conductance_valid
-+);
-+
-+  logic [7:0]            wanted_q;
-+  logic [7:0]            loaded_q;
-+  logic [1:0][3:0][23:0] conductance_q;
-+
-+  // Reads of this cycle, lowest {context, tap} first
-+  logic [7:0] first_wanted;
-+  logic [7:0] second_wanted;
-+  logic       first_found;
-+  logic       second_found;
-+  logic [2:0] first_entry;
-+  logic [2:0] second_entry;
-+
-+  always_comb begin
-+    first_found = 1'b0;
-+    second_found = 1'b0;
-+    first_wanted = '0;
-+    second_wanted = '0;
-+    first_entry = 3'd0;
-+    second_entry = 3'd0;
-+    for (int i = 0; i < 8; i++) begin
-+      if (wanted_q[i] & first_found & ~second_found) begin
-+        second_wanted[i] = 1'b1;
-+        second_found = 1'b1;
-+        second_entry = 3'(i);
-+      end
-+      if (wanted_q[i] & ~first_found) begin
-+        first_wanted[i] = 1'b1;
-+        first_found = 1'b1;
-+        first_entry = 3'(i);
-+      end
-+    end
-+  end
-+
-+  logic [1:0][2:0] port_entry;
-+  logic [7:0]      issued;
-+
-+  assign side_read[0] = port_idle[0] & first_found;
-+  assign side_read[1] = port_idle[1] & (port_idle[0] ? second_found : first_found);
-+  assign port_entry[0] = first_entry;
-+  assign port_entry[1] = port_idle[0] ? second_entry : first_entry;
-+  assign issued = (side_read[0] ? first_wanted : '0)
-+                | (side_read[1] ? (port_idle[0] ? second_wanted : first_wanted) : '0);
-+
-+  always_comb begin
-+    for (int p = 0; p < 2; p++) begin
-+      side_addr[p] = {port_entry[p][2], 7'd48 + {2'b00, switch_set[port_entry[p][2]], port_entry[p][1:0]}};
-+    end
-+  end
-+
-+  // Reads in flight, two cycles to the capture registers. A read of a
-+  // context whose next step begins meanwhile is dropped, because it may
-+  // have taken the old switch set.
-+  logic [1:0]      flight_valid_q [1:2];
-+  logic [1:0][2:0] flight_entry_q [1:2];
-+  logic [1:0]      flight_cancel  [1:2];
-+
-+  always_comb begin
-+    for (int s = 1; s <= 2; s++) begin
-+      for (int p = 0; p < 2; p++) begin
-+        flight_cancel[s][p] = step_begin[flight_entry_q[s][p][2]];
-+      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      wanted_q <= '0;
-+      loaded_q <= '0;
-+      flight_valid_q[1] <= 2'b00;
-+      flight_valid_q[2] <= 2'b00;
-+    end else begin
-+      for (int p = 0; p < 2; p++) begin
-+        flight_valid_q[1][p] <= side_read[p] & ~step_begin[port_entry[p][2]];
-+      end
-+      flight_valid_q[2] <= flight_valid_q[1] & ~flight_cancel[1];
-+      for (int k = 0; k < 2; k++) begin
-+        for (int t = 0; t < 4; t++) begin
-+          if (step_begin[k]) begin
-+            wanted_q[4 * k + t] <= 1'b1;
-+            loaded_q[4 * k + t] <= 1'b0;
-+          end else begin
-+            if (issued[4 * k + t]) begin
-+              wanted_q[4 * k + t] <= 1'b0;
-+            end
-+            for (int p = 0; p < 2; p++) begin
-+              if (flight_valid_q[2][p] & ~flight_cancel[2][p] & (flight_entry_q[2][p] == 3'(4 * k + t))) begin
-+                loaded_q[4 * k + t] <= 1'b1;
-+              end
-+            end
-+          end
-+        end
-+      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    flight_entry_q[1] <= port_entry;
-+    flight_entry_q[2] <= flight_entry_q[1];
-+    for (int k = 0; k < 2; k++) begin
-+      for (int t = 0; t < 4; t++) begin
-+        for (int p = 0; p < 2; p++) begin
-+          if (flight_valid_q[2][p] & (flight_entry_q[2][p] == 3'(4 * k + t))) begin
-+            conductance_q[k][t] <= side_rdata[p];
-+          end
-+        end
-+      end
-+    end
-+  end
-+
-+  assign conductance = conductance_q;
-+  assign conductance_valid = {loaded_q[7:4], loaded_q[3:0]};
-+
-+endmodule
 diff -ruN a/rtl/engine.sv b/rtl/engine.sv
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -371,6 +371,13 @@
+@@ -371,6 +371,11 @@
    );
  
    // Memories
@@ -162,13 +21,11 @@ diff -ruN a/rtl/engine.sv b/rtl/engine.sv
 +  logic [1:0]            side_read;
 +  logic [1:0][7:0]       side_addr;
 +  logic [1:0][23:0]      side_rdata;
-+  logic [1:0][3:0][23:0] conductance;
-+  logic [1:0][3:0]       conductance_valid;
 +
    wave_store #(
      .POOL_ENTRIES (POOL_ENTRIES)
    ) u_wave_store (
-@@ -393,7 +400,24 @@
+@@ -393,7 +398,11 @@
      .host_addr    (mem_word_q[7:0]),
      .host_wdata   (mem_wdata_q[23:0]),
      .host_done    (wave_host_done),
@@ -178,30 +35,18 @@ diff -ruN a/rtl/engine.sv b/rtl/engine.sv
 +    .side_read    (side_read),
 +    .side_addr    (side_addr),
 +    .side_rdata   (side_rdata)
-+  );
-+
-+  conductance_reader u_conductance (
-+    .clk               (clk),
-+    .rst_n             (rst_n),
-+    .step_begin        (step_begin),
-+    .switch_set        (switch_set),
-+    .port_idle         (port_idle),
-+    .side_read         (side_read),
-+    .side_addr         (side_addr),
-+    .side_rdata        (side_rdata),
-+    .conductance       (conductance),
-+    .conductance_valid (conductance_valid)
    );
  
    coef_store u_coef_store (
-@@ -471,7 +495,9 @@
-     .result_index    (result_index),
+@@ -472,6 +481,11 @@
      .result_down     (result_down),
      .result_first    (result_first),
--    .result_second   (result_second),
-+    .result_second     (result_second),
-+    .conductance       (conductance),
-+    .conductance_valid (conductance_valid),
+     .result_second   (result_second),
++    .switch_set      (switch_set),
++    .port_idle       (port_idle),
++    .side_read       (side_read),
++    .side_addr       (side_addr),
++    .side_rdata      (side_rdata),
      .probe_valid     (probe_valid),
      .probe_data      (probe_data),
      .probe_take      (probe_take),
@@ -241,8 +86,8 @@ diff -ruN a/rtl/probe_multiplier.sv b/rtl/probe_multiplier.sv
 +  end
 +
 +  // The conductance is taken a cycle after the difference and is not
-+  // registered here. The tap's conductance register holds it from before
-+  // the operand cycle until the product is in carry-save form.
++  // registered here. The tap's conductance register holds it, loaded in
++  // the operand cycle from the wave store's capture register.
 +  logic [24:0] multiplier_bits;
 +
 +  assign multiplier_bits = {multiplier, 1'b0};
@@ -365,18 +210,21 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
  
  module probe_tap #(
    parameter int INDEX = 0
-@@ -32,6 +34,10 @@
+@@ -32,6 +34,13 @@
    input  logic [23:0]           result_first,
    input  logic [23:0]           result_second,
  
-+  // conductances of the step's switch set
-+  input  logic [1:0][3:0][23:0] conductance,
-+  input  logic [1:0][3:0]       conductance_valid,
++  // conductance reads in idle wave-store port cycles, data two cycles later
++  input  logic [1:0][2:0]       switch_set,
++  input  logic [1:0]            port_idle,
++  output logic [1:0]            side_read,
++  output logic [1:0][7:0]       side_addr,
++  input  logic [1:0][23:0]      side_rdata,
 +
    output logic                  probe_valid,
    output logic [63:0]           probe_data,
    input  logic                  probe_take,
-@@ -46,6 +52,8 @@
+@@ -46,6 +55,8 @@
    logic [1:0][3:0]       have_incident_q;
    logic [1:0][3:0]       have_reflected_q;
    logic [1:0][3:0]       to_push_q;
@@ -385,49 +233,86 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [1:0][3:0]       incident_hit;
    logic [1:0][3:0]       reflected_hit;
  
-@@ -60,38 +68,155 @@
+@@ -60,38 +71,188 @@
      end
    end
  
-+  // Product pipeline: one tap a cycle, once its wave out and its
-+  // conductance are both in; lower context and tap first
++  // Product pipeline: one tap a cycle, once its wave out is in, lower
++  // context and tap first. The tap's conductance word (wave-store slot
++  // 48 + 4s + t of its context, s the switch set of the step) is read in
++  // the cycle of the pick, on port A if the issue, the host and the write
++  // buffer leave it idle, else on port B; with neither idle the tap waits.
++  // The word is in the port's capture register two cycles later, in the
++  // operand cycle, and goes into the tap's one conductance register for
++  // multiply 1.
 +  logic [7:0]  multiplying;
++  logic        waiting;
 +  logic        multiply;
 +  logic        multiply_ctx;
 +  logic [1:0]  multiply_tap;
++  logic        multiply_port;
 +
 +  always_comb begin
 +    multiplying = '0;
-+    multiply = 1'b0;
++    waiting = 1'b0;
 +    multiply_ctx = 1'b0;
 +    multiply_tap = 2'd0;
 +    for (int i = 0; i < 8; i++) begin
-+      if (to_multiply_q[i / 4][i % 4] & conductance_valid[i / 4][i % 4] & ~multiply) begin
-+        multiplying[i] = 1'b1;
-+        multiply = 1'b1;
++      if (to_multiply_q[i / 4][i % 4] & ~waiting) begin
++        multiplying[i] = |port_idle;
++        waiting = 1'b1;
 +        multiply_ctx = 1'(i / 4);
 +        multiply_tap = 2'(i % 4);
 +      end
 +    end
 +  end
 +
-+  // The pick is registered, so that the operand select and the
-+  // difference have a cycle of their own
++  assign multiply = waiting & (|port_idle);
++  assign multiply_port = ~port_idle[0];
++  assign side_read = {multiply & ~port_idle[0], multiply & port_idle[0]};
++
++  always_comb begin
++    for (int p = 0; p < 2; p++) begin
++      side_addr[p] = {multiply_ctx, 7'd48 + {2'b00, switch_set[multiply_ctx], multiply_tap}};
++    end
++  end
++
++  // The pick is registered twice, for the read's two cycles, so that the
++  // operand select and the difference come in the cycle that the word does
++  logic       picked_valid_q;
++  logic       picked_ctx_q;
++  logic [1:0] picked_tap_q;
++  logic       picked_port_q;
 +  logic       operand_valid_q;
 +  logic       operand_ctx_q;
 +  logic [1:0] operand_tap_q;
++  logic       operand_port_q;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      picked_valid_q <= 1'b0;
 +      operand_valid_q <= 1'b0;
 +    end else begin
-+      operand_valid_q <= multiply & ~step_begin[multiply_ctx];
++      picked_valid_q <= multiply & ~step_begin[multiply_ctx];
++      operand_valid_q <= picked_valid_q & ~step_begin[picked_ctx_q];
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    operand_ctx_q <= multiply_ctx;
-+    operand_tap_q <= multiply_tap;
++    picked_ctx_q <= multiply_ctx;
++    picked_tap_q <= multiply_tap;
++    picked_port_q <= multiply_port;
++    operand_ctx_q <= picked_ctx_q;
++    operand_tap_q <= picked_tap_q;
++    operand_port_q <= picked_port_q;
++  end
++
++  // The conductance word, from the capture register of the port that read
++  // it, for multiply 1
++  logic [23:0] conductance_q;
++
++  always_ff @(posedge clk) begin
++    conductance_q <= side_rdata[operand_port_q];
 +  end
 +
 +  // Difference a - b at 25 bits, the carry of a negated state included
@@ -453,14 +338,10 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
 +  logic [23:0] current;
 +  logic        current_write;
 +
-+  // The conductance is picked in multiply 1. Its register cannot change
-+  // from the tap's pick to then, because a tap is picked only once its
-+  // conductance is loaded, and only a step start, which cancels the
-+  // product, lets a new read in.
 +  probe_multiplier u_multiplier (
 +    .clk          (clk),
 +    .multiplicand (difference),
-+    .multiplier   (conductance[product_entry_q[1][2]][product_entry_q[1][1:0]]),
++    .multiplier   (conductance_q),
 +    .current      (current)
 +  );
 +
@@ -545,7 +426,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
        end
      end
    end
-@@ -101,18 +226,31 @@
+@@ -101,18 +262,31 @@
        have_incident_q <= '0;
        have_reflected_q <= '0;
        to_push_q <= '0;
@@ -577,7 +458,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
            end
            if (step_end[k]) begin
              to_push_q[k][t] <= have_incident_q[k][t] & have_reflected_q[k][t];
-@@ -124,7 +262,7 @@
+@@ -124,7 +298,7 @@
      end
    end
  
@@ -586,7 +467,7 @@ diff -ruN a/rtl/probe_tap.sv b/rtl/probe_tap.sv
    logic [DEPTH-1:0][60:0] fifo_q;
    logic [2:0]             head_q;
    logic [2:0]             tail_q;
-@@ -150,16 +288,15 @@
+@@ -150,16 +324,15 @@
      end
    end
  
