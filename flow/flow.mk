@@ -29,8 +29,10 @@ FLOORPLAN_CELL_AREA ?=
 # netlist again, as it does at any other engine count.
 FLOORPLAN_OUTLINE ?= $(if $(filter 3,$(ENGINES)),2619.84x1636.74)
 # The drop revision fills the same outline to about 65% (the specification's
-# final RTL drop), the base to 60%
-FLOORPLAN_CHECK_ARGS ?= $(if $(filter drop,$(REVISION)),--utilization 65 \
+# final RTL drop), the base to 60%. The drop's window is 63 to 66%, at
+# placement and in the final layout: 66.0% is the most that release 1.2 set
+# for it.
+FLOORPLAN_CHECK_ARGS ?= $(if $(filter drop,$(REVISION)),--utilization 65 --tolerance 2 --utilization-max 66.0 \
   --pending signoff/pending --pending-prefix floorplan_check_drop_)
 
 PNR_HOME = $(abspath $(PNR_DIR))
@@ -283,7 +285,12 @@ route:
 # and routing. The route stage's own result 5_3_fillcell.odb is never changed:
 # a clean ECO goes to 5_route.odb through 5_4_eco.odb, and a run with nothing
 # to repair puts the routed database back.
-ECO_SETUP_TARGET ?= 0
+# The drop's layout with on-demand conductance reads left the router at
+# +0.205 ns of setup, under the +0.30 ns that the specification asks for, so
+# its ECO repairs every end at or below +0.32 ns; the 20 ps cover the flow's
+# difference from sign-off. The base's final layout of release 1.2 is kept,
+# with its target at 0.
+ECO_SETUP_TARGET ?= $(if $(filter drop,$(REVISION)),0.32,0)
 ECO_HOLD_TARGET ?= 0
 ECO_ROUNDS ?= 3
 

@@ -515,8 +515,12 @@ def run(args):
     detail = (f"{utilization:.1f}% ({cell_area / 1e6:.3f} mm2 of cells and {macro_area / 1e6:.3f} mm2 "
               f"of macros over {free_area / 1e6:.3f} mm2)")
     if placed_stage:
-        report.check("utilization", abs(utilization - args.utilization) <= args.tolerance,
-                     detail + f", target {args.utilization:.0f} +- {args.tolerance:.0f}")
+        within = abs(utilization - args.utilization) <= args.tolerance
+        window = f", target {args.utilization:.0f} +- {args.tolerance:.0f}"
+        if args.utilization_max is not None:
+            within = within and utilization <= args.utilization_max
+            window += f", at most {args.utilization_max:.1f}%"
+        report.check("utilization", within, detail + window)
         unplaced_cells = [c["name"] for c in standard if c["status"] not in ("PLACED", "FIXED", "FIRM")]
         report.check("cells_placed", not unplaced_cells, f"{len(unplaced_cells)} cells not placed")
     else:
@@ -577,6 +581,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE)
+    parser.add_argument("--utilization-max", type=float,
+                        help="upper bound in percent, beside the target's window")
     parser.add_argument("--pending", help="pending list whose rows may hold open checks")
     parser.add_argument("--pending-prefix", help="key prefix of this run's rows in the pending list")
     args = parser.parse_args()
