@@ -103,3 +103,39 @@ marker. Decks 0 and 4 printed nothing and had not ended after about 1 hour
 ``make signoff`` beside it reached its sign-off runs and the machine had
 6 GB of memory left. Their rules stay unchecked on every layout, and
 density was not checked.
+
+Layouts of release 1.2
+----------------------
+
+The whole deck ran on both final layouts of release 1.2 (the layouts of
+commit ``fbd39f7``, which the clean-checkout ``make signoff`` of commit
+``18eacdb`` later rebuilt with the same hand-off views), without
+``--release``::
+
+    signoff run signoff/bulawayo_wdf_drop.toml --only drc --out build/signoff_drc_full_drop12
+    signoff run signoff/bulawayo_wdf.toml --only drc --out build/signoff_drc_full_base12
+
+The drop's started at 19:05 and the base's at 19:55 on the machine of an
+earlier session, side by side with a trial layout run. A first start of the drop's, at 17:38, was stopped at
+18:07 to leave memory for the clean-checkout release runs. Times are the
+decks' own, in seconds; markers are the items of each deck's report.
+
+==========  ======================================  ===============  ===============
+Deck        Rules                                   Base, 1.2        Drop, 1.2
+==========  ======================================  ===============  ===============
+front       main rules, front end                   clean, 620       clean, 596
+wells       main rules, wells                       clean, 896       clean, 792
+back        main rules, metal and vias              clean, 618       clean, 637
+extra 1     LU.a                                    clean, 1,066     clean, 841
+extra 2     LU.d                                    clean, 1,324     clean, 1,332
+extra 3     LU.d1                                   clean, 1,349     clean, 1,326
+extra 5     88 rules, M1.c to the top metals        clean, 842       clean, 777
+extra 0     179 rules, NW.a onwards                 stopped (4,100)  stopped (7,100)
+extra 4     LU.c, LU.c1                             stopped (4,100)  stopped (7,100)
+==========  ======================================  ===============  ===============
+
+Every deck that ended found no marker on either layout. Decks 0 and 4 had
+printed nothing when both runs were stopped at 21:10, after about 1 hour 8
+minutes (base) and 1 hour 58 minutes (drop), so that the session could end
+between runs. Their rules stay unchecked on every layout, neither run
+reached a verdict, and density was not checked.

@@ -320,4 +320,30 @@ Setup +0.370 ns (func, slow), hold +0.056 ns (fast), IR drop 0.060% on VDD
 and 0.049% on VSS, coverage 99.0% of lines and 97.7% of branches, the
 mutants check 28 of 30 and 17 of 20 in control logic (survivors 19, 31, 93,
 97, 101; 19 is new with the trimmed multiplier), power 111.8 mW.
-``make signoff`` from a clean checkout was not run for release 1.2.
+
+Mutant 19 then got a test case (the ``fullscale`` run's rounding edges,
+commit ``18eacdb``, runs/mutant_proofs.rst). ``make signoff`` ran in a
+clean clone of that commit on a newly installed machine, with its own empty
+build folder and the specification's lock beside it, from 21:47. It rebuilt
+both revisions from the committed files, their hand-off views and the
+project's own checks: every own check passed for both revisions (four-state
+reset on the RTL and the netlist, scan shift, equivalence of the routed
+netlists, IR feed points, the floorplan check, the frozen pins and the base
+netlist with sha1 ``bb3860f29dca``), both revisions' hand-off views equalled
+the committed manifests (``PASS handoff-manifest``), and the pin and grid
+comparison of the two layouts showed no change. The base's release run
+then ended::
+
+    PASS  faults       6 of 6 items passed, 291 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf: 32 passed; not applicable: frozen, levels
+
+with the figures above: setup +0.312 ns, hold +0.035 ns, IR drop 0.046%,
+power 105.0 mW, coverage 98.6% and 96.6%, mutants 29 of 30 and 17 of 20.
+Its layout is the one that this checkout later rebuilt for release 1.3, with
+the same final DEF (sha1 ``593ad82f54c4``). The drop's release run was
+stopped by hand at 23:32, a few minutes in, to leave the machine to the
+drop of release 1.3, so this run gives no verdict on release 1.2's drop.
+The drop's function checks at ``18eacdb`` (runs/mutant_proofs.rst) passed
+with mutants 29 of 30 and 17 of 20 in control logic (survivors 31, 93, 97
+and 101).
