@@ -72,6 +72,11 @@ Shared ties, base                  place  -0.033  -0.033
 Shared ties, base                  final  +0.143  0.000   +0.085  0 (286)   0    2.573  area_recovery.rst
 Shared ties, two-cycle drop        place  -1.906  -1.906
 Shared ties, two-cycle drop        final  +0.572  0.000   +0.066  0 (526)   0    2.770  area_recovery.rst
+Drop 5a, word straight to multiply place  -0.310  -2.570
+Drop 5a, word straight to multiply final  +0.213  0.000   +0.077  not kept  0    2.706  area_recovery.rst
+Drop 5b, one conductance register  place  +0.057  0.000
+Drop 5b, one conductance register  route  +0.205  0.000   +0.076  0 (665)   0    2.715  area_recovery.rst
+Drop 5b, after the ECO stage       final  +0.331  0.000   +0.076  0 (665)   0    2.715  area_recovery.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record and release runs:
@@ -88,11 +93,15 @@ Frozen pins, scan_en tree          +0.525         +0.133        passed
 Drop revision, base floorplan      +0.389         +0.111        not run in this group
 Drop, one register less per tap    +0.567         +0.130        passed (release run)
 Hold margin 0.05 ns, base          +0.312         +0.035        not run in this group
+Drop 5b, after the ECO stage       +0.330         +0.076        not run in this group
 =================================  =============  ============  ===========================
 
 The two shared-ties rows count the gcell edges over the adjusted capacity
 from the global router's own summary line, which reads 282 edges for the
-base layout that the row above it gives as 329. Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
+base layout that the row above it gives as 329. Layout 5a's global routing
+log was overwritten by 5b's in the same build folder before its overflow
+was read. The 5b rows are the drop of release 1.3; its route row is the
+routed layout before the ECO stage, timed as the final stage times it. Area is 2.56 to 2.62 mm2 of the 4.17 mm2 core less the keep-out, which the
 floorplan check counts as 60.2% utilization at placement and 62.8% in the
 last final layout. The first run with a macro clock lead of 0.35 ns reached
 routing, and only its leads were kept. The records of the first placement

@@ -138,6 +138,9 @@ Attempts on the drop's utilization
     trimmed multiplier
 3   As 2, with the multiplier taking the          66.3%     +0.371      trial layout
     conductance in two halves over two cycles               (flow)      only
+5   As 2, each product reading its conductance    65.1%     see below   release 1.3
+    word, no conductance reader; ECO setup
+    target +0.32 ns
 ==  ============================================  ========  ==========  ============
 
 Attempt 3 halves the multiplier's partial products: the word needs at most
@@ -185,11 +188,66 @@ multiplier and cycle model were kept in the repository.
 The ties left with one load are where the remaining tie area is, and no
 cheaper grouping of them was tried.
 
-None of the three reached 66.0%, nor did the fourth trial. The drop's netlist holds 0.184 mm2 more
+None of the three reached 66.0%, nor did the fourth trial. The drop's netlist then held 0.184 mm2 more
 cells than the base's (4.4 points), where the planned 8% would be about
 half that. The conductance reader (8 x 24 registers an engine, 0.019 mm2)
-and the tap's operand selection over eight taps are most of what is left
-beside the multiply. The item stands in signoff/pending.
+and the tap's operand selection over eight taps were most of what was left
+beside the multiply.
+
+Attempt 5: a conductance read for each product (release 1.3)
+-------------------------------------------------------------
+
+The conductance reader held all four conductances of each context for the
+whole step because its reads took idle port cycles at times that the
+schedule does not fix. A product needs its conductance only in multiply 1,
+and the wave store's capture register already holds a read word for a cycle.
+So the tap unit now reads the word when it picks the tap for its product:
+one tap a cycle, once the tap's wave out is in and port A or B is idle, at
+the tap's slot for the step's switch set. The word comes two cycles later
+and goes into one 24-bit register for multiply 1, so the pick is registered
+twice before the operand cycle. The eight registers and the reader are gone
+(eco/drop/README.rst). The cycle model now puts the picks in leftover port
+slots, with all four taps on the last down operation: every schedule
+equals the base's, the picks wait at most 6 cycles for a slot, and the last
+probe word comes by cycle 153 of the 160 (model/schedule_report_drop.txt).
+The interface's effect of a host write on a running context is unchanged;
+its text now says that the reads come after the tap's wave out.
+
+Two layouts decided it, both in a separate checkout with the release 1.2
+flow, and the second went into the flow:
+
+===============================  ========  ========  ==========  ============
+Layout (flow's timing)           Synth.    Final     Setup func  Result
+                                 cells     util.     slow (ns)
+===============================  ========  ========  ==========  ============
+5a: multiply 1 takes the word    114,063   64.9%     +0.213      not taken
+straight from the capture
+register
+5b: one conductance register     113,842   65.1%     +0.205,     release 1.3
+for multiply 1, pick registered                      +0.331
+twice                                                after ECO
+===============================  ========  ========  ==========  ============
+
+In 5a the capture registers of the wave store fed the multiplier's partial
+products directly, so the placer pulled them away from their macro towards
+the multiplier: the worst end was the macro's read path into such a
+register in engine 2 (495 um from its macro at placement). 5b gives the
+multiplier its own register and keeps each capture register's one new load
+a 2:1 select. Its worst ends after routing were elsewhere, from the
+sequencer's operand pick to the wave store's forwarding registers in
+engine 1 (+0.205 ns, its last gate a NAND4 of the smallest size driving
+0.033 pF with a 0.63 ns slew), a path class that is also the base's worst,
+at +0.311 ns. The ECO stage on the routed database, now with
+a setup target of +0.32 ns for the drop (the base's stays at 0, so its
+release 1.2 layout is kept), resized 7 cells in two rounds and reached
++0.331 ns. Both layouts routed with no router violation, and 5b's testbench
+runs passed, all 12 with the release 1.2 step figures.
+
+This attempt reached the target: the drop ends at 65.1% utilization
+(63.9% placed), under 66.0%. The drop's floorplan check now holds it to 65
++- 2% and at most 66.0%, at placement and in the final layout; it fails
+release 1.2's drop layout at 66.7%. The pending item was taken out.
+Sign-off of the new drop layout is recorded in runs/signoff_full.rst.
 
 Results
 -------
@@ -213,6 +271,37 @@ of commit ``fbd39f7``, and those of release 1.1 from runs/signoff.csv as it
 stood at commit ``7b19343``. Sign-off's setup slack of the base is now only 0.012 ns over
 the +0.30 ns asked for, so a later change has far less room than the
 +0.525 ns of release 1.1 gave.
+
+The drop of release 1.3 (attempt 5), against release 1.2's, with the
+parts from ``make area-breakdown REVISION=drop`` on its final layout:
+
+=======================================  =====================
+Figure, drop, release 1.2 -> 1.3         Drop
+=======================================  =====================
+Synthesized cells                        117,958 -> 113,842
+Netlist cells, um2                       1,914,422 -> 1,852,802
+(logic rebuilt by repair included)
+Repair buffers, um2 (cells)              145,047 (21,278) ->
+                                         143,572 (20,871)
+Hold buffers, um2 (cells)                258 (23) -> 1,568 (157)
+Clock tree, um2                          44,854 -> 42,931
+Tie cells, um2                           23,028 -> 22,593
+Utilization, placed                      65.4% -> 63.9%
+Utilization, final                       66.7% -> 65.1%
+Sign-off setup, func slow (ns)           +0.370 -> +0.330
+Sign-off hold, fast (ns)                 +0.056 -> +0.076
+Power, typical, workload (mW)            111.8 -> 107.4
+Global route overflow, edges over the    993 -> 665
+adjusted capacity (none over the real)
+Router violations                        0 -> 0
+=======================================  =====================
+
+The sign-off figures of release 1.3's drop are from ``signoff run
+signoff/bulawayo_wdf_drop.toml --only
+lock,bench,goals,size,placement,routing,power,slack,exceptions,constrained
+--record`` (``build/signoff/drop/record``) on the layout built in this
+checkout, and its release run is in runs/signoff_full.rst. The base's
+layout and figures are release 1.2's.
 
 What was not done
 -----------------
