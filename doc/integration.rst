@@ -15,12 +15,13 @@ currents. Outline, pins, keep-out and power grid are the same in both, and
 placement and clock tree are rebuilt for each.
 
 Unless a figure says otherwise, it comes from the base revision's final
-layout of release 1.2: the freeze netlist (sha1 ``bb3860f29dca``) in the
-layout of the run "Hold margin 0.05 ns, base" in ``runs/README.rst``.
+layout of release 1.2, which release 1.3 keeps: the freeze netlist (sha1
+``bb3860f29dca``) in the layout of the run "Hold margin 0.05 ns, base" in
+``runs/README.rst``.
 Figures of the views come from ``make handoff`` and ``make handoff-check`` on
 that layout, and each sign-off figure names the run that gave it. The drop
 revision's own figures are given beside the base's where they differ, from
-its final layout of the same release.
+its final layout of release 1.3.
 
 
 Views
@@ -160,11 +161,11 @@ layout with the SPEF of each corner (``work/clocks_slow.rpt`` and
 ``work/clocks_fast.rpt``). The clock pin is driven by sg13g2_buf_4, as in
 the block's constraints. At the slow corner the ``core_clk`` registers lie
 between 1.805 and 1.996 ns late (0.191 ns of skew) and the ``fabric_clk``
-registers between 0.593 and 0.598 ns. In the drop revision the 16,651
-``core_clk`` registers have a mean of 1.974 ns late and 1.786 ns early at
-the slow corner (0.828 and 0.749 ns at the fast corner). Its 92
-``fabric_clk`` registers have 0.613 and 0.555 ns at the slow corner (0.274
-and 0.248 ns at the fast corner), and the drop's top SDC carries these
+registers between 0.593 and 0.598 ns. In the drop revision of release 1.3
+the 16,069 ``core_clk`` registers have a mean of 1.953 ns late and 1.767 ns
+early at the slow corner (0.843 and 0.762 ns at the fast corner). Its 92
+``fabric_clk`` registers have 0.624 and 0.564 ns at the slow corner (0.289
+and 0.261 ns at the fast corner), and the drop's top SDC carries these
 numbers. The Liberty views carry the same trees as clock tree path delays,
 so a top timed with them sees the latency, and its own tree must balance
 its registers to the block's registers, because the port budgets count
@@ -174,7 +175,7 @@ Each SRAM macro is clocked ahead of its capture registers, so that its read
 data has time to reach them within the period. The lead in the final layout
 is 0.438 to 0.699 ns at the slow corner (at least 0.3 ns is needed) and
 0.179 to 0.288 ns at the fast corner, from the same clock reports (drop:
-0.437 to 0.659 ns and 0.170 to 0.275 ns). The flow's own clock reports on
+0.384 to 0.634 ns and 0.151 to 0.258 ns). The flow's own clock reports on
 the final layout give the same leads. The lead lies inside the block and
 asks nothing of the top.
 
@@ -426,15 +427,16 @@ register. A number can't carry that credit, so the SDC leaves the outputs
 up to 0.13 ns short at the slow corner and 0.07 ns at the fast corner,
 which errs on the safe side.
 
-The drop revision's views pass the same checks. Its Liberty views agree
-with its layout within 0.014 ns over 702 figures a corner, its fast
-clock-to-output is 0.39 to 0.43 of the slow one, and its SDC gives inputs
-within 0.001 ns at both corners and outputs up to 0.14 ns short of the
-drop's own constraints at the slow corner and 0.05 ns at the fast one. An
+The drop revision's views pass the same checks. On its final layout of
+release 1.3 its Liberty views agree with the layout within 0.014 ns over 702
+figures a corner, its fast clock-to-output is 0.40 to 0.44 of the slow one,
+and its SDC gives inputs within 0.001 ns at both corners and outputs up to
+0.07 ns short of the drop's own constraints at the slow corner and 0.06 ns
+at the fast one. An
 earlier run of the check read the constraints before the parasitics, so the
 block's port budgets counted from a register chosen on unextracted timing,
 and the drop's inputs then differed by 18 ps. The check now reads the SPEF
 first, as sign-off does (runs/handoff_sdc_reference.rst). Every figure of
 both tables comes from ``make handoff-check`` on the base revision's final
 layout of release 1.2, and the drop's figures from the same check on its
-own final layout. Not checked: the shift mode, which has no view of its own.
+own final layout of release 1.3. Not checked: the shift mode, which has no view of its own.

@@ -21,25 +21,28 @@ current instead (doc/interface.rst, Drop revision). It is the frozen base RTL
 with one patch, `eco/drop/probe_vi.patch`, and keeps the base's outline,
 pins, keep-out and power grid (doc/drop_revision.rst).
 
-**Release 1.2** is commit `6fe4aa1`. Both revisions pass sign-off in the fixed
-outline: the base **SIGNOFF PASS** in `signoff run signoff/bulawayo_wdf.toml
---release` (`build/signoff/release_base`) and the drop **SIGNOFF PASS** in
-`signoff run signoff/bulawayo_wdf_drop.toml --release`
-(`build/signoff/release_drop`), both on the layouts of commit `fbd39f7` in this
-checkout. Release 1.2 takes area out of both layouts: the hold repair margin
-now comes from the measured routing change, so the base lost 7,620 hold
-buffers, and the drop's probe multiplier is trimmed. The base went from
-62.9% to 61.6% utilization and the drop from 68.7% to 66.7%, which is still
-over the 66.0% aimed at (runs/area_recovery.rst). `make signoff` from a
-clean checkout was not run for this release. Release 1.1 (commit `7b19343`)
-and 1.0 (`f62aa6c`) are recorded in runs/signoff_full.rst.
+**Release 1.3** is commit `96ec2f6`. It keeps release 1.2's base and
+gives the drop a smaller probe path: each product reads its tap's
+conductance word from the wave store when it starts, in place of eight
+conductance registers an engine that held the words for the whole step.
+The drop went from 66.7% to 65.1% utilization, under the 66.0% aimed at,
+with +0.330 ns of sign-off setup slack after the flow's ECO stage
+(runs/area_recovery.rst). The drop's record run (`drop/record`) passed
+every check it ran. `make signoff` from a clean checkout of `96ec2f6` was
+started to give both release runs; its result is not yet recorded here.
+
+Release 1.2 (commit `6fe4aa1`) took the hold buffers out of both layouts and
+trimmed the drop's multiplier; its base passed a clean-checkout `make
+signoff` again on this machine at commit `18eacdb`. Releases 1.2, 1.1
+(`7b19343`) and 1.0 (`f62aa6c`) are recorded in runs/signoff_full.rst.
 
 ## Targets and results
 
 Both revisions come from the freeze netlist of the base (commit `3962825`,
 netlist sha1 `bb3860f29dca`, 102,030 cells), the drop from it with its
 patch. Layout figures are from the final layouts built in this checkout with
-four threads. Sign-off figures are from the runs named in each row, under
+four threads; the base's layout is release 1.2's, rebuilt unchanged (final
+DEF sha1 `593ad82f54c4`), and the drop's is release 1.3's (`b764751f6b27`). Sign-off figures are from the runs named in each row, under
 `build/signoff/`: `record` and `drop/record` are the `--record` runs whose
 figures stand in runs/signoff.csv. Run records are in [runs/](runs/).
 
@@ -74,18 +77,18 @@ figures stand in runs/signoff.csv. Run records are in [runs/](runs/).
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Outline, pins, keep-out, power grid | as the base | equal: 278 pins, every VDD and VSS wire and via, blockages and keep-out | `make compare-revisions`, sign-off `frozen` |
-| Synthesized cells | base and about 8% | 117,958 (16% more), 16,743 registers | `make synth REVISION=drop` |
-| Utilization | about 65%, at most 66.0% for release 1.2 | 65.4% placed, **66.7% final, open** (signoff/pending) | `make utilization REVISION=drop`, runs/area_recovery.rst |
+| Synthesized cells | base and about 8% | 113,842 (11.6% more; 9.0% more standard-cell area), 16,161 registers | `make synth REVISION=drop` |
+| Utilization | about 65%, at most 66.0% | 63.9% placed, 65.1% final; the floorplan check holds it to 63 to 66% | `make utilization REVISION=drop`, runs/area_recovery.rst |
 | Probe words | bit-exact against the model | 12 of 12 drop runs pass, every word compared | sign-off `bench` (`drop/record`) |
-| Step length, loop | at most 160 and 8 cycles | 140 and 8 (cycle model: 144 and 8) | testbench, `make model` |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off `coverage` (`release_drop`) |
-| Mutants | as the base | 28 of 30, 17 of 20 in control; survivors 19 (new, in the multiplier), 31, 93, 97, 101 | sign-off `mutants` (`release_drop`) |
-| Sign-off setup, slow corner | at least +0.30 ns in `func` | +0.370 ns (`func`), +1.992 ns (`shift`) | sign-off `slack` (`drop/record`) |
-| Sign-off hold, fast corner | no negative slack | +0.056 ns (both modes) | same |
+| Step length, loop | at most 160 and 8 cycles | 140 and 8 (cycle model: step 144, loop 8, last probe word by cycle 153) | testbench, `make model` |
+| Coverage | 90% of lines and branches | not yet recorded for release 1.3 (release 1.2: 99.0% of lines, 97.7% of branches) | sign-off `coverage` (`release_drop`) |
+| Mutants | as the base | not yet recorded for release 1.3 (release 1.2: 29 of 30, 17 of 20) | sign-off `mutants` (`release_drop`), runs/mutant_proofs.rst |
+| Sign-off setup, slow corner | at least +0.30 ns in `func` | +0.330 ns (`func`), +2.048 ns (`shift`) | sign-off `slack` (`drop/record`) |
+| Sign-off hold, fast corner | no negative slack | +0.076 ns (both modes) | same |
 | Setup and hold, flow against sign-off | within 20 ps | within 1 ps in both modes at slow and fast | `make timing-compare REVISION=drop` |
 | Equivalence, scan, four-state reset | as the base | routed netlist proved equal to the drop RTL; shift passes through all 16 chains; reset check passes on the netlist | `make equiv-final`, `scan-shift`, `reset-x-netlist` with `REVISION=drop` |
-| Power | | 111.8 mW typical, on the drop's workload (release 1.1: 114.3) | sign-off `power` (`drop/record`) |
-| Static IR drop, typical | at most 3% per rail | 0.060% (0.72 mV) from the same 832 feed points of each net | sign-off `ir` (`release_drop`) |
+| Power | | 107.4 mW typical, on the drop's workload (release 1.2: 111.8) | sign-off `power` (`drop/record`) |
+| Static IR drop, typical | at most 3% per rail | not yet recorded for release 1.3 (release 1.2: 0.060%), from the same 832 feed points of each net | sign-off `ir` (`release_drop`) |
 | DRC, LVS | clean | as the base | sign-off `drc`, `lvs` (`release_drop`) |
 | Hand-off views | LEF, Liberty, SDC, netlists, SPEF, GDS | built, checked and committed | `make handoff handoff-check REVISION=drop` |
 
@@ -101,25 +104,28 @@ timed in the shift mode).
 
 Open:
 
-- The drop's utilization is 66.7%, over the 66.0% aimed at, after three
-  attempts (runs/area_recovery.rst, signoff/pending).
 - The base's setup slack of `func` at the slow corner is +0.312 ns, just
   over the +0.30 ns asked for. Without release 1.1's hold buffers the
   flow's repair after global routing reached less slack, likely because
   those buffers also took the scan wires off functional nets, which was
   reasoned and not measured path by path (runs/area_recovery.rst).
+  The drop's ECO stage repairs setup ends under +0.32 ns; the base's
+  does not, so that release 1.2's base layout stays as it was signed off.
 - The kit's extra DRC decks 0 (NW.a onwards) and 4 (LU.c, LU.c1) never
-  ended on any layout, so their rules are unchecked (runs/drc_full_deck.rst);
-  they were not run on the layouts of release 1.2. Metal density was not
-  checked, and fill is left to the top.
-- `make signoff` from a clean checkout was not run for release 1.2.
+  ended on any layout, so their rules are unchecked; on the layouts of
+  release 1.2 the other extra decks (1, 2, 3 and 5) found no marker in
+  either revision (runs/drc_full_deck.rst). They were not run on the drop
+  of release 1.3. Metal density was not checked, and fill is left to the
+  top.
 
 Known weak points: mutants 29, 93, 97 and 100 of the base survive (in the
-drop 31, 93, 97 and 101), and no equivalence run could prove them equal to
-the frozen RTL (runs/mutant_proofs.rst). The drop's mutant 19, new with the
-trimmed multiplier, inverts bit 4 of a first-level carry-save sum. No bench
-run showed a changed word, so the probe cases lack operands that carry
-through that bit, and it has no better test yet. The drop's new multiplier is checked by the
+drop of release 1.2: 31, 93, 97 and 101), and no equivalence run could prove them
+equal to the frozen RTL (runs/mutant_proofs.rst). The drop's mutant 19 of
+release 1.2, in the trimmed multiplier, survived its first release run; the
+`fullscale` case now puts products on the rounding edge and catches it. The
+drop's on-demand conductance reads are shown to find port slots in time by
+the cycle model (the case pairs, the chains and the 408 legal trees at the
+host-slot phases that it runs) and by the bench, not by a proof. The drop's new multiplier is checked by the
 bit-exact bench and by equivalence of its netlist with its RTL, not by a
 proof against the old RTL. Its taps write `v` and `i` over their two waves,
 which relies on each tapped port getting its incident wave and then its
