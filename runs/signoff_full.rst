@@ -347,3 +347,35 @@ drop of release 1.3, so this run gives no verdict on release 1.2's drop.
 The drop's function checks at ``18eacdb`` (runs/mutant_proofs.rst) passed
 with mutants 29 of 30 and 17 of 20 in control logic (survivors 31, 93, 97
 and 101).
+
+
+Release 1.3
+-----------
+
+Release 1.3 (commit ``96ec2f6``) keeps release 1.2's base and gives the
+drop a probe path that reads each conductance word for its product
+(runs/area_recovery.rst, attempt 5). The drop's layout was built in this
+checkout, and sign-off recorded its figures with ``--record`` on the
+checks that give them (``build/signoff/drop/record``): every check passed,
+setup +0.330 ns (func, slow), hold +0.076 ns (fast), 107.4 mW. A first
+record run without ``--only`` was stopped after about an hour, when every
+check that had ended had passed and ``drc`` was still running, because a
+run without
+``--release`` also runs the kit's extra DRC decks 0 and 4, which do not end
+(runs/drc_full_deck.rst).
+
+``make signoff`` then ran in a clean clone of ``96ec2f6`` with its own
+empty build folder and the specification's lock beside it, from 01:02.
+Both revisions were rebuilt from the committed files: the base's final DEF
+equals release 1.2's (sha1 ``593ad82f54c4``) and the drop's equals this
+checkout's (``b764751f6b27``). Every own check passed for both revisions,
+both revisions' hand-off views equalled the committed manifests, and the
+pin and grid comparison showed no change. The base's release run ended::
+
+    PASS  faults       6 of 6 items passed, 331 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf: 32 passed; not applicable: frozen, levels
+
+with release 1.2's figures (setup +0.312 ns, hold +0.035 ns, IR drop
+0.046%, 105.0 mW, coverage 98.6% and 96.6%, mutants 29 of 30 and 17 of 20).
+The drop's release run followed; its result is not yet recorded here.
