@@ -105,7 +105,7 @@ Power and IR drop
 Figure                              Base             Drop
 ==================================  ===============  ===============
 Power, typical corner, workload     105.0 mW         107.4 mW
-Static IR drop, typical             0.046% (0.55 mV) not yet recorded
+Static IR drop, typical             0.046% (0.55 mV) 0.047% (0.56 mV)
 ==================================  ===============  ===============
 
 Power comes from the same record runs, on each revision's own workload run
@@ -117,7 +117,13 @@ checkout's ``build/signoff/release_drop`` of release 1.3), fed at the same
 Sign-off
 --------
 
-The drop's release run of release 1.3 is the one of the clean-checkout
-``make signoff`` in runs/signoff_full.rst. Its record run passed every
-check that it ran (lock, bench, goals, size, placement, routing, power,
-slack, exceptions, constrained).
+The drop's release run of release 1.3, ``signoff run
+signoff/bulawayo_wdf_drop.toml --release`` in the clean-checkout ``make
+signoff`` of ``96ec2f6`` (runs/signoff_full.rst), ended ``SIGNOFF PASS
+bulawayo_wdf_drop: 33 passed; not applicable: levels``. The frozen pins,
+pin order and outline against the base's final layout passed, as did the
+committed hand-off views and the six faults of the project's own checks.
+Coverage was 99.0% of lines and 97.6% of branches, and the mutants check
+caught 29 of 30 and 18 of 20 in control logic (runs/mutant_proofs.rst). Its
+record run had passed every check that it ran (lock, bench, goals, size,
+placement, routing, power, slack, exceptions, constrained).

@@ -234,8 +234,9 @@ written from the final DEF by ``scripts/power_sources.py`` (``make
 power-sources`` fails when the file no longer matches the layout). With
 them the drop was 0.046% (0.55 mV) at the typical corner in the release run
 of release 1.2 on the final base layout (``build/signoff/release_base``),
-and 0.060% (0.72 mV) in the drop revision's release run on its final layout
-(``build/signoff/release_drop``), against the specification's 3%. Both
+and 0.047% (0.56 mV) in the drop revision's release run on its final layout
+of release 1.3 (``build/signoff/release_drop`` of the clean-checkout ``make
+signoff``), against the specification's 3%. Both
 revisions passed sign-off in those runs. On an earlier layout of the base
 the slow corner gave 0.04% on each rail (``signoff/bulawayo_wdf_slow.toml``);
 that run was not repeated. Straps at the same positions or denser serve as

@@ -215,3 +215,17 @@ bench run passing (``build/signoff/drop_function``). Mutant 19 is caught by
 the ``fullscale`` run, and the mutants check reads 29 of 30 and 17 of 20 in
 control logic; the survivors are 31, 93, 97 and 101, as before release 1.2.
 Coverage is unchanged at 99.0% of lines and 97.7% of branches.
+
+
+Drop mutants of release 1.3
+---------------------------
+
+The drop's RTL changed in release 1.3 (a conductance read for each product),
+so sign-off drew its mutants anew. The clean-checkout release run of
+``96ec2f6`` (runs/signoff_full.rst, Release 1.3) caught 29 of 30 and
+18 of 20 in control logic. Three survive: mutant 30 (``set_q`` of
+engine 1's context control never reset, as mutant 31 of release 1.2), 93
+(``granted`` stuck at 0 in engine 0's Newton unit) and 101 (``pick_down_q``
+stuck at 1 in engine 0's sequencer), the same three changes as survivors
+31, 93 and 101 of release 1.2. Release 1.2's survivor 97 (the bridge's
+``error_q``) is not among this run's survivors. No proof was run on them in this release.

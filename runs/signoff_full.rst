@@ -378,4 +378,21 @@ pin and grid comparison showed no change. The base's release run ended::
 
 with release 1.2's figures (setup +0.312 ns, hold +0.035 ns, IR drop
 0.046%, 105.0 mW, coverage 98.6% and 96.6%, mutants 29 of 30 and 17 of 20).
-The drop's release run followed; its result is not yet recorded here.
+The drop's release run then ended, at 03:31, and ``make signoff`` exited 0
+after 149 minutes::
+
+    PASS  frozen       3 of 3 items passed, 922 s
+    PASS  ir           2 of 2 items passed, 2000 s
+    PASS  drc          3 of 3 items passed, 3138 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  faults       6 of 6 items passed, 406 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf_drop: 33 passed; not applicable: levels
+
+Setup +0.330 ns (func, slow), hold +0.076 ns (fast), power 107.4 mW, the
+figures of the record run; IR drop 0.047% (0.56 mV) on the worse rail,
+coverage 99.0% of lines and 97.6% of branches, and the mutants check 29 of
+30 and 18 of 20 in control logic (survivors 30, 93 and 101,
+runs/mutant_proofs.rst). Both runs compared the lock. The kit's extra DRC
+decks were not run on the drop of release 1.3.

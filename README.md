@@ -27,9 +27,13 @@ conductance word from the wave store when it starts, in place of eight
 conductance registers an engine that held the words for the whole step.
 The drop went from 66.7% to 65.1% utilization, under the 66.0% aimed at,
 with +0.330 ns of sign-off setup slack after the flow's ECO stage
-(runs/area_recovery.rst). The drop's record run (`drop/record`) passed
-every check it ran. `make signoff` from a clean checkout of `96ec2f6` was
-started to give both release runs; its result is not yet recorded here.
+(runs/area_recovery.rst). `make signoff` in a clean checkout of `96ec2f6`
+rebuilt both revisions from the committed files (the base's layout equal
+to release 1.2's, the drop's to this checkout's), passed the project's own
+checks and the hand-off manifests, and ended both release runs with
+**SIGNOFF PASS** (`build/signoff/release_base`, `build/signoff/release_drop`;
+149 minutes, exit 0, runs/signoff_full.rst). The figures below are from that
+run and from the record runs it matched.
 
 Release 1.2 (commit `6fe4aa1`) took the hold buffers out of both layouts and
 trimmed the drop's multiplier; its base passed a clean-checkout `make
@@ -81,14 +85,14 @@ figures stand in runs/signoff.csv. Run records are in [runs/](runs/).
 | Utilization | about 65%, at most 66.0% | 63.9% placed, 65.1% final; the floorplan check holds it to 63 to 66% | `make utilization REVISION=drop`, runs/area_recovery.rst |
 | Probe words | bit-exact against the model | 12 of 12 drop runs pass, every word compared | sign-off `bench` (`drop/record`) |
 | Step length, loop | at most 160 and 8 cycles | 140 and 8 (cycle model: step 144, loop 8, last probe word by cycle 153) | testbench, `make model` |
-| Coverage | 90% of lines and branches | not yet recorded for release 1.3 (release 1.2: 99.0% of lines, 97.7% of branches) | sign-off `coverage` (`release_drop`) |
-| Mutants | as the base | not yet recorded for release 1.3 (release 1.2: 29 of 30, 17 of 20) | sign-off `mutants` (`release_drop`), runs/mutant_proofs.rst |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | sign-off `coverage` (`release_drop`) |
+| Mutants | as the base | 29 of 30, 18 of 20 in control; survivors 30, 93, 101 | sign-off `mutants` (`release_drop`), runs/mutant_proofs.rst |
 | Sign-off setup, slow corner | at least +0.30 ns in `func` | +0.330 ns (`func`), +2.048 ns (`shift`) | sign-off `slack` (`drop/record`) |
 | Sign-off hold, fast corner | no negative slack | +0.076 ns (both modes) | same |
 | Setup and hold, flow against sign-off | within 20 ps | within 1 ps in both modes at slow and fast | `make timing-compare REVISION=drop` |
 | Equivalence, scan, four-state reset | as the base | routed netlist proved equal to the drop RTL; shift passes through all 16 chains; reset check passes on the netlist | `make equiv-final`, `scan-shift`, `reset-x-netlist` with `REVISION=drop` |
 | Power | | 107.4 mW typical, on the drop's workload (release 1.2: 111.8) | sign-off `power` (`drop/record`) |
-| Static IR drop, typical | at most 3% per rail | not yet recorded for release 1.3 (release 1.2: 0.060%), from the same 832 feed points of each net | sign-off `ir` (`release_drop`) |
+| Static IR drop, typical | at most 3% per rail | 0.047% (0.56 mV) from the same 832 feed points of each net | sign-off `ir` (`release_drop`) |
 | DRC, LVS | clean | as the base | sign-off `drc`, `lvs` (`release_drop`) |
 | Hand-off views | LEF, Liberty, SDC, netlists, SPEF, GDS | built, checked and committed | `make handoff handoff-check REVISION=drop` |
 
@@ -97,7 +101,8 @@ figures stand in runs/signoff.csv. Run records are in [runs/](runs/).
 Closed: sign-off of both revisions in their release runs, the
 specification, interface and review table (doc/), the reference and cycle
 models, the frozen base RTL and the drop's patch, the testbench, synthesis,
-the fixed outline and frozen pins, both layouts to GDS with the ECO stage,
+the fixed outline and frozen pins, the drop's utilization under 66.0%,
+both layouts to GDS with the ECO stage,
 the hand-off views (committed under [handoff/](handoff/)) and the
 integration notes (doc/integration.rst, which also says how `scan_en` is
 timed in the shift mode).
@@ -119,7 +124,7 @@ Open:
   top.
 
 Known weak points: mutants 29, 93, 97 and 100 of the base survive (in the
-drop of release 1.2: 31, 93, 97 and 101), and no equivalence run could prove them
+drop of release 1.3: 30, 93 and 101), and no equivalence run could prove them
 equal to the frozen RTL (runs/mutant_proofs.rst). The drop's mutant 19 of
 release 1.2, in the trimmed multiplier, survived its first release run; the
 `fullscale` case now puts products on the rounding edge and catches it. The
