@@ -2176,6 +2176,792 @@ module bulawayo_wdf_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // host writes that meet a running step
+
+  localparam int UNDERRUN_BIT = 11;
+
+  // Probe words by context, step and tap. The step is rebuilt from the
+  // word's ten bits and the bench's step count when the word arrives.
+  logic [63:0] live_word [int];
+  int          live_count [int];
+  int          live_last [CONTEXTS];
+  logic        live_on = 1'b0;
+
+  function automatic int live_key(int c, longint step, int tap);
+    return (c * 65536 + int'(step % 65536)) * 4 + tap;
+  endfunction
+
+  function automatic int live_words(int c, longint step, int tap);
+    int key;
+    key = live_key(c, step, tap);
+    return live_count.exists(key) ? live_count[key] : 0;
+  endfunction
+
+  function automatic logic [63:0] live_get(int c, longint step, int tap);
+    int key;
+    key = live_key(c, step, tap);
+    return live_word.exists(key) ? live_word[key] : 64'hx;
+  endfunction
+
+  task automatic live_start();
+    live_word.delete();
+    live_count.delete();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      live_last[c] = -1;
+    end
+    live_on = 1'b1;
+    fork
+      live_collect();
+    join_none
+  endtask
+
+  task automatic live_collect();
+    logic [63:0] word;
+    longint      now;
+    longint      step;
+    int          c;
+    int          key;
+    int          order;
+    while (live_on) begin
+      @(posedge core_clk);
+      while (u_sink.recorded_count() > 0) begin
+        word = u_sink.pop_recorded();
+        now = step_at(core_edge);
+        step = now - longint'(10'(10'(now) - word[57:48]));
+        c = int'(word[63:60]);
+        key = live_key(c, step, int'(word[59:58]));
+        order = int'(step) * 4 + int'(word[59:58]);
+        if (order <= live_last[c]) begin
+          complain($sformatf("context %0d: word of step %0d tap %0d after one of step %0d tap %0d", c, step,
+                             word[59:58], live_last[c] / 4, live_last[c] % 4));
+        end
+        live_last[c] = order;
+        if (live_count.exists(key)) begin
+          live_count[key]++;
+        end else begin
+          live_count[key] = 1;
+          live_word[key] = word;
+        end
+      end
+    end
+  endtask
+
+  task automatic live_stop();
+    repeat (2) @(posedge core_clk);
+    live_on = 1'b0;
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  // the words of two contexts in one step and tap, context field aside
+  function automatic logic same_word(int c, longint step, int tap, int other_c, int other_tap);
+    logic [63:0] word;
+    logic [63:0] other;
+    word = live_get(c, step, tap);
+    other = live_get(other_c, step, other_tap);
+    return live_words(c, step, tap) == 1 && live_words(other_c, step, other_tap) == 1
+           && word[57:0] === other[57:0];
+  endfunction
+
+  function automatic string word_text(int c, longint step, int tap);
+    case (live_words(c, step, tap))
+      0: return "no word";
+      1: return $sformatf("%016h", live_get(c, step, tap));
+      default: return $sformatf("%0d words", live_words(c, step, tap));
+    endcase
+  endfunction
+
+  // offsets in a step, as ranges
+  function automatic string offset_ranges(logic [STEP_CYCLES-1:0] offsets);
+    string text;
+    string range;
+    int    first;
+    text = "";
+    first = -1;
+    for (int o = 0; o <= STEP_CYCLES; o++) begin
+      if (o < STEP_CYCLES && offsets[o]) begin
+        if (first < 0) first = o;
+      end else if (first >= 0) begin
+        range = (first == o - 1) ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, o - 1);
+        text = (text.len() == 0) ? range : {text, ", ", range};
+        first = -1;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic logic [23:0] live_sample(int round);
+    return 24'(int'((32'(round) * 32'd7919 + 32'd1237) % 32'd40001) - 20000);
+  endfunction
+
+  task automatic live_fill_source(int rounds);
+    source_on = 1'b0;
+    source_count = 0;
+    source_next = 0;
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < group_size; i++) begin
+        source_words[source_count] = {4'(group[i]), 4'h0, live_sample(r)};
+        source_count++;
+      end
+    end
+  endtask
+
+  // diode table and ROOT_G of the reset runs, in both contexts of every engine
+  task automatic live_table();
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int k = 0; k < 2; k++) begin
+      for (int i = TABLE_LOW; i <= TABLE_HIGH; i++) begin
+        ahb_write(table_addr(0, k, i, 0), {8'h00, table_slope(i)});
+        ahb_write(table_addr(0, k, i, 1), {8'h00, table_current(i)});
+      end
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    for (int c = 0; c < contexts; c++) begin
+      for (int set = 0; set < 8; set++) begin
+        ahb_write(root_g_addr(c / 2, c % 2, set), root_g(set));
+      end
+    end
+    bus_drain();
+  endtask
+
+  // Write a register so that the transfer ends near a core edge. The lead
+  // is the latency of the last such write, which the caller keeps.
+  task automatic timed_write(logic [15:0] addr, logic [31:0] value, longint target, inout longint lead,
+                             output longint data_edge, output longint end_edge);
+    transfer_t t;
+    int        id;
+    longint    pushed;
+    if (target - lead > core_edge) begin
+      wait_edge(target - lead);
+    end
+    pushed = core_edge;
+    t = new_transfer(addr, 1'b1, value);
+    bus_push(t, id);
+    bus_wait(id);
+    end_edge = core_edge;
+    data_edge = result_start_edge[id % RESULTS];
+    lead = end_edge - pushed;
+  endtask
+
+  // Moving taps. A six-level chain runs in contexts 2 and 3 (engine 1) and
+  // in their twins 4 and 5 (engine 2), on the same samples. TAP 0 of the
+  // moved context flips between port 2 of adaptor 0, which the down sweep
+  // reaches last, and port 2 of the root, once a step, with the write's end
+  // swept over the step. The twins tap both ports all the time, so each
+  // word of the moved tap must be one of the twin's two words of that step,
+  // for a TAP value that the context held while the step ran.
+  localparam logic [31:0] TAP_LOW = 32'h110;
+  localparam logic [31:0] TAP_ROOT = 32'h115;
+
+  function automatic logic [31:0] chain_word(int set, int j);
+    logic [5:0] leaf;
+    case (j)
+      0: leaf = child_leaf(LEAF_CAPACITOR);
+      1: leaf = child_leaf(LEAF_INDUCTOR);
+      2: leaf = child_leaf(LEAF_CAPACITOR);
+      3: leaf = child_leaf(LEAF_SOURCE);
+      4: leaf = child_leaf(LEAF_RESISTOR);
+      default: leaf = child_leaf(LEAF_INDUCTOR);
+    endcase
+    return program_word(18'(32'h2000 + 32'h1400 * ((3 * j + set) % 9)), 1'(j % 2),
+                        (j == 0) ? child_leaf(LEAF_SOURCE) : child_adaptor(j - 1), leaf);
+  endfunction
+
+  typedef struct {
+    int          c;
+    logic [31:0] value;
+    longint      data_edge;
+    longint      end_edge;
+  } tap_write_t;
+
+  tap_write_t  tap_writes [$];
+
+  // TAP 0 values that step s of context c may use: the value at its start
+  // edge, and that of every write that overlaps the step
+  function automatic logic tap_allowed(int c, longint s, logic [31:0] value);
+    longint      start_edge;
+    logic [31:0] held;
+    logic        allowed;
+    start_edge = step_edge(s) + HALF_STEP * (c % 2);
+    held = TAP_LOW;
+    allowed = 1'b0;
+    foreach (tap_writes[i]) begin
+      if (tap_writes[i].c == c) begin
+        if (tap_writes[i].end_edge < start_edge) begin
+          held = tap_writes[i].value;
+        end else if (tap_writes[i].data_edge <= start_edge + STEP_CYCLES && tap_writes[i].value == value) begin
+          allowed = 1'b1;
+        end
+      end
+    end
+    return allowed || held == value;
+  endfunction
+
+  function automatic string tap_writes_near(int c, longint s);
+    longint start_edge;
+    string  text;
+    start_edge = step_edge(s) + HALF_STEP * (c % 2);
+    text = "";
+    foreach (tap_writes[i]) begin
+      if (tap_writes[i].c == c && tap_writes[i].end_edge >= start_edge - STEP_CYCLES
+          && tap_writes[i].end_edge < start_edge + STEP_CYCLES) begin
+        text = {text, $sformatf(" 0x%03h ending %0d cycles after the start edge;", tap_writes[i].value,
+                                tap_writes[i].end_edge - start_edge)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic run_tap_move();
+    logic [15:0] start;
+    logic [31:0] data;
+    logic [31:0] held [2];
+    logic [STEP_CYCLES-1:0] covered [2][2];
+    logic [STEP_CYCLES-1:0] failed [2][2][3];
+    int          failures [2][2][3];
+    longint      lead;
+    longint      step;
+    longint      last_step;
+    longint      data_edge;
+    longint      end_edge;
+    longint      start_edge;
+    longint      offset;
+    tap_write_t  entry;
+    int          moved;
+    int          twin;
+    int          direction;
+    int          failure;
+    int          gaps;
+    int          hits;
+    int          details;
+    int          kinds [2];
+    logic        low_match;
+    logic        root_match;
+    logic        found;
+    string       failure_names [3];
+
+    arm_watchdog(3_000_000.0);
+    u_sink.setup(SINK_RECORD, READY_ALWAYS, 32'(seed));
+    gap_percent = 0;
+    other_percent = 0;
+    variant = 3;
+    power_up(200.0);
+    learn_engines();
+    wait_settled();
+
+    // the chain in both contexts of every engine, by BROADCAST
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int k = 0; k < 2; k++) begin
+      for (int set = 0; set < 8; set++) begin
+        for (int j = 0; j < 6; j++) begin
+          ahb_write(program_addr(0, k, set, j), chain_word(set, j));
+        end
+      end
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    live_table();
+
+    // The moved contexts also tap port 1 of adaptor 0 and port 1 of the
+    // root. The twins tap both places of the moving tap and then those two,
+    // with tap 0's conductance on taps 0 and 1 in the drop.
+    for (int k = 0; k < 2; k++) begin
+      ahb_write(tree_addr(1, k), 32'd6);
+      ahb_write(tree_addr(2, k), 32'd6);
+      ahb_write(tap_addr(1, k, 0), TAP_LOW);
+      ahb_write(tap_addr(1, k, 1), 32'h100);
+      ahb_write(tap_addr(1, k, 2), 32'h105);
+      ahb_write(tap_addr(1, k, 3), 32'h000);
+      ahb_write(tap_addr(2, k, 0), TAP_LOW);
+      ahb_write(tap_addr(2, k, 1), TAP_ROOT);
+      ahb_write(tap_addr(2, k, 2), 32'h100);
+      ahb_write(tap_addr(2, k, 3), 32'h105);
+      if (drop_revision()) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int t = 0; t < 4; t++) begin
+            ahb_write(wave_addr(1, k, conductance_slot(set, t)), conductance(set, t));
+            ahb_write(wave_addr(2, k, conductance_slot(set, t)), conductance(set, (t < 2) ? 0 : t - 1));
+          end
+        end
+      end
+    end
+    bus_drain();
+
+    group_size = 4;
+    for (int i = 0; i < 4; i++) begin
+      group[i] = 2 + i;
+    end
+    live_fill_source(4 * STEP_CYCLES + 40);
+    live_start();
+    start_group(start);
+    held = '{TAP_LOW, TAP_LOW};
+    tap_writes.delete();
+    covered = '{'{'0, '0}, '{'0, '0}};
+
+    // One write a step, first in context 2 and then in context 3. Its end
+    // moves on by a cycle every second step, so each move has every offset.
+    lead = 40;
+    step = longint'(start) + 2;
+    for (int k = 0; k < 2; k++) begin
+      moved = 2 + k;
+      for (int target = 0; target < 2 * STEP_CYCLES; target++) begin
+        entry.c = moved;
+        entry.value = (held[k] == TAP_LOW) ? TAP_ROOT : TAP_LOW;
+        timed_write(tap_addr(1, k, 0), entry.value, step_edge(step) + HALF_STEP * k + target / 2, lead,
+                    data_edge, end_edge);
+        entry.data_edge = data_edge;
+        entry.end_edge = end_edge;
+        tap_writes.push_back(entry);
+        held[k] = entry.value;
+        offset = (end_edge - step_edge(0) - HALF_STEP * k) % STEP_CYCLES;
+        covered[k][entry.value == TAP_LOW][offset] = 1'b1;
+        step++;
+      end
+    end
+    last_step = step;
+    wait_edge(step_edge(last_step + 2));
+    live_stop();
+    source_on = 1'b0;
+
+    // the write's end over the whole step, both ways, in both contexts
+    for (int k = 0; k < 2; k++) begin
+      for (direction = 0; direction < 2; direction++) begin
+        gaps = 0;
+        hits = 0;
+        for (int o = 0; o < STEP_CYCLES; o++) begin
+          hits += covered[k][direction][o];
+          if (!(covered[k][direction][o] | covered[k][direction][(o + 1) % STEP_CYCLES]
+                | covered[k][direction][(o + 2) % STEP_CYCLES] | covered[k][direction][(o + 3) % STEP_CYCLES])) begin
+            gaps++;
+          end
+        end
+        $display("tap_move: context %0d, writes of 0x%03h end at %0d of the %0d cycles of a step", 2 + k,
+                 direction ? TAP_LOW : TAP_ROOT, hits, STEP_CYCLES);
+        if (gaps > 0) begin
+          complain($sformatf("tap_move: context %0d, writes of 0x%03h miss %0d windows of four cycles", 2 + k,
+                             direction ? TAP_LOW : TAP_ROOT, gaps));
+        end
+      end
+    end
+
+    // Every step of both pairs. The twins must agree with each other and
+    // send a word on every tap, the moved contexts' fixed taps must match
+    // the twin's, and the moving tap must send one word from one port.
+    failure_names = '{"no word", "more than one word", "a word of neither allowed port"};
+    failed = '{'{'{'0, '0, '0}, '{'0, '0, '0}}, '{'{'0, '0, '0}, '{'0, '0, '0}}};
+    failures = '{'{'{0, 0, 0}, '{0, 0, 0}}, '{'{0, 0, 0}, '{0, 0, 0}}};
+    kinds = '{0, 0};
+    details = 0;
+    for (step = longint'(start); step <= last_step; step++) begin
+      for (int k = 0; k < 2; k++) begin
+        moved = 2 + k;
+        twin = 4 + k;
+        start_edge = step_edge(step) + HALF_STEP * k;
+        for (int t = 0; t < 4; t++) begin
+          if (live_words(twin, step, t) != 1) begin
+            complain($sformatf("tap_move: twin context %0d step %0d tap %0d: %s", twin, step, t,
+                               word_text(twin, step, t)));
+          end
+        end
+        for (int t = 0; t < 4; t++) begin
+          if (k == 1 && !same_word(5, step, t, 4, t)) begin
+            complain($sformatf("tap_move: step %0d tap %0d: the twins differ, %s and %s", step, t,
+                               word_text(4, step, t), word_text(5, step, t)));
+          end
+        end
+        if (live_words(moved, step, 3) != 0) begin
+          complain($sformatf("tap_move: context %0d step %0d: a word of its disabled tap 3", moved, step));
+        end
+        for (int t = 1; t < 3; t++) begin
+          if (!same_word(moved, step, t, twin, t + 1)) begin
+            complain($sformatf("tap_move: context %0d step %0d tap %0d: %s, the twin sent %s", moved, step, t,
+                               word_text(moved, step, t), word_text(twin, step, t + 1)));
+          end
+        end
+
+        failure = -1;
+        if (live_words(moved, step, 0) == 0) begin
+          failure = 0;
+        end else if (live_words(moved, step, 0) > 1) begin
+          failure = 1;
+        end else begin
+          low_match = same_word(moved, step, 0, twin, 0) && tap_allowed(moved, step, TAP_LOW);
+          root_match = same_word(moved, step, 0, twin, 1) && tap_allowed(moved, step, TAP_ROOT);
+          if (low_match) kinds[0]++;
+          if (root_match) kinds[1]++;
+          if (!low_match && !root_match) begin
+            failure = 2;
+          end
+        end
+        if (failure >= 0) begin
+          // by the write that ended during the step
+          found = 1'b0;
+          foreach (tap_writes[i]) begin
+            if (tap_writes[i].c == moved && tap_writes[i].end_edge >= start_edge
+                && tap_writes[i].end_edge < start_edge + STEP_CYCLES) begin
+              direction = (tap_writes[i].value == TAP_LOW);
+              failed[k][direction][failure][tap_writes[i].end_edge - start_edge] = 1'b1;
+              failures[k][direction][failure]++;
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            complain($sformatf("tap_move: context %0d step %0d tap 0 sent %s with no write during the step",
+                               moved, step, word_text(moved, step, 0)));
+          end
+          if (details < 6) begin
+            details++;
+            $display("tap_move: context %0d step %0d tap 0 sent %s; the twin sent %s at 0x%03h and %s at 0x%03h; TAP 0 writes:%s",
+                     moved, step, word_text(moved, step, 0), word_text(twin, step, 0), TAP_LOW,
+                     word_text(twin, step, 1), TAP_ROOT, tap_writes_near(moved, step));
+          end
+        end
+      end
+    end
+
+    // one line for each context, move and kind of failure
+    for (int k = 0; k < 2; k++) begin
+      for (direction = 0; direction < 2; direction++) begin
+        for (failure = 0; failure < 3; failure++) begin
+          if (failures[k][direction][failure] > 0) begin
+            complain($sformatf("tap_move: context %0d, TAP 0 written 0x%03h: %s in %0d steps, the write ending %s cycles after the start edge",
+                               2 + k, direction ? TAP_LOW : TAP_ROOT, failure_names[failure],
+                               failures[k][direction][failure], offset_ranges(failed[k][direction][failure])));
+          end
+        end
+      end
+    end
+    $display("tap_move: %0d steps of each context; moving tap words from 0x%03h %0d, from 0x%03h %0d",
+             last_step - longint'(start) + 1, TAP_LOW, kinds[0], TAP_ROOT, kinds[1]);
+
+    ahb_read_okay(ADDR_PROBE_DROPS, data);
+    if (data[15:0] != 0) begin
+      complain($sformatf("tap_move: PROBE_DROPS is %0d", data[15:0]));
+    end
+    for (int c = 2; c < 6; c++) begin
+      ahb_read_okay(status_addr(c / 2, c % 2), data);
+      if (data[STATUS_OVERRUN] || data[UNDERRUN_BIT] || !data[STATUS_RUNNING] || data[7:0] > STEP_CYCLES) begin
+        complain($sformatf("tap_move: context %0d has STATUS 0x%08h", c, data));
+      end
+    end
+    bus_drain();
+  endtask
+
+  // Re-enabling a context while its last step runs. Sixteen adaptors with
+  // eight source leaves run in every context on the same samples. Context
+  // 0 of one engine is disabled just after a start edge and enabled again
+  // during that step, and the step must still match the same step of
+  // context 0 of another engine, which nothing disturbs.
+  function automatic logic [31:0] wide_word(int set, int j);
+    logic [17:0] coefficient;
+    coefficient = 18'(32'h3000 + 32'h1000 * ((5 * j + 3 * set) % 11));
+    if (j < 8) begin
+      return program_word(coefficient, 1'(j % 2), child_leaf(LEAF_SOURCE), child_leaf(LEAF_CAPACITOR));
+    end
+    if (j < 15) begin
+      return program_word(coefficient, 1'(j % 2), child_adaptor(2 * (j - 8)), child_adaptor(2 * (j - 8) + 1));
+    end
+    return program_word(coefficient, 1'b1, child_adaptor(14), child_leaf(LEAF_INDUCTOR));
+  endfunction
+
+  localparam int LEAF_SLOTS = 17;
+
+  function automatic int wide_leaf_slot(int index);
+    return (index < 16) ? 16 + index : 47;
+  endfunction
+
+  longint      disable_lead;
+  longint      enable_lead;
+  longint      reference_lead;
+  longint      disable_aim;
+
+  // One disable and re-enable of context 0 of an engine in step n, from a
+  // clean start of every context. Later is START_STEP - n, and an offset
+  // below 0 puts the two writes back to back on the bus. With a reference,
+  // context 0 of the next engine is disabled in step n as well, and the
+  // leaf states of both are compared before the re-enabled context runs
+  // again. Ran is 0 when the disable came before step n's start edge.
+  task automatic reenable_trial(int e, int offset, int later, logic with_reference, output logic ran,
+                                output logic words_differ, output logic leaves_differ, output int enable_offset);
+    logic [15:0] start;
+    logic [31:0] data;
+    logic [31:0] kept [LEAF_SLOTS];
+    transfer_t   t;
+    longint      n;
+    longint      pushed;
+    longint      data_edge;
+    longint      disable_end;
+    longint      enable_end;
+    longint      reference_end;
+    int          disable_id;
+    int          enable_id;
+    int          disturbed;
+    int          reference;
+    int          twin;
+    int          differ;
+    string       when;
+
+    disturbed = 2 * e;
+    reference = 2 * ((e + 1) % engines);
+    twin = 2 * ((e + 2) % engines);
+    words_differ = 1'b0;
+    leaves_differ = 1'b0;
+
+    for (int c = 0; c < contexts; c++) begin
+      ahb_write(ctrl_addr(c / 2, c % 2), 32'h0);
+    end
+    bus_drain();
+    wait_edge(core_edge + 2 * STEP_CYCLES);
+    live_fill_source(24);
+    start_group(start);
+    n = longint'(start) + 3;
+
+    if (offset < 0) begin
+      wait_edge(step_edge(n) + disable_aim - disable_lead);
+      pushed = core_edge;
+      t = new_transfer(ctrl_addr(e, 0), 1'b1, 32'h0);
+      bus_push(t, disable_id);
+      t = new_transfer(ctrl_addr(e, 0), 1'b1, {16'(n + later), 16'h0001});
+      bus_push(t, enable_id);
+      bus_wait(disable_id);
+      disable_end = core_edge;
+      disable_lead = disable_end - pushed;
+      bus_wait(enable_id);
+      enable_end = core_edge;
+    end else begin
+      timed_write(ctrl_addr(e, 0), 32'h0, step_edge(n) + disable_aim, disable_lead, data_edge, disable_end);
+      if (with_reference) begin
+        timed_write(ctrl_addr(reference / 2, 0), 32'h0, core_edge, reference_lead, data_edge, reference_end);
+      end
+      timed_write(ctrl_addr(e, 0), {16'(n + later), 16'h0001}, step_edge(n) + offset, enable_lead, data_edge,
+                  enable_end);
+    end
+    source_on = 1'b0;
+    enable_offset = int'(enable_end - step_edge(n));
+    when = $sformatf("engine %0d, CTRL 0 and then 0x%04h_0001 ending %0d and %0d cycles after the start of step %0d",
+                     e, 16'(n + later), disable_end - step_edge(n), enable_offset, n);
+
+    // leaf states that step n left, read before the context runs again
+    if (with_reference) begin
+      wait_edge(step_edge(n) + STEP_CYCLES + 20);
+      for (int leaf = 0; leaf < LEAF_SLOTS; leaf++) begin
+        ahb_read_okay(wave_addr(e, 0, wide_leaf_slot(leaf)), kept[leaf]);
+      end
+      if (core_edge >= step_edge(n + later)) begin
+        complain({"reenable: the leaf states were read too late, ", when});
+      end
+      differ = 0;
+      for (int leaf = 0; leaf < LEAF_SLOTS; leaf++) begin
+        ahb_read_okay(wave_addr(reference / 2, 0, wide_leaf_slot(leaf)), data);
+        if (kept[leaf] !== data) begin
+          differ++;
+          if (differ == 1) begin
+            $display("reenable: %s: leaf slot %0d holds 0x%08h, context %0d has 0x%08h", when,
+                     wide_leaf_slot(leaf), kept[leaf], reference, data);
+          end
+        end
+      end
+      leaves_differ = (differ > 0);
+    end
+    wait_edge(step_edge(n + later + 3));
+
+    ran = 1'b0;
+    for (int tap = 0; tap < 4; tap++) begin
+      ran |= (live_words(disturbed, n, tap) != 0);
+    end
+    if (!ran) begin
+      $display("reenable: %s: no step %0d, the disable came first", when, n);
+      return;
+    end
+
+    // the steps up to n against the twin
+    for (longint s = longint'(start); s <= n; s++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        if (!same_word(disturbed, s, tap, twin, tap)) begin
+          if (s < n) begin
+            complain($sformatf("reenable: %s: context %0d step %0d tap %0d sent %s, context %0d sent %s", when,
+                               disturbed, s, tap, word_text(disturbed, s, tap), twin, word_text(twin, s, tap)));
+          end else if (!words_differ) begin
+            words_differ = 1'b1;
+            $display("reenable: %s: context %0d step %0d tap %0d sent %s, context %0d sent %s", when, disturbed,
+                     s, tap, word_text(disturbed, s, tap), twin, word_text(twin, s, tap));
+          end
+        end
+        if (with_reference && s == n && !same_word(reference, s, tap, twin, tap)) begin
+          complain($sformatf("reenable: %s: disabled context %0d step %0d tap %0d sent %s, context %0d sent %s",
+                             when, reference, s, tap, word_text(reference, s, tap), twin, word_text(twin, s, tap)));
+        end
+      end
+    end
+    if (!words_differ && !leaves_differ) begin
+      $display("reenable: %s: step %0d as the twin's", when, n);
+    end
+
+    // the context runs again from step n + later, and not before
+    for (longint s = n + 1; s <= n + later + 2; s++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        if (live_words(disturbed, s, tap) != ((s < n + later) ? 0 : 1)) begin
+          complain($sformatf("reenable: %s: context %0d step %0d tap %0d: %s", when, disturbed, s, tap,
+                             word_text(disturbed, s, tap)));
+        end
+      end
+    end
+    ahb_read_okay(status_addr(e, 0), data);
+    if (!data[STATUS_RUNNING] || data[STATUS_REFUSED] || data[STATUS_OVERRUN]) begin
+      complain($sformatf("reenable: %s: context %0d has STATUS 0x%08h", when, disturbed, data));
+    end
+  endtask
+
+  task automatic run_reenable();
+    logic [31:0] data;
+    logic        ran;
+    logic        words_differ;
+    logic        leaves_differ;
+    int          enable_offset;
+    int          offset;
+    int          trials [3];
+    int          repeats;
+    int          word_failures [3];
+    int          leaf_failures;
+    logic [STEP_CYCLES-1:0] failed [3];
+    logic [STEP_CYCLES-1:0] tried [3];
+    logic        together_failed;
+    int          offsets [3][$];
+    string       kind_names [3];
+    string       note;
+    string       back_to_back;
+
+    arm_watchdog(8_000_000.0);
+    u_sink.setup(SINK_RECORD, READY_ALWAYS, 32'(seed));
+    gap_percent = 0;
+    other_percent = 0;
+    variant = 4;
+    power_up(200.0);
+    learn_engines();
+    wait_settled();
+
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int k = 0; k < 2; k++) begin
+      for (int set = 0; set < 8; set++) begin
+        for (int j = 0; j < 16; j++) begin
+          ahb_write(program_addr(0, k, set, j), wide_word(set, j));
+        end
+      end
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    live_table();
+    for (int c = 0; c < contexts; c++) begin
+      ahb_write(tree_addr(c / 2, c % 2), 32'd16);
+      ahb_write(tap_addr(c / 2, c % 2, 0), 32'h100);
+      ahb_write(tap_addr(c / 2, c % 2, 1), 32'h107);
+      ahb_write(tap_addr(c / 2, c % 2, 2), 32'h11f);
+      ahb_write(tap_addr(c / 2, c % 2, 3), 32'h113);
+      if (drop_revision()) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int tap = 0; tap < 4; tap++) begin
+            ahb_write(wave_addr(c / 2, c % 2, conductance_slot(set, tap)), conductance(set, tap));
+          end
+        end
+      end
+    end
+    bus_drain();
+    choose_group();
+    live_start();
+
+    // Kind 0: START_STEP n + 1, the re-enable ending in step n's down
+    // sweep. Kind 1: START_STEP n + 8, with a reference context disabled in
+    // step n as well, so that the leaf states can be compared. Kind 2:
+    // START_STEP n + 1, the re-enable landing in step n's up sweep, the
+    // first time back to back with the disable.
+    for (offset = 90; offset <= 140; offset += 5) begin
+      offsets[0].push_back(offset);
+    end
+    offsets[1] = '{90, 115, 140};
+    offsets[2] = '{-1, 45, 60};
+    kind_names = '{"START_STEP n + 1", "START_STEP n + 8", "START_STEP n + 1 in the up sweep"};
+    back_to_back = ", back to back with the disable included";
+
+    // The disable is aimed just past the start edge of step n. When it
+    // lands before the edge there is no step n, and the trial is repeated
+    // with the aim two cycles later.
+    disable_lead = 30;
+    enable_lead = 30;
+    reference_lead = 30;
+    disable_aim = 16;
+    repeats = 0;
+    leaf_failures = 0;
+    together_failed = 1'b0;
+    for (int kind = 0; kind < 3; kind++) begin
+      trials[kind] = 0;
+      word_failures[kind] = 0;
+      failed[kind] = '0;
+      tried[kind] = '0;
+      foreach (offsets[kind][i]) begin
+        for (int e = 0; e < engines; e++) begin
+          ran = 1'b0;
+          for (int attempt = 0; attempt < 4 && !ran; attempt++) begin
+            reenable_trial(e, offsets[kind][i], (kind == 1) ? 8 : 1, kind == 1, ran, words_differ, leaves_differ,
+                           enable_offset);
+            if (!ran) begin
+              repeats++;
+              disable_aim += 2;
+            end
+          end
+          if (!ran) begin
+            complain($sformatf("reenable: engine %0d: the disable never landed in the step", e));
+            continue;
+          end
+          trials[kind]++;
+          if (enable_offset >= 0 && enable_offset < STEP_CYCLES) begin
+            tried[kind][enable_offset] = 1'b1;
+          end
+          if (words_differ) begin
+            word_failures[kind]++;
+            if (enable_offset >= 0 && enable_offset < STEP_CYCLES) begin
+              failed[kind][enable_offset] = 1'b1;
+            end
+            together_failed |= (offsets[kind][i] < 0);
+          end
+          if (leaves_differ) begin
+            leaf_failures++;
+          end
+        end
+      end
+    end
+    $display("reenable: %0d trials and %0d repeated, the disable aimed %0d cycles past the start edge at the end",
+             trials[0] + trials[1] + trials[2], repeats, disable_aim);
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("reenable: %s, re-enable ending %s cycles after the start edge", kind_names[kind],
+               offset_ranges(tried[kind]));
+      if (word_failures[kind] > 0) begin
+        note = (kind == 2 && together_failed) ? back_to_back : "";
+        complain($sformatf("reenable: %s: step n differs from the undisturbed twin in %0d of %0d trials, the re-enable ending %s cycles after its start edge%s",
+                           kind_names[kind], word_failures[kind], trials[kind], offset_ranges(failed[kind]), note));
+      end
+    end
+    if (leaf_failures > 0) begin
+      complain($sformatf("reenable: step n left leaf states unlike a disabled context's in %0d of %0d trials",
+                         leaf_failures, trials[1]));
+    end
+
+    // the re-enables of kind 0 spread over 90 to 139 cycles
+    for (int window = 90; window < 140; window += 10) begin
+      if (tried[0][window +: 10] == '0) begin
+        complain($sformatf("reenable: no re-enable ended %0d to %0d cycles after a start edge", window,
+                           window + 9));
+      end
+    end
+
+    for (int c = 0; c < contexts; c++) begin
+      ahb_write(ctrl_addr(c / 2, c % 2), 32'h0);
+    end
+    bus_drain();
+    live_stop();
+    ahb_read_okay(ADDR_PROBE_DROPS, data);
+    if (data[15:0] != 0) begin
+      complain($sformatf("reenable: PROBE_DROPS is %0d", data[15:0]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------
   // main
 
   task automatic read_plusargs();
@@ -2250,6 +3036,8 @@ module bulawayo_wdf_tb;
       end
       "bridge_core": run_bridge(1'b1);
       "bridge_fabric": run_bridge(1'b0);
+      "tap_move": run_tap_move();
+      "reenable": run_reenable();
       default: stop_now({"unknown +test=", test_name});
     endcase
     finish_run();
