@@ -223,6 +223,10 @@ Slot        Contents
 48 to 127   unused
 ==========  ===============================================================
 
+The engine writes no other word. The slots of adaptors at ``N`` and above,
+the state slots of ports that hold a child adaptor, and slots 48 to 127 keep
+what the host wrote.
+
 The engine writes bits 23:0 with the wave and bits 31:24 with copies of its
 sign, and reads bits 23:0.
 
@@ -238,7 +242,9 @@ The slave decodes ``ahb_haddr[15:0]``. Only word transfers (``ahb_hsize`` =
 2) at word-aligned addresses are allowed. A wave-store read returns bits 23:0
 of the word with bits 31:24 as copies of bit 23. Every other 24-bit field
 (``ROOT_V``, ``ROOT_G`` and the table halves) reads 0 in bits 31:24. Bits
-that a register does not define read 0 and are ignored on writes.
+that a register does not define read 0 and are ignored on writes. Every
+register but ``ID`` reads 0 after a core reset (``STEP`` until step 1
+begins).
 
 =====================  ==========  ==========================================
 Address                Access      Register or window
@@ -282,13 +288,16 @@ Bits     Field           Meaning
                          running; that start was skipped
 9        ``REFUSED``     the records failed the check below, and the context
                          does not run; cleared when ``ENABLE`` is written
+                         0
 10       ``RUNNING``     the context has started and is enabled
 11       ``UNDERRUN``    a step started with an empty source buffer and used
                          the previous sample again
 =======  ==============  ====================================================
 
 Bits 8 and 11 are sticky, and a 1 written to either clears it. Any write to
-``STATUS`` clears ``LONGEST``. Bits 9 and 10 are read only.
+``STATUS`` clears ``LONGEST``. An ``OVERRUN`` or ``UNDERRUN`` event in the
+cycle of a write that clears the bit wins, and a step that ends in that cycle
+sets ``LONGEST`` to its own length. Bits 9 and 10 are read only.
 
 Memory windows, at offsets from ``0x8000 + 0x1000*e``:
 
@@ -341,7 +350,9 @@ context, and sets ``REFUSED``, when N is 0 or over 16, a child index is not
 below the index of its parent, an adaptor below ``N - 1`` is not the child of
 exactly one adaptor, the root is a child, or the tree has more than six
 levels of adaptors. A refused context stays idle until it is disabled and
-enabled again.
+enabled again. Writing ``CTRL`` with ``ENABLE`` = 1 to a refused context
+changes only ``START_STEP``, and its ``TREE`` and records must be written
+only after ``ENABLE`` is written 0.
 
 ``TREE`` and the record copies of an enabled context cannot be changed:
 writes to ``TREE`` are ignored and answered OKAY. After ``ENABLE`` is written
@@ -360,7 +371,9 @@ word held at some time during the access.
 
 Host accesses to the memories of a running engine use port cycles that the
 engine reserves, one in every 16 core cycles on each memory, so they never
-wait for the engine's work to end.
+wait for the engine's work to end. A reserved cycle that no host access takes
+is an ordinary cycle for the engine, so a step can be a few cycles shorter
+without host traffic.
 
 ``LONGEST`` is the step length. For every legal tree it is at most 160, so
 no start is skipped.
@@ -371,26 +384,40 @@ Source samples
 
 ``src_data`` bits 31:28 name the context, bits 27:24 are ignored, and bits
 23:0 are the sample. A word is transferred in a cycle in which ``src_valid``
-and ``src_ready`` are both 1.
+and ``src_ready`` are both 1. The source may change ``src_valid`` and
+``src_data`` in any cycle in which no word is transferred.
+
+The input holds one word at a time in a holding register. Out of reset
+``src_ready`` is 1 while that register is empty, so the input takes at most
+one word every second cycle.
 
 Each enabled context has a buffer of two samples. When one of its steps
 begins, the context takes the oldest sample from its buffer. If the buffer is
 empty it uses its previous sample again (0 in the first step) and sets
-``UNDERRUN``. A context that waits for its ``START_STEP`` keeps two samples
-and holds up the third, so the source must not send more than two samples
-for a context before its first step.
+``UNDERRUN``.
 
 * A sample for a context that is not enabled, is refused, or has
   ``c >= 2E``, is taken and discarded.
 * A sample for an enabled context with room in its buffer is taken and kept.
-* A sample for an enabled context whose buffer is full is held: the input
-  keeps ``src_ready`` low until that context's next start edge frees an
-  entry. This holds up samples for every other context too.
+* A sample for an enabled context whose buffer is full is taken into the
+  input's one-word holding register, and ``src_ready`` then stays low until
+  that context's next start edge frees an entry. This holds up samples for
+  every other context too. The held sample then enters the buffer and is
+  used in order.
 * Disabling or refusing a context empties its buffer.
 
-A sample taken at the ports at least 16 core cycles before a start edge is in
-the buffer at that edge, and an entry freed at a start edge can be refilled
-from the ports within 16 core cycles.
+A context that waits for its ``START_STEP`` keeps two samples in its buffer
+and a third in the holding register, which holds up every later word, so the
+source must not send more than two samples for a context before its first
+step. For example, when a context is enabled with ``START_STEP`` three steps
+ahead and is sent three samples, all three are taken at once, and the next
+word for any context waits at the port until that context's first start
+edge.
+
+A sample for a context with room in its buffer, taken at the ports at least
+16 core cycles before a start edge, is in the buffer at that edge, and an
+entry freed at a start edge is refilled from the holding register or the
+ports within 16 core cycles.
 
 The source may send samples for a context as soon as the AHB write that
 enables it has ended. ``src_ready`` is 0 while the core is in reset.
@@ -418,9 +445,11 @@ voltage and current in bits 47:0 instead (see Drop revision below).
 
 Each context's words leave in step order, and within a step in tap order.
 The order between contexts is free. A word is transferred in a cycle in which
-``probe_valid`` and ``probe_ready`` are both 1. ``probe_valid`` is 0 while
-the core is in reset. ``probe_data`` is undefined while ``probe_valid`` is 0,
-and it is unknown from power-up until the first word.
+``probe_valid`` and ``probe_ready`` are both 1. Once ``probe_valid`` is 1 it
+stays 1, with ``probe_data`` unchanged, until the word is taken or the core
+is reset. ``probe_valid`` is 0 while the core is in reset. ``probe_data`` is
+undefined while ``probe_valid`` is 0, and it is unknown from power-up until
+the first word.
 
 The output holds 16 words. When a word arrives while all 16 places are full,
 the word is dropped and ``PROBE_DROPS`` counts it, even in a cycle in which
@@ -456,8 +485,9 @@ A fabric reset alone
 
 * clears the slave and both halves of the bridge,
 * leaves the engines running and every core register unchanged. A write
-  whose data phase ended before the reset asserted may or may not take
-  effect; this order is free.
+  still waiting for its response when the reset asserts may or may not take
+  effect (this order is free). Every write whose transfer ended before the
+  reset has taken effect.
 
 While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0,
 as AHB-Lite expects of a slave in reset.

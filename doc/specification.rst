@@ -188,9 +188,10 @@ read is under way, forms the residual, looks up a reciprocal seed of
 iterations and the returned wave take at most 24 cycles.
 
 Host accesses to an engine's memories use port cycles that the sequencer
-reserves, one in 16 core cycles on each memory. In a reserved cycle the
-wave store takes no issue. A host access therefore finishes within a fixed
-time whatever the trees are, and the bus cannot hang on a busy engine.
+reserves, one in 16 core cycles on each memory. In a reserved cycle that a
+host access takes, no operation issues. A host access therefore finishes
+within a fixed time whatever the trees are, and the bus cannot hang on a busy
+engine.
 
 
 Step schedule
@@ -264,7 +265,8 @@ report in ``model/`` when ``make model`` runs, with the
 port use phase by phase and a cycle listing of one period. Its step lengths
 count from the start edge to the last write and include the host slots and
 the other context. It leaves out the Newton unit's table reads, which lie
-inside its 24 cycles, and the probe taps, which need no port.
+inside its 24 cycles, and the probe taps, which need no port. The step
+lengths in the table below are the cycle model's, not the RTL's.
 
 ======================================================  ===========  ==============
 Case (cycle model)                                      Step         Margin to 150
@@ -283,9 +285,9 @@ chains of six and of five levels, one context each      121 and 105  difference 
 
 The longest ``workload`` step splits into 63 cycles of up sweep, 24 of root
 and 55 of down sweep. Against the dependency bound the other context and the
-host slots cost about 10 cycles, and the loop comes out at 8. Every context
-ends within 145 cycles, so the fallback of a register file of child waves
-(about 1,500 flops an engine) is not needed.
+host slots cost about 10 cycles, and the loop comes out at 8. In the cycle
+model every context ends within 145 cycles, so the fallback of a register
+file of child waves (about 1,500 flops an engine) is not needed.
 
 
 Clocks, resets and modes

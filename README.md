@@ -56,7 +56,7 @@ figures stand in runs/signoff.csv. Run records are in [runs/](runs/).
 |---|---|---|---|
 | Engines | 3 to 8, nearest 100,000 cells | 3 (6 contexts, 9 SRAMs) | synthesis, [tools/README.rst](tools/README.rst) |
 | Synthesized cells | about 100,000 | 102,030, netlist unchanged since the freeze | `make synth`, `make base-netlist-check` |
-| Step length, loop | at most 160 and 8 cycles | 140 and 8 (cycle model: worst legal tree pair 145) | testbench (`record`), `make model` |
+| Step length, loop | at most 160 and 8 cycles | 140 and 8 in the testbench's cases, 145 for the worst legal tree pair in the cycle model | testbench (`record`), `make model` |
 | Testbench | every run passes | 12 of 12, on the RTL and on the synthesized and routed netlists | sign-off `bench`, `gatesim` (`release_base`) |
 | Coverage | 90% of lines and branches | 98.6% of lines, 96.6% of branches | sign-off `coverage` (`release_base`) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 29, 93, 97, 100) | sign-off `mutants` (`release_base`), runs/mutant_proofs.rst |
@@ -84,7 +84,7 @@ figures stand in runs/signoff.csv. Run records are in [runs/](runs/).
 | Synthesized cells | base and about 8% | 113,842 (11.6% more; 9.0% more standard-cell area), 16,161 registers | `make synth REVISION=drop` |
 | Utilization | about 65%, at most 66.0% | 63.9% placed, 65.1% final; the floorplan check holds it to 63 to 66% | `make utilization REVISION=drop`, runs/area_recovery.rst |
 | Probe words | bit-exact against the model | 12 of 12 drop runs pass, every word compared | sign-off `bench` (`drop/record`) |
-| Step length, loop | at most 160 and 8 cycles | 140 and 8 (cycle model: step 144, loop 8, last probe word by cycle 153) | testbench, `make model` |
+| Step length, loop | at most 160 and 8 cycles | 140 and 8 in the testbench's cases, and in the cycle model step 144, loop 8 and last probe word by cycle 153 | testbench, `make model` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | sign-off `coverage` (`release_drop`) |
 | Mutants | as the base | 29 of 30, 18 of 20 in control; survivors 30, 93, 101 | sign-off `mutants` (`release_drop`), runs/mutant_proofs.rst |
 | Sign-off setup, slow corner | at least +0.30 ns in `func` | +0.330 ns (`func`), +2.048 ns (`shift`) | sign-off `slack` (`drop/record`) |
