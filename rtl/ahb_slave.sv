@@ -3,7 +3,9 @@
 // to the bridge, holding ahb_hreadyout low until the core answers or the
 // bridge aborts. The response register runs on the raw reset pin, so that a
 // transfer in the two cycles before the synchronized reset ends is still
-// seen and gets a two-cycle ERROR.
+// seen and gets a two-cycle ERROR. When the core link goes down, the first
+// ERROR cycle is driven in the cycle that sees it, so that a core reset ends
+// a waiting transfer within three edges.
 
 module ahb_slave #(
   parameter int unsigned ENGINES = 6
@@ -74,11 +76,18 @@ module ahb_slave #(
   logic waiting;
   logic first_error;
   logic launch_q;
+  logic answered_q;
   logic load_id;
   logic load_answer;
+  logic cut;
 
   assign waiting     = !ready_q && !error_q;
   assign first_error = !ready_q && error_q;
+
+  // Link lost: while waiting, in the data phase's first cycle, or in the
+  // OKAY cycle of an answer that the lost link may have outrun
+  assign cut = (waiting && (launch_q ? !link_up : abort))
+            || (answered_q && !link_up);
 
   always_comb begin
     ready_next  = 1'b1;
@@ -87,16 +96,12 @@ module ahb_slave #(
     launch      = 1'b0;
     load_id     = 1'b0;
     load_answer = 1'b0;
-    if (first_error) begin
+    if (first_error || cut) begin
       error_next = 1'b1;
     end else if (waiting) begin
       if (launch_q) begin
-        launch     = link_up;
+        launch     = 1'b1;
         ready_next = 1'b0;
-        error_next = !link_up;
-      end else if (abort) begin
-        ready_next = 1'b0;
-        error_next = 1'b1;
       end else if (answer) begin
         ready_next  = !answer_error;
         error_next  = answer_error;
@@ -121,11 +126,13 @@ module ahb_slave #(
 
   always_ff @(posedge clk or negedge pin_rst_n) begin
     if (!pin_rst_n) begin
-      ready_q <= 1'b1;
-      error_q <= 1'b0;
+      ready_q    <= 1'b1;
+      error_q    <= 1'b0;
+      answered_q <= 1'b0;
     end else begin
-      ready_q <= ready_next;
-      error_q <= error_next;
+      ready_q    <= ready_next;
+      error_q    <= error_next;
+      answered_q <= load_answer && !answer_error;
     end
   end
 
@@ -151,7 +158,7 @@ module ahb_slave #(
   assign launch_wdata   = hwdata;
 
   assign hrdata    = hrdata_q;
-  assign hreadyout = ready_q;
-  assign hresp     = error_q;
+  assign hreadyout = ready_q && !cut;
+  assign hresp     = error_q || cut;
 
 endmodule

@@ -185,9 +185,9 @@ module bulawayo_wdf #(
     .answer_rdata   (answer_rdata)
   );
 
-  // The bridge's abort flop sits in the fabric domain but is cleared by the
-  // core reset pin. In test mode it takes the fabric reset pin like the rest
-  // of its chain, so that no reset crosses between the clocks while shifting.
+  // The bridge's abort flop samples the core reset pin on fabric_clk. In test
+  // mode it takes the fabric reset pin instead, like the rest of its chain,
+  // so that no core input reaches the fabric chain while shifting.
   logic bridge_abort_rst_n;
 
   assign bridge_abort_rst_n = test_mode ? fabric_rst_n : core_rst_n;

@@ -7,7 +7,7 @@
 module cfg_bridge_fabric (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_pin_rst_n,  // core reset pin, to abort at once
+  input  logic        core_pin_rst_n,  // core reset pin, sampled to abort
 
   // from the slave
   input  logic        accept,          // address phase of a core access
@@ -49,22 +49,20 @@ module cfg_bridge_fabric (
     .q     (core_open_seen)
   );
 
-  // The core reset pin clears core_alive_q at once, so that an access still
-  // waiting when the core reset asserts ends with ERROR even if the core's
-  // answer is already in the synchronizer. Its input is the synchronized open
-  // flag, which is low when the pin releases, so the release is safe.
-  logic core_alive_q;
-  logic core_up;
+  // The core reset pin is sampled here, by this flop alone, and every other
+  // fabric flop acts on its output. An access still waiting when the core
+  // reset asserts then ends with ERROR even if the core's answer is already
+  // in the synchronizer. The open flag is low when the pin releases, so the
+  // release changes nothing.
+  logic core_up_q;
 
-  always_ff @(posedge clk or negedge core_pin_rst_n) begin
-    if (!core_pin_rst_n) begin
-      core_alive_q <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up_q <= 1'b0;
     end else begin
-      core_alive_q <= core_open_seen;
+      core_up_q <= core_open_seen && core_pin_rst_n;
     end
   end
-
-  assign core_up = core_open_seen && core_alive_q;
 
   // The request toggle and the open flag share one reset and sit side by
   // side, so that a fabric reset changes both at once and the core sees the
@@ -105,10 +103,10 @@ module cfg_bridge_fabric (
     end
   end
 
-  assign link_up    = open_q && core_up;
+  assign link_up    = open_q && core_up_q;
   assign link_ready = link_up && !pending_q && answer_seen == request_q;
-  assign answer     = pending_q && core_up && answer_seen == request_q;
-  assign abort      = pending_q && !core_up;
+  assign answer     = pending_q && core_up_q && answer_seen == request_q;
+  assign abort      = pending_q && !core_up_q;
 
   assign request_toggle = request_q;
   assign fabric_open    = open_q;

@@ -2,8 +2,10 @@
 // STATUS, TAP and ROOT_G registers of both contexts, the source sample
 // buffers and the phase counter that places the start edges and the host
 // slots. At each start edge a context that is enabled, checked and due
-// takes its switch set, step number and sample, and starts a step unless
-// the previous one is still running.
+// takes its switch set, step number, sample and taps, and starts a step
+// unless the previous one is still running. A write that enables a context
+// is answered only when its record check has ended, so that a write the
+// host has seen end before a step begins is checked by that step's edge.
 
 module context_control #(
   parameter int SLOT_PHASE = 8
@@ -128,6 +130,7 @@ module context_control #(
   logic [1:0][7:0]        longest_q;
   logic [1:0][7:0][23:0]  root_g_q;
   logic [1:0][3:0][5:0]   tap_q;
+  logic [1:0][3:0][5:0]   step_tap_q;
   logic [1:0][2:0]        set_q;
   logic [1:0][9:0]        tag_q;
   logic [1:0]             first_q;
@@ -149,6 +152,7 @@ module context_control #(
   logic [1:0] discard;
   logic [1:0] refusing;
   logic [1:0] flush;
+  logic [1:0] check_end;
 
   // A context takes a sample only when one of its steps begins. While it
   // waits for START_STEP it keeps two samples and holds up a third, and a
@@ -157,8 +161,10 @@ module context_control #(
     for (int k = 0; k < 2; k++) begin
       enabling[k] = write_ctrl & (word_ctx == k[0]) & reg_wdata[0] & ~enable_q[k];
       disabling[k] = write_ctrl & (word_ctx == k[0]) & ~reg_wdata[0] & enable_q[k];
-      refusing[k] = check_done & (check_ctx == k[0]) & checking_q[k] & ~enabling[k] & ~disabling[k]
-                    & ~check_request[k] & ~check_pass;
+      // a result in the cycle of a new request belongs to an earlier check
+      check_end[k] = check_done & (check_ctx == k[0]) & checking_q[k] & ~enabling[k] & ~disabling[k]
+                     & ~check_request[k];
+      refusing[k] = check_end[k] & ~check_pass;
       due[k] = running_q[k] | (step_number == start_step_q[k]);
     end
     go[0] = start_edge[0] & enable_q[0] & ~disabling[0] & checked_q[0] & due[0];
@@ -189,6 +195,7 @@ module context_control #(
       longest_q <= '0;
       root_g_q <= '0;
       tap_q <= '0;
+      step_tap_q <= '0;
       set_q <= '0;
       tag_q <= '0;
       first_q <= 2'b00;
@@ -208,7 +215,6 @@ module context_control #(
         if (enabling[k]) begin
           enable_q[k] <= 1'b1;
           checking_q[k] <= 1'b1;
-          sample_q[k] <= 24'd0;
         end
         if (disabling[k]) begin
           enable_q[k] <= 1'b0;
@@ -222,9 +228,7 @@ module context_control #(
             half_armed_q <= 1'b0;
           end
         end
-        // a result in the cycle of a new request belongs to an earlier check
-        if (check_done & (check_ctx == k[0]) & checking_q[k] & ~enabling[k] & ~disabling[k]
-            & ~check_request[k]) begin
+        if (check_end[k]) begin
           checking_q[k] <= 1'b0;
           checked_q[k] <= check_pass;
           refused_q[k] <= ~check_pass;
@@ -248,13 +252,18 @@ module context_control #(
         end
 
         // step start
+        // The sample of a step that is still running after its context was
+        // disabled must stay, so a first step clears it only at its own edge.
         if (step_begin[k]) begin
           running_q[k] <= 1'b1;
           set_q[k] <= sw_sets[3 * k +: 3];
           tag_q[k] <= step_number[9:0];
           first_q[k] <= ~running_q[k];
+          step_tap_q[k] <= tap_q[k];
           if (pop[k]) begin
             sample_q[k] <= buffer_q[k][0];
+          end else if (~running_q[k]) begin
+            sample_q[k] <= 24'd0;
           end
         end
 
@@ -316,7 +325,7 @@ module context_control #(
   assign first_step = first_q;
   assign step_sample = sample_q;
   assign step_tag = tag_q;
-  assign tap_config = tap_q;
+  assign tap_config = step_tap_q;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_request <= 2'b00;
@@ -349,13 +358,18 @@ module context_control #(
     endcase
   end
 
+  // Answer, held for an enabling write until its check has ended
+  logic [1:0] held_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      held_q <= 2'b00;
       reg_done <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      reg_done <= reg_valid;
+      held_q <= (held_q | enabling) & ~check_end;
+      reg_done <= (reg_valid & ~(|enabling)) | (|(held_q & check_end));
       reg_error <= reg_valid & (~mapped | (reg_write & read_only));
       reg_rdata <= read_value;
     end

@@ -80,16 +80,16 @@ reason = "the fabric reset asserts at once and is released through a two-flop sy
 [[crossing]]
 scheme = "other"
 from = ["fabric_rst_n"]
-to = ["u_ahb_slave.ready_q", "u_ahb_slave.error_q"]
+to = ["u_ahb_slave.ready_q", "u_ahb_slave.error_q", "u_ahb_slave.answered_q"]
 modes = ["func"]
-reason = "the AHB response register runs on the raw pin so that a transfer in the cycles before the synchronized reset ends gets ERROR (interface, Resets); AHB-Lite releases HRESETn in step with HCLK, and the pin's recovery to these two flops is timed within the 6.25 ns reset bound"
+reason = "the AHB response register (and its flag of an OKAY answer from the bridge) runs on the raw pin so that a transfer in the cycles before the synchronized reset ends gets ERROR (interface, Resets); AHB-Lite releases HRESETn in step with HCLK, and the pin's recovery to these flops is timed within the 6.25 ns reset bound"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_cfg_bridge.u_fabric.core_alive_q"]
+to = ["u_cfg_bridge.u_fabric.core_up_q"]
 modes = ["func"]
-reason = "the core reset pin clears the bridge's abort flop at once, so that an access waiting on the bridge ends with ERROR (interface, Resets); the flop loads the fabric's synchronized copy of the core's open flag, which is already 0 when the minimum 80 ns reset ends, so its release changes nothing; the reset_core and bridge_core runs check the abort"
+reason = "the bridge's abort flop samples the core reset pin as data, and it is the only fabric flop that the pin reaches, so every fabric flop that acts on a core reset (the slave's response, the bridge's pending and request flags) sees one registered value and none can take the assertion in a different cycle from another; it is a single stage because a waiting transfer must end with ERROR within 3 fabric edges (interface, Resets), and a metastable sample has most of the 20 ns fabric cycle to settle before anything samples it; its other input, the synchronized open flag of the core, is already 0 when the minimum 80 ns reset ends, so the release changes nothing; the bridge_core and reset_core runs and the timed bridge simulation (bridge-phase) check the abort at every phase"
 
 # bridge handshake: request and answer toggles, and each side's open flag
 [[crossing]]

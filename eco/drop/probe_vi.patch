@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
 --- a/rtl/ahb_slave.sv
 +++ b/rtl/ahb_slave.sv
-@@ -41,7 +41,7 @@
+@@ -43,7 +43,7 @@
    input  logic [31:0] answer_rdata
  );
  
