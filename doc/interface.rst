@@ -340,10 +340,18 @@ Context control
 The host loads a context's program, table and ``ROOT_G`` registers, writes
 ``TREE``, and then writes ``CTRL`` with ``ENABLE`` = 1 and a ``START_STEP``.
 The context runs its first step in step ``START_STEP`` and every step after
-it until ``ENABLE`` is written 0. A step that has begun always completes. If
-``START_STEP`` is not ahead of the current step by at least one when the
-write arrives, the first step is the next one with that number, 65536 steps
-later.
+it until ``ENABLE`` is written 0. A step that has begun always completes.
+
+A write that sets ``ENABLE`` is answered only when the record check below
+has ended, N + 3 core cycles after the write reaches the core for a tree of
+N adaptors, so the check is part of the transfer. ``START_STEP`` is compared
+with the step count as each step begins (when ``STEP`` changes). If the
+write's transfer has ended before step ``START_STEP`` begins, the context
+runs its first step in that step. If that step has already begun when the
+write's address phase starts, the first step is the next one with that
+number, 65536 steps later. A transfer still in progress when the step
+begins can give either. This holds for both contexts, although the start
+edge of context 1 comes 80 cycles into the step.
 
 When a context is enabled the engine checks its records. It refuses the
 context, and sets ``REFUSED``, when N is 0 or over 16, a child index is not
@@ -366,7 +374,10 @@ host write to the wave store, table or ``ROOT_G`` of a running context is
 allowed, and so is a write to its coefficients in the program memory or to
 its ``TAP`` registers. Whether the step that runs at that time sees the old
 or the new value is free, and a step that reads a word twice (a coefficient
-in both sweeps, the table in both Newton iterations) may see one of each. A host read of a running context returns a value that the
+in both sweeps, the table in both Newton iterations) may see one of each.
+``TAP`` registers are the exception: a step copies them at its start edge
+and uses one value of each for both fields of its word, so a ``TAP`` write
+during a step takes effect in the next step. A host read of a running context returns a value that the
 word held at some time during the access.
 
 Host accesses to the memories of a running engine use port cycles that the
@@ -476,10 +487,13 @@ A core reset alone
 * keeps the contents of every memory,
 * clears both halves of the bridge. A transfer that is waiting on the bridge
   when the core reset asserts ends with ERROR as soon as the fabric domain
-  sees the reset: the core reset pin clears the fabric's view of the core at
-  once, and the two-cycle ERROR response ends within 3 ``fabric_clk`` edges
-  of the assertion, even if the core's answer was already crossing. No
-  request is replayed after the reset.
+  sees the reset: one fabric flop samples the core reset pin at every
+  ``fabric_clk`` edge, the slave drives the first ERROR cycle right after
+  the first edge that sees it low, and the two-cycle ERROR response ends
+  within 3 ``fabric_clk`` edges of the assertion, even if the core's answer
+  was already crossing or had just arrived. An assertion within the flop's
+  setup time of an edge can be seen one edge later. No request is replayed
+  after the reset.
 
 A fabric reset alone
 
@@ -500,9 +514,9 @@ reset has ended.
 In ``test_mode`` every reset comes straight from its pin, bypassing the
 synchronizers and the reset pipeline, so shifting a chain does not clear the
 engines. Each flop takes the pin of its own clock's domain. The bridge's
-abort flop, which the core reset pin clears in the functional mode, takes
-``fabric_rst_n`` in test mode, so that no reset crosses between the clocks
-while shifting.
+abort flop, which samples the core reset pin in the functional mode, samples
+``fabric_rst_n`` in test mode, so that no core input reaches the fabric
+chain while shifting.
 
 
 Drop revision
