@@ -50,19 +50,22 @@ module cfg_bridge_fabric (
   );
 
   // The core reset pin is sampled here, by this flop alone, and every other
-  // fabric flop acts on its output. An access still waiting when the core
-  // reset asserts then ends with ERROR even if the core's answer is already
-  // in the synchronizer. The open flag is low when the pin releases, so the
-  // release changes nothing.
-  logic core_up_q;
+  // fabric flop acts on core_up, so an access still waiting when the core
+  // reset asserts ends with ERROR even if the core's answer is already in
+  // the synchronizer. The open flag is low when the pin releases and for two
+  // more edges, so a late release cannot reach core_up.
+  logic core_pin_q;
+  logic core_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_up_q <= 1'b0;
+      core_pin_q <= 1'b0;
     end else begin
-      core_up_q <= core_open_seen && core_pin_rst_n;
+      core_pin_q <= core_pin_rst_n;
     end
   end
+
+  assign core_up = core_pin_q && core_open_seen;
 
   // The request toggle and the open flag share one reset and sit side by
   // side, so that a fabric reset changes both at once and the core sees the
@@ -103,10 +106,10 @@ module cfg_bridge_fabric (
     end
   end
 
-  assign link_up    = open_q && core_up_q;
+  assign link_up    = open_q && core_up;
   assign link_ready = link_up && !pending_q && answer_seen == request_q;
-  assign answer     = pending_q && core_up_q && answer_seen == request_q;
-  assign abort      = pending_q && !core_up_q;
+  assign answer     = pending_q && core_up && answer_seen == request_q;
+  assign abort      = pending_q && !core_up;
 
   assign request_toggle = request_q;
   assign fabric_open    = open_q;

@@ -87,9 +87,9 @@ reason = "the AHB response register (and its flag of an OKAY answer from the bri
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_cfg_bridge.u_fabric.core_up_q"]
+to = ["u_cfg_bridge.u_fabric.core_pin_q"]
 modes = ["func"]
-reason = "the bridge's abort flop samples the core reset pin as data, and it is the only fabric flop that the pin reaches, so every fabric flop that acts on a core reset (the slave's response, the bridge's pending and request flags) sees one registered value and none can take the assertion in a different cycle from another; it is a single stage because a waiting transfer must end with ERROR within 3 fabric edges (interface, Resets), and a metastable sample has most of the 20 ns fabric cycle to settle before anything samples it; its other input, the synchronized open flag of the core, is already 0 when the minimum 80 ns reset ends, so the release changes nothing; the bridge_core and reset_core runs and the timed bridge simulation (bridge-phase) check the abort at every phase"
+reason = "the bridge's abort flop samples the core reset pin as data, and it is the only fabric flop that the pin reaches, so every fabric flop that acts on a core reset (the slave's response, the bridge's pending and request flags) sees one registered value and none can take the assertion in a different cycle from another; it is a single stage because a waiting transfer must end with ERROR within 3 fabric edges (interface, Resets), and a metastable sample has most of the 20 ns fabric cycle to settle before anything samples it; at the release its output is gated by the synchronized open flag of the core, which is 0 when the minimum 80 ns reset ends and stays 0 until the core has reopened, so a release near an edge cannot reach any other flop; the bridge_core and reset_core runs and the timed bridge simulation (bridge-phase) check the abort at every phase"
 
 # bridge handshake: request and answer toggles, and each side's open flag
 [[crossing]]
