@@ -73,7 +73,9 @@ power-sources:
 # Release: both revisions from the sources to GDS, their hand-off views, the
 # project's own checks (four-state reset, scan shift, equivalence of the
 # layout's netlist, IR feed points, frozen pins, the base netlist, and the
-# comparison of the two layouts), then both sign-off runs with --release
+# comparison of the two layouts), then both sign-off runs with --release, and
+# power and static IR drop of both at the slow corner, which the release
+# runs check only at the typical one
 OWN_CHECKS = reset-x reset-x-netlist scan-shift equiv-final power-sources check-final-layout
 
 signoff:
@@ -89,7 +91,15 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/bulawayo_wdf.toml --release --out build/signoff/release_base || status=1; \
 	$(SIGNOFF) run signoff/bulawayo_wdf_drop.toml --release --out build/signoff/release_drop || status=1; \
+	$(SIGNOFF) run signoff/bulawayo_wdf_slow.toml --only power,ir --out build/signoff/slow_base || status=1; \
+	$(SIGNOFF) run signoff/bulawayo_wdf_drop_slow.toml --only power,ir --out build/signoff/slow_drop || status=1; \
 	test $$own -eq 0 && test $$status -eq 0
+
+# power and static IR drop of one revision's final layout at the slow corner
+.PHONY: signoff-slow-ir
+signoff-slow-ir:
+	$(SIGNOFF) run signoff/bulawayo_wdf$(if $(filter drop,$(REVISION)),_drop)_slow.toml --only power,ir \
+	  --out $(SIGNOFF_OUT)/slow_ir
 
 ci:
 	$(PYTHON) scripts/ci.py
