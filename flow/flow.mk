@@ -285,12 +285,11 @@ route:
 # and routing. The route stage's own result 5_3_fillcell.odb is never changed:
 # a clean ECO goes to 5_route.odb through 5_4_eco.odb, and a run with nothing
 # to repair puts the routed database back.
-# The drop's layout with on-demand conductance reads left the router at
-# +0.205 ns of setup, under the +0.30 ns that the specification asks for, so
-# its ECO repairs every end at or below +0.32 ns; the 20 ps cover the flow's
-# difference from sign-off. The base's final layout of release 1.2 is kept,
-# with its target at 0.
-ECO_SETUP_TARGET ?= $(if $(filter drop,$(REVISION)),0.32,0)
+# The specification asks for +0.30 ns of setup slack in func at the slow
+# corner, and routing can leave less (the drop's layout of release 1.3 came
+# out at +0.205 ns), so the ECO repairs every end at or below +0.32 ns in
+# both revisions. The 20 ps cover the flow's difference from sign-off.
+ECO_SETUP_TARGET ?= 0.32
 ECO_HOLD_TARGET ?= 0
 ECO_ROUNDS ?= 3
 
