@@ -7,7 +7,7 @@
 module cfg_bridge_fabric (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_pin_rst_n,  // core reset pin, to abort at once
+  input  logic        core_pin_rst_n,  // core reset pin, sampled to abort
 
   // from the slave
   input  logic        accept,          // address phase of a core access
@@ -49,22 +49,23 @@ module cfg_bridge_fabric (
     .q     (core_open_seen)
   );
 
-  // The core reset pin clears core_alive_q at once, so that an access still
-  // waiting when the core reset asserts ends with ERROR even if the core's
-  // answer is already in the synchronizer. Its input is the synchronized open
-  // flag, which is low when the pin releases, so the release is safe.
-  logic core_alive_q;
+  // The core reset pin is sampled here, by this flop alone, and every other
+  // fabric flop acts on core_up, so an access still waiting when the core
+  // reset asserts ends with ERROR even if the core's answer is already in
+  // the synchronizer. The open flag is low when the pin releases and for two
+  // more edges, so a late release cannot reach core_up.
+  logic core_pin_q;
   logic core_up;
 
-  always_ff @(posedge clk or negedge core_pin_rst_n) begin
-    if (!core_pin_rst_n) begin
-      core_alive_q <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_pin_q <= 1'b0;
     end else begin
-      core_alive_q <= core_open_seen;
+      core_pin_q <= core_pin_rst_n;
     end
   end
 
-  assign core_up = core_open_seen && core_alive_q;
+  assign core_up = core_pin_q && core_open_seen;
 
   // The request toggle and the open flag share one reset and sit side by
   // side, so that a fabric reset changes both at once and the core sees the
