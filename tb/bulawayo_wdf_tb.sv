@@ -2348,7 +2348,7 @@ module bulawayo_wdf_tb;
   // reaches last, and port 2 of the root, once a step, with the write's end
   // swept over the step. The twins tap both ports all the time, so each
   // word of the moved tap must be one of the twin's two words of that step,
-  // for a TAP value that the context held while the step ran.
+  // for the TAP value that the context held at the step's start edge.
   localparam logic [31:0] TAP_LOW = 32'h110;
   localparam logic [31:0] TAP_ROOT = 32'h115;
 
@@ -2374,9 +2374,44 @@ module bulawayo_wdf_tb;
   } tap_write_t;
 
   tap_write_t  tap_writes [$];
+  logic [31:0] tap_held [2];
+  logic [STEP_CYCLES-1:0] tap_covered [2][2];
+  longint      tap_lead;
+
+  // One move of TAP 0 in the moved context of context offset k, aimed to
+  // end the given number of cycles after its start edge in the step
+  task automatic move_tap(int k, longint step, int offset);
+    tap_write_t entry;
+    longint     data_edge;
+    longint     end_edge;
+    entry.c = 2 + k;
+    entry.value = (tap_held[k] == TAP_LOW) ? TAP_ROOT : TAP_LOW;
+    timed_write(tap_addr(1, k, 0), entry.value, step_edge(step) + HALF_STEP * k + offset, tap_lead, data_edge,
+                end_edge);
+    entry.data_edge = data_edge;
+    entry.end_edge = end_edge;
+    tap_writes.push_back(entry);
+    tap_held[k] = entry.value;
+    tap_covered[k][entry.value == TAP_LOW][(end_edge - step_edge(0) - HALF_STEP * k) % STEP_CYCLES] = 1'b1;
+  endtask
+
+  // windows of four cycles in a step with no write's end in them
+  function automatic int tap_gaps(int k, int direction, output int first);
+    int gaps;
+    gaps = 0;
+    first = -1;
+    for (int o = 0; o < STEP_CYCLES; o++) begin
+      if (!(tap_covered[k][direction][o] | tap_covered[k][direction][(o + 1) % STEP_CYCLES]
+            | tap_covered[k][direction][(o + 2) % STEP_CYCLES] | tap_covered[k][direction][(o + 3) % STEP_CYCLES])) begin
+        gaps++;
+        if (first < 0) first = o;
+      end
+    end
+    return gaps;
+  endfunction
 
   // TAP 0 values that step s of context c may use: the value at its start
-  // edge, and that of every write that overlaps the step
+  // edge, or that of a write whose transfer was in progress at the edge
   function automatic logic tap_allowed(int c, longint s, logic [31:0] value);
     longint      start_edge;
     logic [31:0] held;
@@ -2388,7 +2423,7 @@ module bulawayo_wdf_tb;
       if (tap_writes[i].c == c) begin
         if (tap_writes[i].end_edge < start_edge) begin
           held = tap_writes[i].value;
-        end else if (tap_writes[i].data_edge <= start_edge + STEP_CYCLES && tap_writes[i].value == value) begin
+        end else if (tap_writes[i].data_edge < start_edge && tap_writes[i].value == value) begin
           allowed = 1'b1;
         end
       end
@@ -2414,23 +2449,18 @@ module bulawayo_wdf_tb;
   task automatic run_tap_move();
     logic [15:0] start;
     logic [31:0] data;
-    logic [31:0] held [2];
-    logic [STEP_CYCLES-1:0] covered [2][2];
     logic [STEP_CYCLES-1:0] failed [2][2][3];
     int          failures [2][2][3];
-    longint      lead;
     longint      step;
     longint      last_step;
-    longint      data_edge;
-    longint      end_edge;
     longint      start_edge;
-    longint      offset;
-    tap_write_t  entry;
     int          moved;
     int          twin;
     int          direction;
     int          failure;
     int          gaps;
+    int          first;
+    int          repairs;
     int          hits;
     int          details;
     int          kinds [2];
@@ -2489,31 +2519,37 @@ module bulawayo_wdf_tb;
     for (int i = 0; i < 4; i++) begin
       group[i] = 2 + i;
     end
-    live_fill_source(4 * STEP_CYCLES + 40);
+    live_fill_source(6 * STEP_CYCLES + 40);
     live_start();
     start_group(start);
-    held = '{TAP_LOW, TAP_LOW};
+    tap_held = '{TAP_LOW, TAP_LOW};
     tap_writes.delete();
-    covered = '{'{'0, '0}, '{'0, '0}};
+    tap_covered = '{'{'0, '0}, '{'0, '0}};
 
-    // One write a step, first in context 2 and then in context 3. Its end
+    // One move a step, first in context 2 and then in context 3. Its end
     // moves on by a cycle every second step, so each move has every offset.
-    lead = 40;
+    // The write's latency varies with the phase of the two clocks, so a
+    // window of four cycles that no end reached is aimed at again.
+    tap_lead = 40;
     step = longint'(start) + 2;
+    repairs = 0;
     for (int k = 0; k < 2; k++) begin
-      moved = 2 + k;
       for (int target = 0; target < 2 * STEP_CYCLES; target++) begin
-        entry.c = moved;
-        entry.value = (held[k] == TAP_LOW) ? TAP_ROOT : TAP_LOW;
-        timed_write(tap_addr(1, k, 0), entry.value, step_edge(step) + HALF_STEP * k + target / 2, lead,
-                    data_edge, end_edge);
-        entry.data_edge = data_edge;
-        entry.end_edge = end_edge;
-        tap_writes.push_back(entry);
-        held[k] = entry.value;
-        offset = (end_edge - step_edge(0) - HALF_STEP * k) % STEP_CYCLES;
-        covered[k][entry.value == TAP_LOW][offset] = 1'b1;
+        move_tap(k, step, target / 2);
         step++;
+      end
+      for (int pass = 0; pass < 40; pass++) begin
+        for (direction = 0; direction < 2; direction++) begin
+          if (tap_gaps(k, direction, first) > 0) begin
+            if ((tap_held[k] == TAP_LOW) == (direction == 1)) begin
+              move_tap(k, step, HALF_STEP);
+              step++;
+            end
+            move_tap(k, step, (first + 1) % STEP_CYCLES);
+            step++;
+            repairs++;
+          end
+        end
       end
     end
     last_step = step;
@@ -2524,23 +2560,20 @@ module bulawayo_wdf_tb;
     // the write's end over the whole step, both ways, in both contexts
     for (int k = 0; k < 2; k++) begin
       for (direction = 0; direction < 2; direction++) begin
-        gaps = 0;
         hits = 0;
         for (int o = 0; o < STEP_CYCLES; o++) begin
-          hits += covered[k][direction][o];
-          if (!(covered[k][direction][o] | covered[k][direction][(o + 1) % STEP_CYCLES]
-                | covered[k][direction][(o + 2) % STEP_CYCLES] | covered[k][direction][(o + 3) % STEP_CYCLES])) begin
-            gaps++;
-          end
+          hits += tap_covered[k][direction][o];
         end
+        gaps = tap_gaps(k, direction, first);
         $display("tap_move: context %0d, writes of 0x%03h end at %0d of the %0d cycles of a step", 2 + k,
                  direction ? TAP_LOW : TAP_ROOT, hits, STEP_CYCLES);
         if (gaps > 0) begin
-          complain($sformatf("tap_move: context %0d, writes of 0x%03h miss %0d windows of four cycles", 2 + k,
-                             direction ? TAP_LOW : TAP_ROOT, gaps));
+          complain($sformatf("tap_move: context %0d, writes of 0x%03h miss %0d windows of four cycles, from %0d on",
+                             2 + k, direction ? TAP_LOW : TAP_ROOT, gaps, first));
         end
       end
     end
+    $display("tap_move: %0d writes aimed again at windows that the sweep missed", repairs);
 
     // Every step of both pairs. The twins must agree with each other and
     // send a word on every tap, the moved contexts' fixed taps must match
@@ -2894,7 +2927,7 @@ module bulawayo_wdf_tb;
       word_failures[kind] = 0;
       failed[kind] = '0;
       tried[kind] = '0;
-      foreach (offsets[kind][i]) begin
+      for (int i = 0; i < offsets[kind].size(); i++) begin
         for (int e = 0; e < engines; e++) begin
           ran = 1'b0;
           for (int attempt = 0; attempt < 4 && !ran; attempt++) begin
