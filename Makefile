@@ -22,6 +22,7 @@ include eco/drop.mk
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
+include tb/bridge_phase.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/compare.mk
