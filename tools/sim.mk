@@ -58,3 +58,19 @@ reset-x:
 
 reset-x-netlist:
 	$(call RESET_X_RUN,netlist,-nospecify $(RESET_X_NETLIST))
+
+# The core reset phase sweep of tb/bridge_phase.mk in the project simulator
+.PHONY: bridge-phase-four-state
+bridge-phase-four-state: $(BRIDGE_PHASE_SOURCES)
+	@mkdir -p $(BRIDGE_PHASE_BUILD)/poppy
+	@printf '%s\n' --timescale 1ns/1ps $(BRIDGE_PHASE_SOURCES) > $(BRIDGE_PHASE_BUILD)/poppy/files.f
+	@log=$(BRIDGE_PHASE_BUILD)/poppy/run.log; \
+	timeout $(BRIDGE_PHASE_TIMEOUT) $(POPPY) sim -f $(BRIDGE_PHASE_BUILD)/poppy/files.f --top bridge_reset_phase_tb \
+	  --seed 1 --cache $(BRIDGE_PHASE_BUILD)/poppy/cache > $$log 2>&1; \
+	status=$$?; \
+	grep -e '^FAIL ' -e '^placement ' -e '^  cycle ' -e '^BRIDGE-PHASE ' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^BRIDGE-PHASE PASS' $$log; then \
+	  echo "PASS bridge-phase-four-state"; \
+	else \
+	  echo "FAIL bridge-phase-four-state: exit $$status (see $$log)"; exit 1; \
+	fi
