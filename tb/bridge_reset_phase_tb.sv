@@ -545,9 +545,10 @@ module bridge_reset_phase_tb;
     if (failures == 0 && cases > 0) begin
       $display("BRIDGE-PHASE PASS: %0d cases", cases);
       $finish;
+    end else begin
+      $display("BRIDGE-PHASE FAIL: %0d of %0d cases", failures, cases);
+      $fatal(1, "bridge phase sweep failed");
     end
-    $display("BRIDGE-PHASE FAIL: %0d of %0d cases", failures, cases);
-    $fatal(1, "bridge phase sweep failed");
   end
 
 endmodule
