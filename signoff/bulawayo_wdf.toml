@@ -65,7 +65,19 @@ says = "differs from the final layout's stripes"
 needs = ["build/pnr/results/ihp-sg13g2/bulawayo_wdf/e3/6_final.def"]
 
 [[fault]]
-name = "abort_flop_set"
-patch = "tests/faults/abort_flop_set.patch"
+name = "core_open_unreset"
+patch = "tests/faults/core_open_unreset.patch"
 command = "make bench TB_RUNS=reset_core"
-says = "abort flop: D 0, Q 1"
+says = "abort flop: core_open_seen 1, Q 0"
+
+[[fault]]
+name = "abort_pin_ignored"
+patch = "tests/faults/abort_pin_ignored.patch"
+command = "make bench TB_RUNS=reset_core"
+says = "transfer waiting at the core reset not ended within 3 fabric cycles"
+
+[[fault]]
+name = "abort_pin_ignored_phase"
+patch = "tests/faults/abort_pin_ignored.patch"
+command = "make bridge-phase"
+says = "waiting at the core reset, ERROR ended"
