@@ -37,9 +37,9 @@ module bridge_reset_phase_tb;
 
   always #10 fabric_clk = ~fabric_clk;
 
-  // The core reset is asserted at 0.05 ns past a 0.1 ns step, and the core
-  // edges fall 0.025 ns off that, so no clock edge meets the pin in one time
-  // step, nor a 0.6 ns delayed copy of it.
+  // The assertions fall 0.05 ns off the 0.1 ns grid of the fabric edges and
+  // the core edges 0.025 ns off both, so no clock edge meets the pin, or its
+  // 0.6 ns delayed copy, in one time step.
   always begin
     #(core_shift);
     core_shift = 0.0;
@@ -567,6 +567,8 @@ module transport_delay #(
     logic [WIDTH-1:0] value;
   } change_t;
 
+  // Changes are queued because Verilator's intra-assignment delay drops a
+  // pulse shorter than the delay.
   change_t          changes[$];
   logic [WIDTH-1:0] late;
 
