@@ -14,6 +14,7 @@ STEPS = [
     ("model", "make model", []),
     ("signoff-function", "make signoff-function", []),
     ("reset-x", "make reset-x", []),
+    ("bridge-phase", "make bridge-phase", []),
     ("synthesis", f"make synth ENGINES={ENGINES}", []),
     ("base-netlist", "make base-netlist-check", []),
     ("reset-x-netlist", "make reset-x-netlist", ["synthesis"]),
