@@ -1,1 +1,1 @@
-bb3860f29dcae600f63e261317f9c427d5dafa13  build/synth/bulawayo_wdf.v
+260742cd945d3da6e670ee60671a27a6a62d4cc3  build/synth/bulawayo_wdf.v
