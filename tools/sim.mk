@@ -14,7 +14,7 @@ bench-four-state: $(TB_SOURCES)
 	  if [ $$run = reset_both ]; then extra="$(TB_RANDOM_poppy)"; fi; \
 	  log=$(TB_BUILD)/poppy/run.$$run.log; \
 	  $(POPPY) sim -f $(TB_BUILD)/poppy/files.f --top $(TB_TOP) --seed $(TB_SEED) --cache $(TB_BUILD)/poppy/cache \
-	    $$extra +test=$$run +seed=$(TB_SEED) +period_ns=6.25 > $$log 2>&1; \
+	    $$extra +test=$$run +seed=$(TB_SEED) $(TB_REVISION) +period_ns=6.25 > $$log 2>&1; \
 	  if $(call TB_VERDICT,$$log); then echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; failed="$$failed $$run"; fi; \
 	done; \
 	test -z "$$failed"
