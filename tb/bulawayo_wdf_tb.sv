@@ -2176,6 +2176,547 @@ module bulawayo_wdf_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // start of a context against the end of its record check
+
+  // A legal tree of 16 adaptors on five levels: eight adaptors over a source
+  // and a capacitor, three levels of pairs above them, and a root over the
+  // last pair and an inductor. The refused form leaves adaptor 0 without a
+  // parent, which the check finds only at its last adaptor.
+  function automatic logic [31:0] late_record(int j, logic refused);
+    if (j < 8) begin
+      return program_word(18'h08000, j[0], child_leaf(LEAF_SOURCE), child_leaf(LEAF_CAPACITOR));
+    end
+    if (j == 8 && refused) begin
+      return program_word(18'h08000, 1'b0, child_leaf(LEAF_RESISTOR), child_adaptor(1));
+    end
+    if (j < 15) begin
+      return program_word(18'h08000, j[0], child_adaptor(2 * (j - 8)), child_adaptor(2 * (j - 8) + 1));
+    end
+    return program_word(18'h08000, 1'b1, child_adaptor(14), child_leaf(LEAF_INDUCTOR));
+  endfunction
+
+  task automatic load_late_circuit();
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        ahb_write(program_addr(0, k, 0, j), late_record(j, 1'b0));
+      end
+      for (int i = 62; i <= 66; i++) begin
+        ahb_write(table_addr(0, k, i, 0), {8'h00, table_slope(i)});
+        ahb_write(table_addr(0, k, i, 1), {8'h00, table_current(i)});
+      end
+      ahb_write(wave_addr(0, k, conductance_slot(0, 0)), 32'h0001_0000);
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    for (int e = 0; e < engines; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        ahb_write(tree_addr(e, k), 32'd16);
+        ahb_write(root_g_addr(e, k, 0), 32'h0001_0000);
+        ahb_write(tap_addr(e, k, 0), 32'h10f);
+      end
+    end
+    bus_drain();
+  endtask
+
+  // Probe words of one case: a context that started has its first word
+  // tagged with the step it was enabled for, and one that did not start
+  // sends none.
+  function automatic int late_words(string name, int engine, int ks [2], int count, logic started [2],
+                                    longint step);
+    logic [63:0] word;
+    int          c;
+    int          seen [2];
+    int          faults;
+    faults = 0;
+    seen = '{0, 0};
+    while (u_sink.recorded_count() > 0) begin
+      word = u_sink.pop_recorded();
+      c = int'(word[63:60]);
+      if (c == 2 * engine + ks[0]) begin
+        c = 0;
+      end else if (count == 2 && c == 2 * engine + ks[1]) begin
+        c = 1;
+      end else begin
+        $display("start_late %s: word from context %0d, which is not under test: %016h", name, c, word);
+        faults++;
+        continue;
+      end
+      if (!started[c]) begin
+        $display("start_late %s: context %0d did not start in step %0d but sent %016h", name,
+                 2 * engine + ks[c], step, word);
+        faults++;
+      end else if (seen[c] == 0 && word[57:48] != 10'(step)) begin
+        $display("start_late %s: first word of context %0d has step %0d, not %0d: %016h", name,
+                 2 * engine + ks[c], word[57:48], step % 1024, word);
+        faults++;
+      end
+      seen[c]++;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (started[i] && seen[i] == 0) begin
+        $display("start_late %s: context %0d started in step %0d and sent no word", name, 2 * engine + ks[i], step);
+        faults++;
+      end
+    end
+    return faults;
+  endfunction
+
+  realtime     late_edge_time = 0;
+
+  // One configuration: the contexts of ks are enabled back to back for step
+  // n + 1 during step n, the first write pushed from 66 core cycles before
+  // the edge that begins step n + 1 to 2 cycles before it. A write that
+  // ended before that edge must start its context in step n + 1. A later
+  // write may or may not, which is only recorded. refused marks the
+  // contexts that hold the refused tree.
+  task automatic late_sweep(string name, int engine, int ks [2], int count, logic refused [2],
+                            inout longint step);
+    int          ids [2];
+    longint      boundary;
+    realtime     edge_time;
+    real         address_lead;
+    real         end_lead;
+    logic        started [2];
+    logic        word_started [2];
+    logic [31:0] status;
+    longint      word_step;
+    transfer_t   t;
+    int          misses;
+    int          faults;
+    int          in_time;
+    int          refusals;
+    real         miss_low;
+    real         miss_high;
+    real         in_time_low;
+    int          after_started;
+    int          after_idle;
+    real         after_low;
+    real         after_high;
+    int          saved_gap;
+    int          saved_other;
+
+    misses = 0;
+    faults = 0;
+    in_time = 0;
+    refusals = 0;
+    miss_low = 1000.0;
+    miss_high = -1000.0;
+    in_time_low = 1000.0;
+    after_started = 0;
+    after_idle = 0;
+    after_low = 1000.0;
+    after_high = -1000.0;
+    word_started = '{1'b0, 1'b0};
+    word_step = -1;
+    saved_gap = gap_percent;
+    saved_other = other_percent;
+
+    for (int push = 66; push >= 2; push--) begin
+      step = step + 2;
+      if (step_edge(step + 1) - 66 <= core_edge + 4) begin
+        step = step_at(core_edge + 70);
+      end
+      boundary = step_edge(step + 1);
+      wait_edge(boundary - 66);
+      if (word_step >= 0) begin
+        faults += late_words(name, engine, ks, count, word_started, word_step);
+      end
+
+      // the timed writes, with no idle cycle or other slave in front
+      late_edge_time = 0;
+      fork
+        begin
+          wait_edge(boundary);
+          late_edge_time = $realtime;
+        end
+      join_none
+      wait_edge(boundary - push);
+      gap_percent = 0;
+      other_percent = 0;
+      for (int i = 0; i < count; i++) begin
+        t = new_transfer(ctrl_addr(engine, ks[i]), 1'b1, {16'(step + 1), 16'h0001});
+        bus_push(t, ids[i]);
+      end
+      for (int i = 0; i < count; i++) begin
+        bus_wait(ids[i]);
+      end
+      gap_percent = saved_gap;
+      other_percent = saved_other;
+      wait (late_edge_time > 0);
+      edge_time = late_edge_time;
+
+      // RUNNING just after each context's start edge, then a disable that
+      // lands before its next one
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < count; i++) begin
+          if (ks[i] != k) continue;
+          wait_edge(boundary + HALF_STEP * k + 4);
+          address_lead = (edge_time - result_start[ids[i] % RESULTS]) / core_period;
+          end_lead = (edge_time - result_end[ids[i] % RESULTS]) / core_period;
+          ahb_read_okay(status_addr(engine, k), status);
+          ahb_write(ctrl_addr(engine, k), 32'h0);
+          started[i] = status[STATUS_RUNNING];
+          if (refused[i]) begin
+            refusals++;
+            if (!status[STATUS_REFUSED] || status[STATUS_RUNNING]) begin
+              $display("start_late %s: refused context %0d has STATUS 0x%08h, its write ended %0.1f cycles before the edge",
+                       name, 2 * engine + k, status, end_lead);
+              faults++;
+            end
+          end else if (status[STATUS_REFUSED]) begin
+            $display("start_late %s: legal context %0d has STATUS 0x%08h", name, 2 * engine + k, status);
+            faults++;
+          end else if (end_lead > 0.0) begin
+            if (!started[i]) begin
+              misses++;
+              if (end_lead < miss_low) miss_low = end_lead;
+              if (end_lead > miss_high) miss_high = end_lead;
+              $display("start_late %s: context %0d missed step %0d, its write (address phase %0.1f cycles before the edge) ended %0.1f cycles before it; STATUS 0x%08h",
+                       name, 2 * engine + k, step + 1, address_lead, end_lead, status);
+            end else begin
+              in_time++;
+              if (end_lead < in_time_low) in_time_low = end_lead;
+            end
+          end else begin
+            if (started[i]) begin
+              after_started++;
+            end else begin
+              after_idle++;
+            end
+            if (-end_lead < after_low) after_low = -end_lead;
+            if (-end_lead > after_high) after_high = -end_lead;
+          end
+        end
+      end
+      bus_drain();
+      word_started = started;
+      word_step = step + 1;
+    end
+
+    wait_edge(boundary + 256);
+    faults += late_words(name, engine, ks, count, word_started, word_step);
+
+    if (refusals > 0) begin
+      $display("start_late %s: %0d writes of the refused tree", name, refusals);
+    end
+    if (in_time + misses > 0) begin
+      $display("start_late %s: %0d writes ended before the edge, %0d started in time (the latest %0.1f cycles before it), %0d missed it",
+               name, in_time + misses, in_time, in_time_low, misses);
+    end
+    if (after_started + after_idle > 0) begin
+      $display("start_late %s: %0d writes ended %0.1f to %0.1f cycles after the edge, %0d of them started in the step",
+               name, after_started + after_idle, after_low, after_high, after_started);
+    end
+    if (misses > 0) begin
+      complain($sformatf("start_late %s: %0d writes that ended %0.1f to %0.1f core cycles before the step began did not start in it",
+                         name, misses, miss_low, miss_high));
+    end
+    if (faults > 0) begin
+      complain($sformatf("start_late %s: %0d faults of refusal or probe words", name, faults));
+    end
+  endtask
+
+  task automatic run_start_late();
+    longint step;
+    int     ks [2];
+    logic   refused [2];
+    string  name;
+
+    arm_watchdog(4_000_000.0);
+    u_sink.setup(SINK_RECORD, READY_ALWAYS, 32'(seed));
+    power_up(200.0);
+    learn_engines();
+    wait_settled();
+    load_late_circuit();
+    step = step_at(core_edge);
+
+    // each context alone, then both of an engine in either order
+    refused = '{1'b0, 1'b0};
+    for (int e = 0; e < engines; e++) begin
+      for (int order = 0; order < 4; order++) begin
+        if (order == 1 || order == 3) begin
+          ks = '{1, 0};
+        end else begin
+          ks = '{0, 1};
+        end
+        if (order < 2) begin
+          name = $sformatf("engine %0d context %0d alone", e, ks[0]);
+        end else begin
+          name = $sformatf("engine %0d contexts %0d then %0d", e, ks[0], ks[1]);
+        end
+        late_sweep(name, e, ks, (order < 2) ? 1 : 2, refused, step);
+      end
+    end
+
+    // engine 0 with the refused tree in context 0, alone and beside the
+    // legal tree of context 1 on the shared checker
+    wait_edge(core_edge + 2 * STEP_CYCLES);
+    ahb_write(program_addr(0, 0, 0, 8), late_record(8, 1'b1));
+    bus_drain();
+    for (int order = 0; order < 3; order++) begin
+      if (order == 2) begin
+        ks = '{1, 0};
+        refused = '{1'b0, 1'b1};
+      end else begin
+        ks = '{0, 1};
+        refused = '{1'b1, 1'b0};
+      end
+      case (order)
+        0: name = "engine 0 refused context 0 alone";
+        1: name = "engine 0 refused context 0 before legal context 1";
+        default: name = "engine 0 refused context 0 after legal context 1";
+      endcase
+      late_sweep(name, 0, ks, (order == 0) ? 1 : 2, refused, step);
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // step length of the longest trees
+
+  // Records of a 16-adaptor tree with profile[d] adaptors on level d + 1,
+  // numbered from the deepest level up, so the root is 15. Children fill
+  // the parents above two at a time (packed) or one each first (spread).
+  // Kinds alternate by position, and every leaf is a capacitor or an
+  // inductor, so that each leaf costs a state read.
+  logic [31:0] shaped_words [16];
+
+  task automatic shape_tree(int profile [6], logic spread);
+    int          base [6];
+    logic [5:0]  ports [16][2];
+    logic        filled [16][2];
+    int          parent;
+    int          side;
+    int          leaves;
+
+    base[5] = 0;
+    for (int d = 4; d >= 0; d--) begin
+      base[d] = base[d + 1] + profile[d + 1];
+    end
+    for (int j = 0; j < 16; j++) begin
+      filled[j] = '{1'b0, 1'b0};
+    end
+    for (int d = 1; d < 6; d++) begin
+      for (int q = 0; q < profile[d]; q++) begin
+        parent = spread ? q % profile[d - 1] : q / 2;
+        side = spread ? q / profile[d - 1] : q % 2;
+        ports[base[d - 1] + parent][side] = child_adaptor(base[d] + q);
+        filled[base[d - 1] + parent][side] = 1'b1;
+      end
+    end
+
+    leaves = 0;
+    for (int j = 0; j < 16; j++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (!filled[j][s]) begin
+          ports[j][s] = child_leaf((leaves % 2 == 0) ? LEAF_CAPACITOR : LEAF_INDUCTOR);
+          leaves++;
+        end
+      end
+    end
+
+    for (int d = 0; d < 6; d++) begin
+      for (int p = 0; p < profile[d]; p++) begin
+        shaped_words[base[d] + p] = program_word(18'h08000, 1'((d + 1 + p) % 2), ports[base[d] + p][0],
+                                                 ports[base[d] + p][1]);
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] spare_word(int k, int slot);
+    return {8'h00, 8'h3c, 8'(slot), 8'(k)};
+  endfunction
+
+  localparam int SPARE_FIRST = 80;
+  localparam int SPARE_LAST = 95;
+
+  // Back-to-back wave-store traffic on one engine: reads of the live words
+  // and of spare slots, and writes of the spare slots with the values they
+  // hold. Slots from 80 up are unused in both revisions. A random share of
+  // idle cycles moves the host slots against the steps.
+  logic        wave_traffic_on = 1'b0;
+
+  task automatic wave_traffic(int engine);
+    logic [31:0] state;
+    transfer_t   t;
+    int          id;
+    int          k;
+    int          slot;
+    state = 32'(seed) ^ 32'h7a7e_0001;
+    while (wave_traffic_on) begin
+      gap_percent = (random_below(state, 3) == 0) ? 20 : 0;
+      k = random_below(state, 2);
+      slot = SPARE_FIRST + random_below(state, SPARE_LAST - SPARE_FIRST + 1);
+      case (random_below(state, 3))
+        0: begin
+          t = new_transfer(wave_addr(engine, k, random_below(state, 48)), 1'b0, '0);
+          bus_push(t, id);
+        end
+        1: ahb_expect(wave_addr(engine, k, slot), spare_word(k, slot));
+        default: ahb_write(wave_addr(engine, k, slot), spare_word(k, slot));
+      endcase
+      wait (bus_queue.size() < 2);
+    end
+  endtask
+
+  localparam int LONGEST_LIMIT = 150;
+  localparam int LONGEST_STEPS = 48;
+  localparam int LONGEST_NAMED_STEPS = 160;
+
+  task automatic run_longest();
+    int          orders [6][6];
+    logic [31:0] data;
+    logic [31:0] step_now;
+    logic [15:0] start;
+    int          lengths [CONTEXTS];
+    int          quiet;
+    int          busy;
+    int          saved_gap;
+    string       variant;
+    string       traffic_case;
+    string       quiet_case;
+    string       largest_case;
+    int          traffic_112246;
+    int          quiet_121246;
+    int          largest;
+
+    orders = '{'{1, 1, 2, 2, 4, 6}, '{1, 2, 1, 2, 4, 6}, '{1, 1, 2, 4, 6, 2}, '{1, 2, 2, 4, 6, 1},
+               '{1, 2, 4, 6, 1, 2}, '{1, 2, 4, 6, 2, 1}};
+    traffic_112246 = 0;
+    quiet_121246 = 0;
+    largest = 0;
+    arm_watchdog(3_000_000.0);
+    u_sink.setup(SINK_RECORD, READY_ALWAYS, 32'(seed));
+    power_up(200.0);
+    learn_engines();
+    wait_settled();
+
+    // table, root conductance, taps, the conductance words that the drop
+    // reads for its taps, and the spare words of engine 1
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int k = 0; k < 2; k++) begin
+      for (int i = TABLE_LOW; i <= TABLE_HIGH; i++) begin
+        ahb_write(table_addr(0, k, i, 0), {8'h00, table_slope(i)});
+        ahb_write(table_addr(0, k, i, 1), {8'h00, table_current(i)});
+      end
+      for (int tap = 0; tap < 4; tap++) begin
+        ahb_write(wave_addr(0, k, conductance_slot(0, tap)), 32'h0000_8000 + 32'h2000 * tap);
+      end
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    for (int e = 0; e < engines; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        ahb_write(tree_addr(e, k), 32'd16);
+        ahb_write(root_g_addr(e, k, 0), 32'h0001_0000);
+        ahb_write(tap_addr(e, k, 0), 32'h10f);
+        ahb_write(tap_addr(e, k, 1), 32'h11c);
+        ahb_write(tap_addr(e, k, 2), 32'h105);
+        ahb_write(tap_addr(e, k, 3), 32'h110);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int slot = SPARE_FIRST; slot <= SPARE_LAST; slot++) begin
+        ahb_write(wave_addr(1, k, slot), spare_word(k, slot));
+      end
+    end
+    bus_drain();
+
+    // Every tree runs in both contexts of every engine. Engine 1 takes the
+    // host traffic, and engines 0 and 2 run undisturbed and must agree. The
+    // two named profiles run longer, since the worst meeting of host slots
+    // and sweeps is rare.
+    for (int o = 0; o < 6; o++) begin
+      for (int spread = 0; spread < 2; spread++) begin
+        variant = $sformatf("%0d,%0d,%0d,%0d,%0d,%0d %s", orders[o][0], orders[o][1], orders[o][2], orders[o][3],
+                            orders[o][4], orders[o][5], (spread == 1) ? "spread" : "packed");
+        shape_tree(orders[o], 1'(spread));
+
+        // records may be written 256 cycles after the last disable
+        for (int c = 0; c < contexts; c++) begin
+          ahb_write(ctrl_addr(c / 2, c % 2), 32'h0);
+        end
+        bus_drain();
+        wait_edge(core_edge + 2 * STEP_CYCLES);
+        ahb_write(ADDR_CONTROL, 32'h1);
+        for (int k = 0; k < 2; k++) begin
+          for (int j = 0; j < 16; j++) begin
+            ahb_write(program_addr(0, k, 0, j), shaped_words[j]);
+          end
+        end
+        ahb_write(ADDR_CONTROL, 32'h0);
+        for (int c = 0; c < contexts; c++) begin
+          ahb_write(status_addr(c / 2, c % 2), 32'h0000_0900);
+        end
+        bus_drain();
+        u_sink.drop_recorded();
+
+        ahb_read_okay(ADDR_STEP, step_now);
+        start = step_now[15:0] + 16'd3;
+        for (int c = 0; c < contexts; c++) begin
+          ahb_write(ctrl_addr(c / 2, c % 2), {start, 16'h0001});
+        end
+        bus_drain();
+        saved_gap = gap_percent;
+        other_percent = 0;
+        wave_traffic_on = 1'b1;
+        fork
+          wave_traffic(1);
+        join_none
+        wait_edge(step_edge(longint'(start) + ((o < 2) ? LONGEST_NAMED_STEPS : LONGEST_STEPS)));
+        wave_traffic_on = 1'b0;
+        bus_drain();
+        gap_percent = saved_gap;
+        u_sink.drop_recorded();
+
+        for (int c = 0; c < contexts; c++) begin
+          ahb_read_okay(status_addr(c / 2, c % 2), data);
+          lengths[c] = int'(data[7:0]);
+          if (!data[STATUS_RUNNING] || data[STATUS_REFUSED] || data[STATUS_OVERRUN]) begin
+            complain($sformatf("longest %s: context %0d has STATUS 0x%08h", variant, c, data));
+          end
+          if (lengths[c] > LONGEST_LIMIT) begin
+            complain($sformatf("longest %s: context %0d LONGEST %0d is over %0d", variant, c, lengths[c],
+                               LONGEST_LIMIT));
+          end
+          if (lengths[c] > largest) begin
+            largest = lengths[c];
+            if (c / 2 == 1) begin
+              largest_case = $sformatf("%s, context %0d, host traffic", variant, c);
+            end else begin
+              largest_case = $sformatf("%s, context %0d, no host traffic", variant, c);
+            end
+          end
+        end
+        for (int c = 0; c < contexts; c++) begin
+          if (c / 2 != 1 && lengths[c] != lengths[c % 2]) begin
+            complain($sformatf("longest %s: context %0d LONGEST %0d, context %0d %0d", variant, c, lengths[c],
+                               c % 2, lengths[c % 2]));
+          end
+        end
+
+        quiet = (lengths[0] > lengths[1]) ? lengths[0] : lengths[1];
+        busy = (lengths[2] > lengths[3]) ? lengths[2] : lengths[3];
+        $display("longest %s: LONGEST %0d and %0d without host traffic, %0d and %0d with it", variant,
+                 lengths[0], lengths[1], lengths[2], lengths[3]);
+        if (o == 0 && busy > traffic_112246) begin
+          traffic_112246 = busy;
+          traffic_case = variant;
+        end
+        if (o == 1 && quiet > quiet_121246) begin
+          quiet_121246 = quiet;
+          quiet_case = variant;
+        end
+      end
+    end
+
+    $display("longest: 1,1,2,2,4,6 with host traffic %0d cycles (%s)", traffic_112246, traffic_case);
+    $display("longest: 1,2,1,2,4,6 without host traffic %0d cycles (%s)", quiet_121246, quiet_case);
+    $display("longest: largest %0d cycles (%s)", largest, largest_case);
+    $display("FIGURE longest_step_traffic_112246 %0d", traffic_112246);
+    $display("FIGURE longest_step_quiet_121246 %0d", quiet_121246);
+    $display("FIGURE longest_step_largest %0d", largest);
+  endtask
+
+  // --------------------------------------------------------------------
   // main
 
   task automatic read_plusargs();
@@ -2250,6 +2791,8 @@ module bulawayo_wdf_tb;
       end
       "bridge_core": run_bridge(1'b1);
       "bridge_fabric": run_bridge(1'b0);
+      "start_late": run_start_late();
+      "longest": run_longest();
       default: stop_now({"unknown +test=", test_name});
     endcase
     finish_run();

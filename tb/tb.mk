@@ -6,7 +6,8 @@ TB_SEED ?= 1
 TB_JOBS ?= 4
 TB_TOP := bulawayo_wdf_tb
 TB_RUNS := workload loop mixed switch host sources overflow \
-           reset_core reset_fabric reset_both bridge_core bridge_fabric
+           reset_core reset_fabric reset_both bridge_core bridge_fabric \
+           start_late longest
 TB_DESIGN := design.json
 
 # REVISION=drop runs the drop's cases on the patched copy of the RTL in
@@ -16,7 +17,7 @@ ifeq ($(REVISION),drop)
 TB_DESIGN := design_drop.json
 TB_BUILD := build/tb_drop
 TB_RUNS := workload loop mixed switch host sources overflow fullscale \
-           reset_core reset_fabric reset_both bridge_core
+           reset_core reset_fabric reset_both bridge_core start_late longest
 TB_REVISION := +revision=drop
 else ifneq ($(REVISION),base)
 $(error REVISION is base or drop, not $(REVISION))
