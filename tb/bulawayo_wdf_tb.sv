@@ -2218,57 +2218,45 @@ module bulawayo_wdf_tb;
     bus_drain();
   endtask
 
-  // Probe words of one case: a context that started has its first word
-  // tagged with the step it was enabled for, and one that did not start
-  // sends none.
-  function automatic int late_words(string name, int engine, int ks [2], int count, logic started [2],
-                                    longint step);
+  // Probe words of a configuration, by context under test and step tag.
+  // Every case names its own step, and each context is disabled before its
+  // second start edge, so a started case leaves exactly one word.
+  logic [1023:0] late_tags [2];
+  logic [1023:0] late_started [2];
+  int            late_word_faults = 0;
+
+  task automatic late_collect(string name, int engine, int ks [2], int count);
     logic [63:0] word;
     int          c;
-    int          seen [2];
-    int          faults;
-    faults = 0;
-    seen = '{0, 0};
+    int          i;
     while (u_sink.recorded_count() > 0) begin
       word = u_sink.pop_recorded();
       c = int'(word[63:60]);
-      if (c == 2 * engine + ks[0]) begin
-        c = 0;
-      end else if (count == 2 && c == 2 * engine + ks[1]) begin
-        c = 1;
-      end else begin
+      i = -1;
+      for (int j = 0; j < count; j++) begin
+        if (c == 2 * engine + ks[j]) i = j;
+      end
+      if (i < 0) begin
         $display("start_late %s: word from context %0d, which is not under test: %016h", name, c, word);
-        faults++;
-        continue;
-      end
-      if (!started[c]) begin
-        $display("start_late %s: context %0d did not start in step %0d but sent %016h", name,
-                 2 * engine + ks[c], step, word);
-        faults++;
-      end else if (seen[c] == 0 && word[57:48] != 10'(step)) begin
-        $display("start_late %s: first word of context %0d has step %0d, not %0d: %016h", name,
-                 2 * engine + ks[c], word[57:48], step % 1024, word);
-        faults++;
-      end
-      seen[c]++;
-    end
-    for (int i = 0; i < count; i++) begin
-      if (started[i] && seen[i] == 0) begin
-        $display("start_late %s: context %0d started in step %0d and sent no word", name, 2 * engine + ks[i], step);
-        faults++;
+        late_word_faults++;
+      end else if (late_tags[i][word[57:48]]) begin
+        $display("start_late %s: a second word of context %0d for step %0d: %016h", name, c, word[57:48], word);
+        late_word_faults++;
+      end else begin
+        late_tags[i][word[57:48]] = 1'b1;
       end
     end
-    return faults;
-  endfunction
-
-  realtime     late_edge_time = 0;
+  endtask
 
   // One configuration: the contexts of ks are enabled back to back for step
   // n + 1 during step n, the first write pushed from 66 core cycles before
-  // the edge that begins step n + 1 to 2 cycles before it. A write that
+  // the edge that begins step n + 1 (110 for two writes, so that the second
+  // also ends on both sides of it) to 2 cycles before it. A write that
   // ended before that edge must start its context in step n + 1. A later
   // write may or may not, which is only recorded. refused marks the
   // contexts that hold the refused tree.
+  realtime     late_edge_time = 0;
+
   task automatic late_sweep(string name, int engine, int ks [2], int count, logic refused [2],
                             inout longint step);
     int          ids [2];
@@ -2276,10 +2264,7 @@ module bulawayo_wdf_tb;
     realtime     edge_time;
     real         address_lead;
     real         end_lead;
-    logic        started [2];
-    logic        word_started [2];
     logic [31:0] status;
-    longint      word_step;
     transfer_t   t;
     int          misses;
     int          faults;
@@ -2306,21 +2291,19 @@ module bulawayo_wdf_tb;
     after_idle = 0;
     after_low = 1000.0;
     after_high = -1000.0;
-    word_started = '{1'b0, 1'b0};
-    word_step = -1;
+    late_tags = '{'0, '0};
+    late_started = '{'0, '0};
+    late_word_faults = 0;
     saved_gap = gap_percent;
     saved_other = other_percent;
 
-    for (int push = 66; push >= 2; push--) begin
+    for (int push = (count == 2) ? 110 : 66; push >= 2; push--) begin
       step = step + 2;
-      if (step_edge(step + 1) - 66 <= core_edge + 4) begin
-        step = step_at(core_edge + 70);
+      if (step_edge(step + 1) - push <= core_edge + 4) begin
+        step = step_at(core_edge + push + 4);
       end
       boundary = step_edge(step + 1);
-      wait_edge(boundary - 66);
-      if (word_step >= 0) begin
-        faults += late_words(name, engine, ks, count, word_started, word_step);
-      end
+      late_collect(name, engine, ks, count);
 
       // the timed writes, with no idle cycle or other slave in front
       late_edge_time = 0;
@@ -2355,7 +2338,7 @@ module bulawayo_wdf_tb;
           end_lead = (edge_time - result_end[ids[i] % RESULTS]) / core_period;
           ahb_read_okay(status_addr(engine, k), status);
           ahb_write(ctrl_addr(engine, k), 32'h0);
-          started[i] = status[STATUS_RUNNING];
+          late_started[i][10'(step + 1)] = status[STATUS_RUNNING];
           if (refused[i]) begin
             refusals++;
             if (!status[STATUS_REFUSED] || status[STATUS_RUNNING]) begin
@@ -2367,7 +2350,7 @@ module bulawayo_wdf_tb;
             $display("start_late %s: legal context %0d has STATUS 0x%08h", name, 2 * engine + k, status);
             faults++;
           end else if (end_lead > 0.0) begin
-            if (!started[i]) begin
+            if (!status[STATUS_RUNNING]) begin
               misses++;
               if (end_lead < miss_low) miss_low = end_lead;
               if (end_lead > miss_high) miss_high = end_lead;
@@ -2378,7 +2361,7 @@ module bulawayo_wdf_tb;
               if (end_lead < in_time_low) in_time_low = end_lead;
             end
           end else begin
-            if (started[i]) begin
+            if (status[STATUS_RUNNING]) begin
               after_started++;
             end else begin
               after_idle++;
@@ -2389,12 +2372,26 @@ module bulawayo_wdf_tb;
         end
       end
       bus_drain();
-      word_started = started;
-      word_step = step + 1;
     end
 
+    // every started case left its word, and no other case did
     wait_edge(boundary + 256);
-    faults += late_words(name, engine, ks, count, word_started, word_step);
+    late_collect(name, engine, ks, count);
+    for (int i = 0; i < count; i++) begin
+      if (late_tags[i] != late_started[i]) begin
+        for (int tag = 0; tag < 1024; tag++) begin
+          if (late_started[i][tag] && !late_tags[i][tag]) begin
+            $display("start_late %s: context %0d started in step %0d but sent no word for it", name,
+                     2 * engine + ks[i], tag);
+          end else if (late_tags[i][tag] && !late_started[i][tag]) begin
+            $display("start_late %s: context %0d sent a word for step %0d, in which it did not start", name,
+                     2 * engine + ks[i], tag);
+          end
+        end
+        faults++;
+      end
+    end
+    faults += late_word_faults;
 
     if (refusals > 0) begin
       $display("start_late %s: %0d writes of the refused tree", name, refusals);
