@@ -2338,7 +2338,7 @@ module bulawayo_wdf_tb;
           end_lead = (edge_time - result_end[ids[i] % RESULTS]) / core_period;
           ahb_read_okay(status_addr(engine, k), status);
           ahb_write(ctrl_addr(engine, k), 32'h0);
-          late_started[i][10'(step + 1)] = status[STATUS_RUNNING];
+          late_started[i][int'((step + 1) % 1024)] = status[STATUS_RUNNING];
           if (refused[i]) begin
             refusals++;
             if (!status[STATUS_REFUSED] || status[STATUS_RUNNING]) begin
