@@ -7,7 +7,7 @@ TB_JOBS ?= 4
 TB_TOP := bulawayo_wdf_tb
 TB_RUNS := workload loop mixed switch host sources overflow \
            reset_core reset_fabric reset_both bridge_core bridge_fabric \
-           tap_move reenable
+           tap_move reenable start_late longest
 TB_DESIGN := design.json
 
 # REVISION=drop runs the drop's cases on the patched copy of the RTL in
@@ -17,7 +17,7 @@ ifeq ($(REVISION),drop)
 TB_DESIGN := design_drop.json
 TB_BUILD := build/tb_drop
 TB_RUNS := workload loop mixed switch host sources overflow fullscale \
-           reset_core reset_fabric reset_both bridge_core tap_move reenable
+           reset_core reset_fabric reset_both bridge_core tap_move reenable start_late longest
 TB_REVISION := +revision=drop
 else ifneq ($(REVISION),base)
 $(error REVISION is base or drop, not $(REVISION))
