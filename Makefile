@@ -72,13 +72,13 @@ power-sources:
 	  || (echo "FAIL power-sources: $(POWER_SOURCES) differs from the final layout's stripes"; exit 1)
 
 # Release: both revisions from the sources to GDS, their hand-off views, the
-# project's own checks (four-state reset, the bridge's reset-phase sweep,
-# scan shift, equivalence of the
-# layout's netlist, IR feed points, frozen pins, the base netlist, and the
-# comparison of the two layouts), then both sign-off runs with --release, and
-# power and static IR drop of both at the slow corner, which the release
-# runs check only at the typical one
-OWN_CHECKS = reset-x reset-x-netlist bridge-phase scan-shift equiv-final power-sources check-final-layout
+# project's own checks (every testbench run, four-state reset, the bridge's
+# reset-phase sweep, scan shift, equivalence of the layout's netlist, IR feed
+# points, frozen pins, the base netlist, and the comparison of the two
+# layouts), then both sign-off runs with --release, and power and static IR
+# drop of both at the slow corner, which the release runs check only at the
+# typical one
+OWN_CHECKS = bench reset-x reset-x-netlist bridge-phase scan-shift equiv-final power-sources check-final-layout
 
 signoff:
 	$(MAKE) synth place cts route eco final ENGINES=$(ENGINES)

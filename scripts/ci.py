@@ -15,6 +15,7 @@ STEPS = [
     ("signoff-function", "make signoff-function", []),
     ("reset-x", "make reset-x", []),
     ("bridge-phase", "make bridge-phase", []),
+    ("bench", "make bench", []),
     ("synthesis", f"make synth ENGINES={ENGINES}", []),
     ("base-netlist", "make base-netlist-check", []),
     ("reset-x-netlist", "make reset-x-netlist", ["synthesis"]),
@@ -26,6 +27,7 @@ STEPS = [
     # the drop revision, laid out from the base's floorplan and pins
     ("drop-rtl", "make drop-rtl", []),
     ("drop-function", "make signoff-function REVISION=drop", ["drop-rtl"]),
+    ("drop-bench", "make bench REVISION=drop", ["drop-rtl"]),
     ("drop-synthesis", f"make synth ENGINES={ENGINES} REVISION=drop", ["drop-rtl"]),
     ("drop-layout", f"make place cts route eco final ENGINES={ENGINES} REVISION=drop", ["drop-synthesis"]),
     ("compare-revisions", "make compare-revisions", ["layout", "drop-layout"]),
