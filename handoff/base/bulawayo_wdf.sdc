@@ -32,8 +32,8 @@ set_load 0.02 [all_outputs]
 # corner's RC. Set bulawayo_wdf_corner to fast before reading this file to
 # take the fast corner's figures.
 set insertion {
-  slow {core_clk_late 1.887 core_clk_early 1.707 fabric_clk_late 0.596 fabric_clk_early 0.539}
-  fast {core_clk_late 0.832 core_clk_early 0.753 fabric_clk_late 0.271 fabric_clk_early 0.245}
+  slow {core_clk_late 1.823 core_clk_early 1.649 fabric_clk_late 0.618 fabric_clk_early 0.559}
+  fast {core_clk_late 0.800 core_clk_early 0.724 fabric_clk_late 0.285 fabric_clk_early 0.258}
 }
 if {![info exists bulawayo_wdf_corner]} {
   set bulawayo_wdf_corner slow

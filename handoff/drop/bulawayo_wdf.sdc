@@ -32,8 +32,8 @@ set_load 0.02 [all_outputs]
 # corner's RC. Set bulawayo_wdf_corner to fast before reading this file to
 # take the fast corner's figures.
 set insertion {
-  slow {core_clk_late 1.953 core_clk_early 1.767 fabric_clk_late 0.624 fabric_clk_early 0.564}
-  fast {core_clk_late 0.843 core_clk_early 0.762 fabric_clk_late 0.289 fabric_clk_early 0.261}
+  slow {core_clk_late 1.829 core_clk_early 1.655 fabric_clk_late 0.493 fabric_clk_early 0.446}
+  fast {core_clk_late 0.808 core_clk_early 0.731 fabric_clk_late 0.212 fabric_clk_early 0.192}
 }
 if {![info exists bulawayo_wdf_corner]} {
   set bulawayo_wdf_corner slow
