@@ -39,6 +39,8 @@ Limits, errors and mode changes
        ends with ERROR as soon as the fabric sees the core reset.
      - Reset runs (run, passes): each reset alone in every cycle of a bridge
        transfer, and the first access after each reset, against the model.
+       The timed sweep of the core reset over a fabric cycle with skewed
+       wires between slave and bridge (``make bridge-phase``, run, passes).
    * - L2
      - ``test_mode`` bypassed only the synchronizers. The reset pipeline
        registers are in the scan chains, so a 0 shifted through them clears
@@ -105,8 +107,9 @@ Budgets
        later, past the 150-cycle target.
      - serious
      - Taken together with O1 and O3.
-     - Cycle model (run, longest step 145 cycles) and ``step_cycles`` in
-       the ``workload`` and ``mixed`` runs (run, pass).
+     - Cycle model (run, longest step 145 cycles), ``step_cycles`` in
+       the ``workload`` and ``mixed`` runs (run, pass), and the ``longest``
+       run (run, RTL's longest step 146 cycles).
    * - B2
      - Any placement of E1's stack covers the core's midpoint from the
        south edge up, where the AHB slave and the clock entry were, and the
@@ -221,8 +224,9 @@ Ordinary operation
        half a step apart, reserved host cycles in place of the idle window
        (L3), and a per-context register file of child waves as the fallback.
      - Cycle model (run), which shows each context of the worst pairs
-       within 145 cycles, and ``step_cycles`` in the ``workload`` and
-       ``mixed`` runs (run, pass).
+       within 145 cycles, ``step_cycles`` in the ``workload`` and
+       ``mixed`` runs (run, pass), and the ``longest`` run (run, RTL's
+       longest step 146 cycles).
    * - O4
      - At the root port of conductance G the residual is
        ``f(v) - G (a - v)``, whose slope is ``f'(v) + G``, but the plan
@@ -280,13 +284,15 @@ Later review
      - serious
      - The interface document now latches all three at each context's
        start edge and holds them until its last write and probe word. Our
-       assessment is that this closes the case. Three outcomes are still not
-       stated: a host write to the program memory's coefficients of a running
-       context, a ``TAP`` write during a running step, and whether one step
-       may mix old and new values where it reads a word twice (a parallel
-       adaptor's coefficient, the table in the two Newton iterations).
+       assessment is that this closes the case. The interface document now
+       also states the three outcomes that were open: a coefficient write to
+       a running context may be seen old or new, a word read twice may be
+       seen once of each, and a step copies its ``TAP`` registers at its
+       start edge and uses one value of each for both fields of its word.
      - ``switch`` run (run, passes), with changes one cycle before and after
-       each context's start edge, and the ``workload`` run (run, passes).
+       each context's start edge, the ``workload`` run (run, passes), and
+       the ``tap_move`` run (run, passes), which moves a ``TAP`` during
+       steps.
    * - R3
      - Samples for a stopped context could block the source input for all
        contexts.
