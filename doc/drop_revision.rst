@@ -2,14 +2,18 @@ Drop revision against the base
 ==============================
 
 The drop revision adds the probe taps of port voltage and current (interface,
-Drop revision) to the frozen base. It is laid out from the base's floorplan:
-the same outline, macro sites, pins (``flow/pins.tcl``), keep-out and power
-grid, with placement, scan stitching and the clock tree rebuilt. Both final
-layouts were compared by ``make compare-revisions``: all 278 pins are equal
-in name, direction, layer, shape, side and order, and every special wire and
-via of VDD and VSS, every blockage and the keep-out are equal, with the
-keep-out clear in both. The IR feed points written from the drop's final DEF
-equal the committed ones (``make power-sources REVISION=drop``).
+Drop revision) to the base. It is laid out from the base's floorplan: the
+same outline, macro sites, pins (``flow/pins.tcl``), keep-out and power
+grid, with placement, scan stitching and the clock tree rebuilt. The figures
+below come from the final layouts of release 1.4, the base and drop layouts
+of the RTL of commit ``0402a18`` built at commit ``c8c51eb``.
+
+Both final layouts were compared by ``make compare-revisions``: all 278 pins
+are equal in name, direction, layer, shape, side and order, and every special
+wire and via of VDD and VSS (37,652 wire segments and 193,342 vias), every
+blockage and the keep-out are equal, with the keep-out clear in both. The
+check of the IR feed points against the drop's final DEF (``make power-sources
+REVISION=drop``) has not been run on these layouts.
 
 .. image:: layout_drop.png
    :alt: Drop revision, routed
@@ -23,23 +27,24 @@ Size
 ==================================  =================  =================
 Figure                              Base               Drop
 ==================================  =================  =================
-Synthesized cells                   102,030            113,842
-Registers                           15,639             16,161
-Cell area, final (mm2)              1.917              2.066
-Utilization, placed                 60.4%              63.9%
-Utilization, final                  61.6%              65.1%
-Scan chains (core)                  15 x 1,029-1,037   15 x 1,061-1,072
+Synthesized cells                   102,662            114,735
+Registers                           15,790             16,312
+Cell area, final (mm2)              1.930              2.076
+Utilization, placed                 60.7%              64.1%
+Utilization, final                  61.9%              65.4%
+Scan chains (core)                  15 x 1,039-1,047   15 x 1,071-1,082
 ==================================  =================  =================
 
 Utilization is cells and macros over the core less the keep-out
-(``make utilization``), from the final layouts of release 1.3, whose base
-is release 1.2's. The drop ends at 65.1%, under the 66.0% that release 1.2
-set for it, and its floorplan check now holds it to 63 to 66%. Its logic is
-11.6% larger than the base in cells and 9.0% in standard-cell area, where 8%
-was planned. Release 1.1 ended at 68.7% and release 1.2 at 66.7%. Release
-1.2 took the hold buffers out of both layouts and trimmed the probe
-multiplier, and release 1.3 reads each conductance word for its product in
-place of holding all of them for the step (runs/area_recovery.rst).
+(``make utilization``, and ``UTILIZATION_STAGE=3_place`` for the placed
+figure). The drop ends at 65.4% against the base's 61.9%, under the 66.0%
+that release 1.2 set for it, and its floorplan check holds it to 63 to 66%.
+Its logic is 11.8% larger than the base in cells and 8.6% in standard-cell
+area (1.719 against 1.582 mm2), where 8% was planned. Release 1.1 ended at
+68.7% and release 1.2 at 66.7%. Release 1.2 took the hold buffers out of
+both layouts and trimmed the probe multiplier, and release 1.3 reads each
+conductance word for its product in place of holding all of them for the
+step (runs/area_recovery.rst).
 
 ``make drop-area-split`` shows where the added logic goes. Registers are
 counted in the two flat synthesized netlists; cells and area come from each
@@ -68,62 +73,57 @@ and 36,589 um2 here.
 Timing
 ------
 
-Sign-off's slack on each final layout, in ns, from the record runs
-(``build/signoff/record`` of release 1.2 for the base and
-``build/signoff/drop/record`` of release 1.3 for the drop):
+Sign-off's slack on each final layout, in ns, from its timing checks
+(``build/signoff/check_base`` and ``build/signoff/check_drop``, in which the
+crossings, electrical, slack, exceptions and constrained checks passed):
 
 =======  ======  ============  ============  ============  ============
 Mode     Corner  Base setup    Drop setup    Base hold     Drop hold
 =======  ======  ============  ============  ============  ============
-func     slow    +0.312        +0.330        +0.148        +0.280
-func     typ     +1.323        +1.362        +0.080        +0.166
-func     fast    +1.787        +1.823        +0.035        +0.076
-shift    slow    +1.281        +2.048        +0.148        +0.280
-shift    typ     +3.311        +3.766        +0.080        +0.166
-shift    fast    +4.418        +4.698        +0.035        +0.076
+func     slow    +0.325        +0.514        +0.165        +0.140
+func     typ     +1.259        +1.453        +0.146        +0.161
+func     fast    +1.751        +1.867        +0.056        +0.042
+shift    slow    +1.477        +1.745        +0.165        +0.140
+shift    typ     +3.409        +3.602        +0.146        +0.120
+shift    fast    +4.464        +4.619        +0.056        +0.042
 =======  ======  ============  ============  ============  ============
 
-The base's worst setup path is the sequencer's pick into the wave store's
-forwarding registers in engine 1 (+0.312 ns). The drop's final layout left
-routing with that path class at +0.205 ns in its engine 1; the ECO stage,
-which repairs the drop's setup ends at or below +0.32 ns, resized 7 cells
-and left the drop's worst end at +0.330 ns, the same sequencer pick into the
-wave store's read-enable register in engine 0. The worst hold ends are SRAM
-data inputs and scan inputs. The multiply and the conductance read are not
-among the drop's worst paths.
+The drop's worst setup slack is +0.514 ns against the base's +0.325 ns
+(``func`` at the slow corner), and its worst hold slack +0.042 ns against
++0.056 ns (fast corner).
 
-The flow's timing of the drop's final layout agrees with its record run
-(``make timing-compare REVISION=drop``). The worst setup and hold slack of
-each mode and corner lies within 1 ps of sign-off's, and over the 100 worst
-endpoints of either side the flow reads at most 1 ps more than sign-off
-and up to 0.154 ns less (hold at the slow corner), on the safe side.
+The ECO stage repairs setup ends at or below +0.32 ns in both revisions.
+The base left routing at +0.198 ns, on the multiplicand register of engine
+2's datapath, and the ECO stage resized 6 cells. Its worst end is now the
+sequencer's pick into the wave store's forwarding registers in engine 1
+(+0.325 ns). The drop left routing at +0.514 ns, so the ECO stage left its
+database as it was. Its worst setup ends are the wave store's read capture
+registers in engine 2 (``u_sram.a_rdata``, from the macro's ``A_DOUT``).
+The worst hold ends of both revisions are wave store data inputs
+(``B_DIN``). The multiply and the conductance read are not among the
+drop's worst paths.
+
+The flow's final timing report (``6_final_paths.rpt``) gives the same worst
+setup and hold slack as sign-off at the slow and fast corners of ``func``,
+within 2 ps. ``make timing-compare``, which compares the worst endpoints of
+each mode and corner with a sign-off run's, has not been run on these
+layouts.
 
 Power and IR drop
 -----------------
 
-==================================  ===============  ===============
-Figure                              Base             Drop
-==================================  ===============  ===============
-Power, typical corner, workload     105.0 mW         107.4 mW
-Static IR drop, typical             0.046% (0.55 mV) 0.047% (0.56 mV)
-==================================  ===============  ===============
-
-Power comes from the same record runs, on each revision's own workload run
-(release 1.2's drop: 111.8 mW). IR drop is the worse rail of each release
-run (``build/signoff/release_base`` of release 1.2 and the clean
-checkout's ``build/signoff/release_drop`` of release 1.3), fed at the same
-832 points of each net.
+Power and static IR drop have not been measured on the layouts of release
+1.4. Both revisions keep the grid and the 832 feed points of each net that
+the earlier layouts were measured with (Integration notes, Power).
 
 Sign-off
 --------
 
-The drop's release run of release 1.3, ``signoff run
-signoff/bulawayo_wdf_drop.toml --release`` in the clean-checkout ``make
-signoff`` of ``96ec2f6`` (runs/signoff_full.rst), ended ``SIGNOFF PASS
-bulawayo_wdf_drop: 33 passed; not applicable: levels``. The frozen pins,
-pin order and outline against the base's final layout passed, as did the
-committed hand-off views and the six faults of the project's own checks.
-Coverage was 99.0% of lines and 97.6% of branches, and the mutants check
-caught 29 of 30 and 18 of 20 in control logic (runs/mutant_proofs.rst). Its
-record run had passed every check that it ran (lock, bench, goals, size,
-placement, routing, power, slack, exceptions, constrained).
+Only sign-off's timing checks have been run on these layouts, and both runs
+passed every check that they ran (lock, crossings, electrical, slack,
+exceptions, constrained). They end ``SIGNOFF PARTIAL``, because the other
+checks were not run, among them bench, coverage, mutants, equivalence,
+placement, routing, power, IR drop, DRC, LVS, the frozen pins and the
+rebuilt views. ``make compare-revisions`` (above) and ``make
+handoff-check`` with and without ``REVISION=drop`` passed, the latter with
+the committed views and manifests equal to those just built.

@@ -10,18 +10,19 @@ interconnect. What is seen at the ports is defined in the interface
 document, and the design in the specification.
 
 Two revisions are delivered from the same floorplan. The base revision is
-the frozen RTL. The drop revision adds the probe taps of port voltages and
-currents. Outline, pins, keep-out and power grid are the same in both, and
+the RTL in ``rtl/``. The drop revision adds the probe taps of port voltages
+and currents. Outline, pins, keep-out and power grid are the same in both, and
 placement and clock tree are rebuilt for each.
 
-Unless a figure says otherwise, it comes from the base revision's final
-layout of release 1.2, which release 1.3 keeps: the freeze netlist (sha1
-``bb3860f29dca``) in the layout of the run "Hold margin 0.05 ns, base" in
-``runs/README.rst``.
-Figures of the views come from ``make handoff`` and ``make handoff-check`` on
-that layout, and each sign-off figure names the run that gave it. The drop
-revision's own figures are given beside the base's where they differ, from
-its final layout of release 1.3.
+The figures below come from the final layouts of release 1.4: the base and
+drop layouts of the RTL of commit ``0402a18`` (base netlist sha1
+``260742cd945d``), built at commit ``c8c51eb``. Unless a figure says
+otherwise, it is the base revision's, and the drop revision's own figures
+are given beside it where they differ. Figures of the views come from
+``make handoff`` and ``make handoff-check`` on these layouts. Sign-off's
+timing checks passed on both layouts (``build/signoff/check_base`` and
+``build/signoff/check_drop``), and the rest of sign-off has not yet been run
+on them.
 
 
 Views
@@ -90,9 +91,9 @@ Pins               Side    Count    Layer      Span
 ``sw_state``,      west    82       Metal3     y 719.4 to 959.0
 ``src_*``
 ``probe_*``        east    66       Metal3     y 904.2 to 959.0
-``ahb_*``          south   90       Metal2     x 1,069.8 to 1,400.3
+``ahb_*``          south   90       Metal2     x 1,069.8 to 1,239.9
 clocks, resets     south   4        Metal2     x 1,404.9 to 1,463.6
-``scan_*``,        south   34       Metal2     x 1,464.4 to 1,564.4
+``scan_*``,        south   34       Metal2     x 1,464.4 to 1,589.4
 ``test_mode``
 VDD, VSS           top     104      TopMetal1  stripes over the whole core
                            each
@@ -133,7 +134,7 @@ the budget plus the late insertion delay below, and its minimum delay the
 earliest change plus the early one. An output's maximum delay is the budget
 less the early insertion delay, and its minimum delay 0 less the late one.
 For example, ``sw_state`` gets ``-max [expr {2.5 + $core_late}]``, which is
-4.387 ns at the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast``
+4.323 ns at the slow corner. Setting ``bulawayo_wdf_corner`` to ``fast``
 before reading the file takes the fast corner's insertion delays.
 
 
@@ -143,29 +144,29 @@ Clocks
 ``core_clk`` runs at 160 MHz (6.25 ns) and ``fabric_clk`` at 50 MHz (20 ns),
 asynchronous to each other. Every path between them lies inside the block
 and is bounded there, so the top needs no relation between the two at this
-block. In the scan shift mode both run at 25 MHz (40 ns). The block was
-signed off with these uncertainties and 5% on-chip variation:
+block. In the scan shift mode both run at 25 MHz (40 ns). The block is
+timed with these uncertainties and 5% on-chip variation:
 
 ============  ======  ===========  ===========  ==========================  ==========================
 Clock         Period  Setup        Hold         Insertion, slow (ns),       Insertion, fast (ns),
               (ns)    uncertainty  uncertainty  late and early              late and early
 ============  ======  ===========  ===========  ==========================  ==========================
-core_clk      6.25    0.19         0.05         1.887, 1.707                0.832, 0.753
-fabric_clk    20      0.6          0.05         0.596, 0.539                0.271, 0.245
+core_clk      6.25    0.19         0.05         1.823, 1.649                0.800, 0.724
+fabric_clk    20      0.6          0.05         0.618, 0.559                0.285, 0.258
 ============  ======  ===========  ===========  ==========================  ==========================
 
-The insertion delay is the mean clock arrival at the block's 15,547
-``core_clk`` and 92 ``fabric_clk`` registers, late and early with the 5%
+The insertion delay is the mean clock arrival at the block's 15,697
+``core_clk`` and 93 ``fabric_clk`` registers, late and early with the 5%
 derates, from the clock reports that ``make handoff`` writes on the final
 layout with the SPEF of each corner (``work/clocks_slow.rpt`` and
 ``work/clocks_fast.rpt``). The clock pin is driven by sg13g2_buf_4, as in
 the block's constraints. At the slow corner the ``core_clk`` registers lie
-between 1.805 and 1.996 ns late (0.191 ns of skew) and the ``fabric_clk``
-registers between 0.593 and 0.598 ns. In the drop revision of release 1.3
-the 16,069 ``core_clk`` registers have a mean of 1.953 ns late and 1.767 ns
-early at the slow corner (0.843 and 0.762 ns at the fast corner). Its 92
-``fabric_clk`` registers have 0.624 and 0.564 ns at the slow corner (0.289
-and 0.261 ns at the fast corner), and the drop's top SDC carries these
+between 1.746 and 1.918 ns late (0.172 ns of skew) and the ``fabric_clk``
+registers between 0.614 and 0.621 ns. In the drop revision the 16,219
+``core_clk`` registers have a mean of 1.829 ns late and 1.655 ns early at
+the slow corner (0.808 and 0.731 ns at the fast corner). Its 93
+``fabric_clk`` registers have 0.493 and 0.446 ns at the slow corner (0.212
+and 0.192 ns at the fast corner), and the drop's top SDC carries these
 numbers. The Liberty views carry the same trees as clock tree path delays,
 so a top timed with them sees the latency, and its own tree must balance
 its registers to the block's registers, because the port budgets count
@@ -173,9 +174,9 @@ from their mean arrival.
 
 Each SRAM macro is clocked ahead of its capture registers, so that its read
 data has time to reach them within the period. The lead in the final layout
-is 0.438 to 0.699 ns at the slow corner (at least 0.3 ns is needed) and
-0.179 to 0.288 ns at the fast corner, from the same clock reports (drop:
-0.384 to 0.634 ns and 0.151 to 0.258 ns). The flow's own clock reports on
+is 0.476 to 0.603 ns at the slow corner (at least 0.3 ns is needed) and
+0.192 to 0.274 ns at the fast corner, from the same clock reports (drop:
+0.443 to 0.768 ns and 0.172 to 0.309 ns). The flow's own clock reports on
 the final layout give the same leads. The lead lies inside the block and
 asks nothing of the top.
 
@@ -196,11 +197,12 @@ releases HRESETn, from a register on that clock. The block's AHB response
 register (``u_ahb_slave.ready_q`` and ``error_q``) is reset by the raw pin,
 so that a slave in reset answers as AHB-Lite expects, and its recovery is a
 timed path. The Liberty views carry it as a setup arc of ``fabric_rst_n``
-against ``fabric_clk``, about 0.17 ns at the slow corner and 0.04 ns at the
-fast corner for 0.1 ns slews, and the top must time its reset release
-against that arc. Neither reset pin has a hold (removal) arc in the views,
-because the block's constraints do not time removal at the pins, so the
-top must check the removal of its own release path.
+against ``fabric_clk``, about 0.39 ns at the slow corner and 0.12 ns at the
+fast corner for 0.1 ns slews (drop: 0.22 and 0.07 ns), and the top must
+time its reset release against that arc. Neither reset pin has a hold
+(removal) arc in the views, because the block's constraints do not time
+removal at the pins, so the top must check the removal of its own release
+path.
 
 In the functional mode ``scan_en`` and ``test_mode`` must be 0. In the scan
 shift mode both are 1, and each reset acts straight from its pin.
@@ -219,8 +221,8 @@ over the keep-out too. The block draws nothing on TopMetal2.
 
 The top joins the block by running its TopMetal2 straps east to west across
 the stripes, with TopVia2 at each crossing of a strap with a stripe of the
-same net. The static IR drop of the block was signed off with straps
-200 um apart for each net:
+same net. The static IR drop of the block is analysed with straps 200 um
+apart for each net:
 
 ====  ===============================  ======  =================
 Net   Strap centre lines (die y, um)   Straps  Landing points
@@ -231,19 +233,16 @@ VSS   220 + 200 n, n = 0 to 7          8       832 (104 a strap)
 
 The landing points are listed in ``signoff/bulawayo_wdf.power.toml``,
 written from the final DEF by ``scripts/power_sources.py`` (``make
-power-sources`` fails when the file no longer matches the layout). With
-them the drop was 0.046% (0.55 mV) at the typical corner in the release run
-of release 1.2 on the final base layout (``build/signoff/release_base``),
-and 0.047% (0.56 mV) in the drop revision's release run on its final layout
-of release 1.3 (``build/signoff/release_drop`` of the clean-checkout ``make
-signoff``), against the specification's 3%. Both
-revisions passed sign-off in those runs. On an earlier layout of the base
-the slow corner gave 0.04% on each rail (``signoff/bulawayo_wdf_slow.toml``);
-that run was not repeated. Straps at the same positions or denser serve as
-well.
-Straps further apart must be checked with the block's own drop analysis
-first. The drop of the top's grid up to the landing points adds to the
-block's, and the top must keep the sum within the chip's budget.
+power-sources`` fails when the file no longer matches the layout). The
+static IR drop has not been measured on the layouts of release 1.4. On the
+layouts of release 1.3, with the same grid and landing points, it was
+0.046% (0.55 mV) in the base and 0.047% (0.56 mV) in the drop revision at
+the typical corner, against the specification's 3%, and an earlier layout
+of the base gave 0.04% on each rail at the slow corner
+(``signoff/bulawayo_wdf_slow.toml``). Straps at the same positions or
+denser serve as well. Straps further apart must be checked with the block's
+own drop analysis first. The drop of the top's grid up to the landing points
+adds to the block's, and the top must keep the sum within the chip's budget.
 
 
 Keep-out and TopMetal2
@@ -278,8 +277,9 @@ Scan and test
 -------------
 
 The block has full scan in 16 chains, stitched in the layout. Chains 0 to
-14 are on ``core_clk`` and hold 1,029 to 1,037 flops each, and chain 15 is
-on ``fabric_clk`` with 92 flops (floorplan check on the final layout).
+14 are on ``core_clk`` and hold 1,039 to 1,047 flops each (drop: 1,071 to
+1,082), and chain 15 is on ``fabric_clk`` with 93 flops (floorplan check on
+the final layout).
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In the shift
 mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz, with
 10 ns each way at every port. In the functional mode ``scan_out`` follows
@@ -292,31 +292,36 @@ constraints hold ``scan_en`` at 1 by case analysis. Its changes between
 shift and capture are timed at the 25 MHz shift clock by
 ``make scan-enable-report``, which frees the pin and gives it the shift
 mode's 10 ns input budget against both clocks. On the base revision's final
-layout of release 1.2, at the slow corner with the layout's extracted
-parasitics, the report gave:
+layout, at the slow corner with the layout's extracted parasitics, the
+report gave:
 
 ==================  =========  ===================================================
 Figure              Result     Where
 ==================  =========  ===================================================
-Latest arrival      19.759 ns  scan-enable pin of a read data flop in engine 2's
-                               coefficient store (``u_sram.rdata[0]``)
-Largest slew        0.944 ns   scan-enable pin of a read data flop in engine 0's
-                               wave store (``u_sram.a_rdata[19]``)
-Setup slack         21.304 ns  against ``core_clk`` (23.125 ns against
+Latest arrival      21.749 ns  scan-enable pin of a read data flop in engine 1's
+                               coefficient store (``u_sram.rdata[16]``)
+Largest slew        1.040 ns   scan-enable pin of engine 1's Newton clock gate
+                               (``u_newton_gate``)
+Setup slack         19.323 ns  against ``core_clk`` (23.162 ns against
                                ``fabric_clk``)
-Hold slack          1.244 ns   against ``core_clk`` (2.966 ns against
+Hold slack          1.566 ns   against ``core_clk`` (2.488 ns against
                                ``fabric_clk``)
 ==================  =========  ===================================================
 
 The arrival counts from the ``core_clk`` edge at the clock pin, so it
-includes the 1.894 ns insertion delay and the 10 ns budget, and the
-``scan_en`` tree inside the block takes the remaining 7.9 ns.
+includes the 1.817 ns insertion delay and the 10 ns budget, and the
+``scan_en`` tree inside the block takes the remaining 9.9 ns. On the drop's
+final layout the latest arrival is 21.898 ns and the largest slew 1.079 ns,
+both at read data flops of coefficient stores, with 19.158 ns of setup
+slack and 1.543 ns of hold slack against ``core_clk`` (24.212 and 2.906 ns
+against ``fabric_clk``).
 
 ``make scan-enable-fault`` runs the same report with a planted fault, in
 which the top is given the whole 40 ns shift period as the ``scan_en``
 budget. That leaves nothing for the tree inside the block, so the report
 must miss its max check, and the target fails if it passes or stops for
-any other reason. On this layout it missed the check by 8.696 ns.
+any other reason. It missed the check by 10.677 ns on the base's layout and
+by 10.842 ns on the drop's.
 
 
 Probe words
@@ -393,7 +398,7 @@ Manifest                        every view equal to the committed one and to
 SDC for the top                 every port's setup and hold slack of the
                                 layout under this file and under the block's
                                 own constraints, at both corners: inputs
-                                within 0.001 ns, outputs up to 0.13 ns
+                                within 0.001 ns, outputs up to 0.11 ns
                                 short of the block's own (see below)
 ==============================  =================================================
 
@@ -407,37 +412,37 @@ can't hold. Some of the figures it compared, in ns:
 Port               Figure           Slow view   Slow        Fast view   Fast
                                                 layout                  layout
 =================  ===============  ==========  ==========  ==========  ==========
-``src_ready``      clock-to-output  3.993       3.992       1.597       1.596
-``probe_data[0]``  clock-to-output  3.021       3.021       1.271       1.271
-``ahb_hrdata[0]``  clock-to-output  1.602       1.601       0.673       0.673
-``sw_state[0]``    setup slack      7.177       7.164       6.545       6.532
-``sw_state[0]``    hold slack       -1.479      -1.479      -0.669      -0.669
-``ahb_hsel``       setup slack      17.065      17.065      18.554      18.554
+``src_ready``      clock-to-output  3.1680      3.1677      1.3195      1.3190
+``probe_data[0]``  clock-to-output  2.6595      2.6588      1.1310      1.1304
+``ahb_hrdata[0]``  clock-to-output  2.0377      2.0377      0.8214      0.8213
+``sw_state[0]``    setup slack      7.1088      7.0984      6.5504      6.5417
+``sw_state[0]``    hold slack       -1.3938     -1.3936     -0.6651     -0.6650
+``ahb_hsel``       setup slack      17.0555     17.0555     18.5602     18.5607
 =================  ===============  ==========  ==========  ==========  ==========
 
 Times count from the clock edge at the block's clock pin, so they include
 the insertion delay. The hold slack of ``sw_state[0]`` at a port delay of 0
-means that the bit must stay 1.48 ns after that edge at the slow corner,
+means that the bit must stay 1.39 ns after that edge at the slow corner,
 which the budget's earliest change covers (0 ns after the early mean
-arrival, that is 1.707 ns after the edge).
+arrival, that is 1.649 ns after the edge).
 
 The block's own constraints count each budget from the clock arrival at
 one register near the mean, and for an output the timer then credits the
 part of the clock tree that the launching register shares with that
 register. A number can't carry that credit, so the SDC leaves the outputs
-up to 0.13 ns short at the slow corner and 0.07 ns at the fast corner,
+up to 0.11 ns short at the slow corner and 0.05 ns at the fast corner,
 which errs on the safe side.
 
-The drop revision's views pass the same checks. On its final layout of
-release 1.3 its Liberty views agree with the layout within 0.014 ns over 702
-figures a corner, its fast clock-to-output is 0.40 to 0.44 of the slow one,
-and its SDC gives inputs within 0.001 ns at both corners and outputs up to
-0.07 ns short of the drop's own constraints at the slow corner and 0.06 ns
-at the fast one. An
-earlier run of the check read the constraints before the parasitics, so the
-block's port budgets counted from a register chosen on unextracted timing,
-and the drop's inputs then differed by 18 ps. The check now reads the SPEF
-first, as sign-off does (runs/handoff_sdc_reference.rst). Every figure of
-both tables comes from ``make handoff-check`` on the base revision's final
-layout of release 1.2, and the drop's figures from the same check on its
-own final layout of release 1.3. Not checked: the shift mode, which has no view of its own.
+The drop revision's views pass the same checks. On its final layout its
+Liberty views agree with the layout within 0.014 ns over 702 figures a
+corner, its fast clock-to-output is 0.40 to 0.44 of the slow one, and its
+SDC gives inputs within 0.001 ns at both corners and outputs up to 0.12 ns
+short of the drop's own constraints at the slow corner and 0.06 ns at the
+fast one. An earlier run of the check read the constraints before the
+parasitics, so the block's port budgets counted from a register chosen on
+unextracted timing, and the drop's inputs then differed by 18 ps. The check
+now reads the SPEF first, as sign-off does
+(runs/handoff_sdc_reference.rst). Every figure of both tables comes from
+``make handoff-check`` on the base revision's final layout of release 1.4,
+and the drop's figures from the same check on its own final layout. Not
+checked: the shift mode, which has no view of its own.

@@ -328,7 +328,11 @@ Floorplan
 The RTL was frozen at commit ``3962825``, and the outline was fixed then
 from the base netlist as placed. The drop revision must fit the same
 outline, and from the freeze on an RTL change needs a reason from a report,
-a review or a failing test. All coordinates below are core coordinates in
+a review or a failing test. After the freeze the base RTL was changed at
+commits ``9d0abb3`` and ``0402a18`` to mend four faults that testbench runs
+show (``tap_move``, ``reenable``, ``start_late`` and the bridge's timed
+reset-phase simulation, ``make bridge-phase``), with the outline, pins, grid
+and keep-out unchanged. All coordinates below are core coordinates in
 um, with the origin at the southwest corner of the core.
 
 The block is built with three engines (see Sizing), in a core of
@@ -832,14 +836,15 @@ product.
 Each tap keeps its two waves in the base's registers and then reuses them,
 ``v`` over ``a`` when its product starts and ``i`` over ``b`` when the
 product lands, so the current needs no register of its own. The
-requirements put the drop at about 8% more logic. Synthesized, the drop has
-113,842 cells against the base's 102,030 (11.6% more) and 16,161 registers
-against 15,639, with 1.706 mm2 of standard cells against 1.566 mm2 (9.0%
-more). Besides the multiplier, the patch adds the tap's pick of one product
-a cycle with its conductance read, and a queue for taps whose results come
-in the same cycle. In the fixed outline the drop places at 63.9% and ends
-at 65.1% (``make utilization REVISION=drop``), near the 65% that the
-requirements expect (runs/area_recovery.rst).
+requirements put the drop at about 8% more logic. Synthesized from the RTL
+of commit ``0402a18``, the drop has 114,735 cells against the base's
+102,662 (11.8% more) and 16,312 registers against 15,790, with 1.719 mm2 of
+standard cells against 1.582 mm2 (8.6% more). Besides the multiplier, the
+patch adds the tap's pick of one product a cycle with its conductance read,
+and a queue for taps whose results come in the same cycle. In the fixed
+outline the drop's layout of release 1.4, built at commit ``c8c51eb``,
+places at 64.1% and ends at 65.4% (``make utilization REVISION=drop``), near
+the 65% that the requirements expect (runs/area_recovery.rst).
 
 How the drop is built
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2,8 +2,8 @@ Drop revision RTL
 =================
 
 The drop revision sends the port voltage and current of each probe tap in
-place of the two waves of the base. Its RTL is the frozen base in ``rtl/``
-with one patch, ``probe_vi.patch``, which ``make drop-rtl`` applies
+place of the two waves of the base. Its RTL is the base in ``rtl/`` with
+one patch, ``probe_vi.patch``, which ``make drop-rtl`` applies
 (``patch -p1``, no fuzz, no reject) to a copy in ``build/drop/rtl``. The copy
 is rebuilt only when the patch or a file of ``rtl/`` changes in content.
 ``design_drop.json`` lists the drop's files, and ``make synth REVISION=drop``
