@@ -289,6 +289,13 @@ host slots cost about 10 cycles, and the loop comes out at 8. In the cycle
 model every context ends within 145 cycles, so the fallback of a register
 file of child waves (about 1,500 flops an engine) is not needed.
 
+The RTL's own longest step is 146 cycles, read as ``LONGEST`` by the
+testbench run ``longest``, which runs every legal order of the level counts
+1, 1, 2, 2, 4 and 6 in both contexts of every engine. The 146 comes with
+back-to-back host reads and writes of the wave store (levels 1, 2, 1, 2, 4,
+6, with some seeds), and the same tree gives 145 without host traffic, so
+the margin to 150 is 4 cycles.
+
 
 Clocks, resets and modes
 ------------------------
