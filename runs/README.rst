@@ -19,9 +19,12 @@ that the folder had seen. The rows down to the ECO runs all hold a
 its count, the netlist with sha1 ``18dda9d30ed6``, which predates the bridge
 and probe output fixes), although the two rows labelled
 with commit ``9c9e0ca`` (sha1 ``4e232d4c3c08``) and the ECO rows were given
-newer netlists. The last four rows are layouts of the freeze netlist
+newer netlists. The rows from "Freeze netlist, fixed outline" to those of
+release 1.3 are layouts of the freeze netlist
 (commit ``3962825``, sha1 ``bb3860f29dca``, 102,030 instances) in the fixed
-outline, the second pair with the n-well gap of commit ``4182b38``.
+outline, the second pair with the n-well gap of commit ``4182b38``. The
+rows of the mended RTL hold the netlists of commit ``0402a18`` (base sha1
+``260742cd945d``, 102,662 instances).
 
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 Run                                Stage  Setup   TNS     Hold    Overflow  DRC  Area   Record
@@ -77,6 +80,10 @@ Drop 5a, word straight to multiply final  +0.213  0.000   +0.077  not kept  0   
 Drop 5b, one conductance register  place  +0.057  0.000
 Drop 5b, one conductance register  route  +0.205  0.000   +0.076  0 (665)   0    2.715  area_recovery.rst
 Drop 5b, after the ECO stage       final  +0.331  0.000   +0.076  0 (665)   0    2.715  area_recovery.rst
+Mended RTL, base                   place  -0.153  -0.208
+Mended RTL, base                   final  +0.323  0.000   +0.056  0 (122)   0    2.579  rtl_mends.rst
+Mended RTL, drop                   place  +0.009  0.000
+Mended RTL, drop                   final  +0.514  0.000   +0.042  0 (202)   0    2.726  rtl_mends.rst
 =================================  =====  ======  ======  ======  ========  ===  =====  ======================
 
 Sign-off's slack and electrical groups ran on six of the final layouts, and the drop's slack in its record and release runs:
