@@ -1238,6 +1238,112 @@ module bulawayo_wdf_tb;
     bus_drain();
   endtask
 
+  // Push a transfer so that the slave samples its address phase at the
+  // fabric edge nearest to a given time. The bus must be idle, with
+  // gap_percent and other_percent at 0, so that the master drives the
+  // address at the next rising edge and the slave samples it one cycle later.
+  task automatic push_sampled_near(transfer_t t, realtime at, output int id);
+    @(negedge fabric_clk);
+    while ($realtime + 3.0 * fabric_half < at - fabric_half) begin
+      @(negedge fabric_clk);
+    end
+    bus_push(t, id);
+  endtask
+
+  // The refused tree of start_late in context 0 of every engine, enabled for
+  // the next step by a write whose address phase comes 5 to 25 core cycles
+  // before that step's first edge. Its check fails only at adaptor 0, N + 3
+  // cycles after the write reaches the core, so the edge falls inside the
+  // check. The context must never start there.
+  task automatic check_refusal_in_check();
+    transfer_t   t;
+    int          id;
+    longint      step;
+    longint      boundary;
+    realtime     edge_time;
+    real         address_lead;
+    real         end_lead;
+    real         address_low;
+    real         address_high;
+    real         end_low;
+    real         end_high;
+    logic [31:0] data;
+    int          words_before;
+    int          saved_gap;
+    int          saved_other;
+
+    arm_watchdog(400_000.0);
+    wait_edge(core_edge + 2 * STEP_CYCLES);
+    ahb_write(ADDR_CONTROL, 32'h1);
+    for (int j = 0; j < 16; j++) begin
+      ahb_write(program_addr(0, 0, 0, j), late_record(j, 1'b1));
+    end
+    ahb_write(ADDR_CONTROL, 32'h0);
+    for (int e = 0; e < engines; e++) begin
+      ahb_write(tree_addr(e, 0), 32'd16);
+      ahb_write(tap_addr(e, 0, 0), 32'h10f);
+      ahb_write(tap_addr(e, 0, 1), 32'h100);
+      ahb_write(status_addr(e, 0), 32'h0000_0900);
+    end
+    bus_drain();
+    words_before = u_sink.received;
+    saved_gap = gap_percent;
+    saved_other = other_percent;
+    gap_percent = 0;
+    other_percent = 0;
+
+    for (int e = 0; e < engines; e++) begin
+      address_low = 1000.0;
+      address_high = -1000.0;
+      end_low = 1000.0;
+      end_high = -1000.0;
+      for (int lead = 5; lead <= 25; lead += 2) begin
+        step = step_at(core_edge + lead + 16);
+        boundary = step_edge(step + 1);
+        wait_edge(boundary - lead - 12);
+        edge_time = $realtime + (boundary - core_edge) * core_period;
+        t = new_transfer(ctrl_addr(e, 0), 1'b1, {16'(step + 1), 16'h0001});
+        push_sampled_near(t, edge_time - lead * core_period, id);
+        bus_wait(id);
+        address_lead = (edge_time - result_start[id % RESULTS]) / core_period;
+        end_lead = (edge_time - result_end[id % RESULTS]) / core_period;
+        if (address_lead < address_low) address_low = address_lead;
+        if (address_lead > address_high) address_high = address_lead;
+        if (end_lead < end_low) end_low = end_lead;
+        if (end_lead > end_high) end_high = end_lead;
+        if (address_lead < lead - 2.0 || address_lead > lead + 2.0) begin
+          complain($sformatf("refusal in the check: engine %0d, address phase %0.1f cycles before the edge, aimed at %0d",
+                             e, address_lead, lead));
+        end
+
+        wait_edge(boundary + 4);
+        ahb_read_okay(status_addr(e, 0), data);
+        if ((data & 32'h0000_0f00) != 32'h0000_0200) begin
+          complain($sformatf("refusal in the check: context %0d has STATUS 0x%08h, its write (address phase %0.1f cycles before the start of step %0d) ended %0.1f cycles after it",
+                             2 * e, data, address_lead, step + 1, -end_lead));
+        end
+        ahb_write(ctrl_addr(e, 0), 32'h0);
+        bus_drain();
+      end
+      $display("refusal in the check: engine %0d, address phases %0.1f to %0.1f cycles before the edge, writes ended %0.1f to %0.1f cycles after it",
+               e, address_low, address_high, -end_high, -end_low);
+    end
+    gap_percent = saved_gap;
+    other_percent = saved_other;
+
+    // a step begun at the last edge would have sent its words by now
+    wait_edge(core_edge + 2 * STEP_CYCLES);
+    if (u_sink.received != words_before) begin
+      complain($sformatf("refusal in the check: %0d probe words from refused contexts",
+                         u_sink.received - words_before));
+    end
+    for (int e = 0; e < engines; e++) begin
+      ahb_write(tap_addr(e, 0, 0), 32'h0);
+      ahb_write(tap_addr(e, 0, 1), 32'h0);
+    end
+    bus_drain();
+  endtask
+
   task automatic run_case(string name);
     int          steps;
     logic [31:0] flags;
@@ -1376,6 +1482,7 @@ module bulawayo_wdf_tb;
       check_registers();
       check_refusals();
       check_late_refusal();
+      check_refusal_in_check();
     end
     bus_drain();
   endtask
@@ -3264,25 +3371,30 @@ module bulawayo_wdf_tb;
       end
     end
 
-    // engine 0 with the refused tree in context 0, alone and beside the
-    // legal tree of context 1 on the shared checker
+    // every engine with the refused tree in context 0, alone and beside the
+    // legal tree of context 1 on the shared checker, about 0.6 ms an engine
+    arm_watchdog(1_000_000.0 * engines);
     wait_edge(core_edge + 2 * STEP_CYCLES);
-    ahb_write(program_addr(0, 0, 0, 8), late_record(8, 1'b1));
+    for (int e = 0; e < engines; e++) begin
+      ahb_write(program_addr(e, 0, 0, 8), late_record(8, 1'b1));
+    end
     bus_drain();
-    for (int order = 0; order < 3; order++) begin
-      if (order == 2) begin
-        ks = '{1, 0};
-        refused = '{1'b0, 1'b1};
-      end else begin
-        ks = '{0, 1};
-        refused = '{1'b1, 1'b0};
+    for (int e = 0; e < engines; e++) begin
+      for (int order = 0; order < 3; order++) begin
+        if (order == 2) begin
+          ks = '{1, 0};
+          refused = '{1'b0, 1'b1};
+        end else begin
+          ks = '{0, 1};
+          refused = '{1'b1, 1'b0};
+        end
+        case (order)
+          0: name = $sformatf("engine %0d refused context 0 alone", e);
+          1: name = $sformatf("engine %0d refused context 0 before legal context 1", e);
+          default: name = $sformatf("engine %0d refused context 0 after legal context 1", e);
+        endcase
+        late_sweep(name, e, ks, (order == 0) ? 1 : 2, refused, step);
       end
-      case (order)
-        0: name = "engine 0 refused context 0 alone";
-        1: name = "engine 0 refused context 0 before legal context 1";
-        default: name = "engine 0 refused context 0 after legal context 1";
-      endcase
-      late_sweep(name, 0, ks, (order == 0) ? 1 : 2, refused, step);
     end
   endtask
 
