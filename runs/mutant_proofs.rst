@@ -229,3 +229,37 @@ engine 1's context control never reset, as mutant 31 of release 1.2), 93
 stuck at 1 in engine 0's sequencer), the same three changes as survivors
 31, 93 and 101 of release 1.2. Release 1.2's survivor 97 (the bridge's
 ``error_q``) is not among this run's survivors. No proof was run on them in this release.
+
+
+Mutants of release 1.4
+----------------------
+
+The mends of release 1.4 added expressions to ``context_control.sv``, so
+sign-off's draw numbered most mutants one higher: the base's release run
+of ``85c8d6a`` (runs/signoff_full.rst, Release 1.4) left 30, 94, 98 and
+101, which are release 1.3's survivors 29, 93, 97 and 100, and the drop's
+left 31, 94, 98 and 102, the same four changes. The patches in
+``tests/mutants/`` keep their old numbers, and their first lines give the
+new ones. Mutant 29's patch was rewritten to apply to the mended
+``context_control.sv``. No proof was run on them in this release.
+
+One survivor of the base's release run was new. Mutant 29 inverts the
+constant that an enabling or disabling write loads into ``checked_q`` of
+engine 1, so a context counts as checked before its record check has
+ended, and a refused tree could start when the edge of step ``START_STEP``
+falls inside its check. The host run's late refusal uses a tree whose root
+is its own child, which the check refuses at its first record, and
+``start_late`` had its refused tree only on engine 0. Commit ``fbc71db``
+adds to the host run a refused tree whose check ends only at its last
+adaptor, on every engine, with the enabling write's address phase 5 to 25
+core cycles before the step's first edge, and runs ``start_late``'s refused
+tree on every engine. A copy of the RTL with the mutant on engine 1 alone
+fails both runs in both revisions::
+
+    ERROR 658638.7 ns: refusal in the check: context 2 has STATUS 0x00000e00, its write (address phase 6.4 cycles before the start of step 658) ended 31.9 cycles after it
+    ERROR 2817859.4 ns: start_late engine 1 refused context 0 alone: 17 faults of refusal or probe words
+
+and the unchanged RTL passes them with seeds 1 to 16. ``make
+signoff-function`` at ``fbc71db`` then caught 29 of 30 and 17 of 20 in
+control logic in the base, with survivors 30, 94, 98 and 101
+(``build/signoff/function``).
