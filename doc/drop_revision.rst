@@ -113,18 +113,27 @@ within 1 ps in the drop.
 Power and IR drop
 -----------------
 
-Power and static IR drop have not been measured on the layouts of release
-1.4. Both revisions keep the grid and the 832 feed points of each net that
-the earlier layouts were measured with (Integration notes, Power).
+Sign-off's power and static IR drop, from the release runs and the
+slow-corner runs of ``make signoff`` in a clean checkout of ``85c8d6a``:
+
+=======================  ==================  ==================
+Figure                   Base                Drop
+=======================  ==================  ==================
+Power, typical           104.9 mW            111.2 mW
+Power, slow corner       84.0 mW             89.2 mW
+IR drop, typical         0.043% (0.51 mV)    0.044% (0.53 mV)
+IR drop, slow corner     0.042% (0.46 mV)    0.046% (0.49 mV)
+=======================  ==================  ==================
+
+Both use the same 832 feed points of each net, against the specification's
+3% for each rail.
 
 Sign-off
 --------
 
-Only sign-off's timing checks have been run on these layouts, and both runs
-passed every check that they ran (lock, crossings, electrical, slack,
-exceptions, constrained). They end ``SIGNOFF PARTIAL``, because the other
-checks were not run, among them bench, coverage, mutants, equivalence,
-placement, routing, power, IR drop, DRC, LVS, the frozen pins and the
-rebuilt views. ``make compare-revisions`` (above) and ``make
-handoff-check`` with and without ``REVISION=drop`` passed, the latter with
-the committed views and manifests equal to those just built.
+``make signoff`` in a clean checkout of ``85c8d6a`` rebuilt both layouts
+equal to the ones above and ended both release runs with ``SIGNOFF PASS``
+(runs/signoff_full.rst, Release 1.4). The drop's run also holds the
+outline, pins and pin order to the base's final layout (``frozen``). Its
+coverage is 99.0% of lines and 97.6% of branches, and its mutants check
+catches 29 of 30 and 17 of 20 in control logic.

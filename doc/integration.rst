@@ -233,13 +233,12 @@ VSS   220 + 200 n, n = 0 to 7          8       832 (104 a strap)
 
 The landing points are listed in ``signoff/bulawayo_wdf.power.toml``,
 written from the final DEF by ``scripts/power_sources.py`` (``make
-power-sources`` fails when the file no longer matches the layout). The
-static IR drop has not been measured on the layouts of release 1.4. On the
-layouts of release 1.3, with the same grid and landing points, it was
-0.046% (0.55 mV) in the base and 0.047% (0.56 mV) in the drop revision at
-the typical corner, against the specification's 3%, and an earlier layout
-of the base gave 0.04% on each rail at the slow corner
-(``signoff/bulawayo_wdf_slow.toml``). Straps at the same positions or
+power-sources`` fails when the file no longer matches the layout). From
+these points the static IR drop of the release 1.4 layouts is 0.043%
+(0.51 mV) in the base and 0.044% (0.53 mV) in the drop revision at the
+typical corner, and 0.042% and 0.046% at the slow corner
+(``signoff/bulawayo_wdf_slow.toml``, ``signoff/bulawayo_wdf_drop_slow.toml``),
+against the specification's 3%. Straps at the same positions or
 denser serve as well. Straps further apart must be checked with the block's
 own drop analysis first. The drop of the top's grid up to the landing points
 adds to the block's, and the top must keep the sum within the chip's budget.

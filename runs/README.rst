@@ -75,8 +75,8 @@ Shared ties, base                  place  -0.033  -0.033
 Shared ties, base                  final  +0.143  0.000   +0.085  0 (286)   0    2.573  area_recovery.rst
 Shared ties, two-cycle drop        place  -1.906  -1.906
 Shared ties, two-cycle drop        final  +0.572  0.000   +0.066  0 (526)   0    2.770  area_recovery.rst
-Drop 5a, word straight to multiply place  -0.310  -2.570
-Drop 5a, word straight to multiply final  +0.213  0.000   +0.077  not kept  0    2.706  area_recovery.rst
+Drop 5a, word direct to multiply   place  -0.310  -2.570
+Drop 5a, word direct to multiply   final  +0.213  0.000   +0.077  not kept  0    2.706  area_recovery.rst
 Drop 5b, one conductance register  place  +0.057  0.000
 Drop 5b, one conductance register  route  +0.205  0.000   +0.076  0 (665)   0    2.715  area_recovery.rst
 Drop 5b, after the ECO stage       final  +0.331  0.000   +0.076  0 (665)   0    2.715  area_recovery.rst
