@@ -396,3 +396,77 @@ coverage 99.0% of lines and 97.6% of branches, and the mutants check 29 of
 30 and 18 of 20 in control logic (survivors 30, 93 and 101,
 runs/mutant_proofs.rst). Both runs compared the lock. The kit's extra DRC
 decks were not run on the drop of release 1.3.
+
+
+Release 1.4
+-----------
+
+Release 1.4 mends four faults of the base RTL (runs/rtl_mends.rst) and lays
+both revisions out again from the same floorplan, with the ECO stage
+repairing setup in both. Sign-off first recorded the new figures
+(``--record`` of lock, bench, goals, size, placement, routing, power, slack,
+exceptions and constrained, ``build/signoff/record`` and
+``build/signoff/drop/record``), which went into runs/signoff.csv at commit
+``85c8d6a``. ``make signoff`` then ran in a clean checkout of ``85c8d6a``,
+started at 14:08. It rebuilt both revisions from the committed files, with
+final DEFs equal to those built in the working checkout (base sha1
+``e5e231074b0c``, drop ``7031ea8f0e32``) and the base netlist equal to the
+recorded one (``260742cd945d``). Every own check passed for both
+revisions, among them all sixteen testbench runs (``make bench``) and the
+timed reset-phase sweep (``make bridge-phase``), both revisions' hand-off
+views equalled the committed manifests, and the pin and grid comparison
+showed no change. The base's release run (``build/signoff/release_base``,
+about 38 minutes) ended::
+
+    PASS  ir           2 of 2 items passed, 1272 s
+    PASS  lvs          12 of 12 items passed, 1334 s
+    PASS  drc          3 of 3 items passed, 1620 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  faults       8 of 8 items passed, 351 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf: 32 passed; not applicable: frozen, levels
+
+Setup +0.325 ns (func, slow), hold +0.056 ns (fast), power 104.9 mW, the
+figures of the record run; IR drop 0.043% (0.51 mV) on the worse rail,
+coverage 98.7% of lines and 96.6% of branches, and the mutants check 28 of
+30 and 17 of 20 in control logic. The new numbering of the draw moved the
+old survivors by one (30, 94, 98 and 101 are release 1.3's 29, 93, 97 and
+100), and one is new: 29, ``checked_q`` set rather than cleared by an
+enabling or disabling write in engine 1 (runs/mutant_proofs.rst). The
+faults check now plants eight faults, the two of the abort flop
+(``core_open_unreset``, ``abort_pin_ignored``) and the reset-phase sweep's
+(``abort_pin_ignored_phase``) among them.
+
+The drop's release run (``build/signoff/release_drop``, about 38 minutes)
+ended::
+
+    PASS  drc          3 of 3 items passed, 1907 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 342 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bulawayo_wdf_drop: 33 passed; not applicable: levels
+
+Setup +0.514 ns (func, slow), hold +0.042 ns (fast), power 111.2 mW; IR
+drop 0.044% (0.53 mV), coverage 99.0% of lines and 97.6% of branches, and
+the mutants check 29 of 30 and 17 of 20 in control logic (survivors 31, 94,
+98 and 102, the same four changes as the base's 30, 94, 98 and 101). Both
+runs compared the lock.
+
+Slow corner power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` now also runs ``power`` and ``ir`` at the slow corner on
+both final layouts (``signoff/bulawayo_wdf_slow.toml`` and
+``signoff/bulawayo_wdf_drop_slow.toml``, ``--only power,ir``, so each ends
+``SIGNOFF PARTIAL``). In the clean checkout both passed, with 84.0 mW and
+0.042% (0.46 mV) in the base (``build/signoff/slow_base``) and 89.2 mW and
+0.046% (0.49 mV) in the drop (``build/signoff/slow_drop``), against the
+specification's 3%; the same runs in the working checkout gave the same
+figures. ``make signoff`` then exited 0, at 16:33, after 145 minutes::
+
+    PASS  power        4 of 4 items passed, 375 s
+    PASS  ir           2 of 2 items passed, 1031 s
+    SIGNOFF PARTIAL bulawayo_wdf_drop (not signed off): 2 passed; not run: lock, design, ...
+
+The kit's extra DRC decks were not run on the layouts of release 1.4.
