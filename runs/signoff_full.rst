@@ -470,3 +470,7 @@ figures. ``make signoff`` then exited 0, at 16:33, after 145 minutes::
     SIGNOFF PARTIAL bulawayo_wdf_drop (not signed off): 2 passed; not run: lock, design, ...
 
 The kit's extra DRC decks were not run on the layouts of release 1.4.
+
+``.ci/run`` in a fresh clone of ``9ff1868`` with an empty ``HOME`` then
+passed all its steps in 62 minutes (``21 passed, 0 failed``), the two
+``make bench`` steps and ``make bridge-phase`` among them.
