@@ -19,10 +19,9 @@ drop layouts of the RTL of commit ``0402a18`` (base netlist sha1
 ``260742cd945d``), built at commit ``c8c51eb``. Unless a figure says
 otherwise, it is the base revision's, and the drop revision's own figures
 are given beside it where they differ. Figures of the views come from
-``make handoff`` and ``make handoff-check`` on these layouts. Sign-off's
-timing checks passed on both layouts (``build/signoff/check_base`` and
-``build/signoff/check_drop``), and the rest of sign-off has not yet been run
-on them.
+``make handoff`` and ``make handoff-check`` on these layouts. Both
+revisions passed sign-off in the release runs of ``make signoff``
+(runs/signoff_full.rst, Release 1.4).
 
 
 Views
